@@ -1,0 +1,14 @@
+// ============================================================================
+// atu_clock_mux.sv: test clock mux at a clock root
+// ============================================================================
+
+module atu_clock_mux (
+    input  logic clk_func,
+    input  logic clk_scan,
+    input  logic scan_mode,
+    output logic clk_out
+);
+
+    assign clk_out = scan_mode ? clk_scan : clk_func;
+
+endmodule

@@ -1,0 +1,28 @@
+// ============================================================================
+// atu_reset_sync.sv: reset synchronizer, asynchronous assert
+// ============================================================================
+
+module atu_reset_sync (
+    input  logic clk,
+    input  logic async_rst_n,
+    output logic rst_n
+);
+
+    logic stage1;
+    logic stage2;
+
+    // The only asynchronous flops of the design: the reset must reach its
+    // domain while that domain's clock may be stopped.
+    always_ff @(posedge clk or negedge async_rst_n) begin
+        if (!async_rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    assign rst_n = stage2;
+
+endmodule
