@@ -120,7 +120,7 @@ delivers nothing.
 The transmitter sends blocks of 1,025 words: a marker word in clear,
 followed by 1,024 payload words. All eight lanes send their markers with the
 same sequence number in the same word slot, at one common rate, and may
-reach the block with a skew of up to 24 words (at ``DESKEW_DEPTH`` = 28).
+reach the block with a skew of up to ``DESKEW_DEPTH`` less 4 words (26 words).
 
 2.2 Marker word
 ---------------

@@ -1,0 +1,137 @@
+// ============================================================================
+// atu_flit_crc.sv: pipelined CRC-32 check of a four-row flit
+// ============================================================================
+
+module atu_flit_crc (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic [511:0] merge_row,
+    input  logic         merge_valid,
+    input  logic [1:0]   merge_index,
+    input  logic         merge_abort,
+    output logic         check_valid,
+    output logic         check_abort,
+    output logic         crc_good
+);
+
+    // ------------------------------------------------------------------------
+    // Update matrices
+    // ------------------------------------------------------------------------
+
+    // Reflected IEEE 802.3 register, line bit 0 first. ROW_MASK gives the
+    // contribution of one 512-bit row to a zero register, and STATE_MASK
+    // advances a register over 512 zero bits, so one flit register is
+    // STATE^3 (init) + sum of STATE^(3-k) ROW(row k), taken Horner style.
+    localparam logic [31:0] POLYNOMIAL = 32'hEDB8_8320;
+
+    function automatic logic [31:0] shift_zero(input logic [31:0] state);
+        return state[0] ? ((state >> 1) ^ POLYNOMIAL) : (state >> 1);
+    endfunction
+
+    function automatic logic [31:0] advance_row(input logic [31:0] state);
+        logic [31:0] result;
+        result = state;
+        for (int n = 0; n < 512; n++) begin
+            result = shift_zero(result);
+        end
+        return result;
+    endfunction
+
+    function automatic logic [31:0][511:0] row_masks();
+        logic [31:0][511:0] masks;
+        logic [31:0]        column;
+        column = POLYNOMIAL;
+        for (int n = 511; n >= 0; n--) begin
+            for (int j = 0; j < 32; j++) begin
+                masks[j][n] = column[j];
+            end
+            column = shift_zero(column);
+        end
+        return masks;
+    endfunction
+
+    function automatic logic [31:0][31:0] state_masks();
+        logic [31:0][31:0] masks;
+        logic [31:0]       column;
+        for (int m = 0; m < 32; m++) begin
+            column = advance_row(32'd1 << m);
+            for (int j = 0; j < 32; j++) begin
+                masks[j][m] = column[j];
+            end
+        end
+        return masks;
+    endfunction
+
+    localparam logic [31:0][511:0] ROW_MASK   = row_masks();
+    localparam logic [31:0][31:0]  STATE_MASK = state_masks();
+    localparam logic [31:0]        ROW0_START = advance_row(32'hFFFF_FFFF);
+
+    logic [511:0] crc_row;
+    logic [31:0]  partial_next;
+    logic [31:0]  partial;
+    logic         partial_valid;
+    logic [1:0]   partial_index;
+    logic         partial_abort;
+    logic [31:0]  state;
+    logic [31:0]  state_advanced;
+    logic [31:0]  expected;
+
+    // ------------------------------------------------------------------------
+    // Row contribution, one row per cycle
+    // ------------------------------------------------------------------------
+
+    // The CRC field of row 0 counts as zero
+    always_comb begin
+        crc_row = merge_row;
+        if (merge_index == 2'd0) begin
+            crc_row[95:64] = '0;
+        end
+        for (int j = 0; j < 32; j++) begin
+            partial_next[j] = ^(crc_row & ROW_MASK[j]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            partial       <= '0;
+            partial_valid <= 1'b0;
+            partial_index <= '0;
+            partial_abort <= 1'b0;
+            expected      <= '0;
+        end else begin
+            partial       <= partial_next;
+            partial_valid <= merge_valid;
+            partial_index <= merge_index;
+            partial_abort <= merge_abort;
+            if (merge_valid && merge_index == 2'd0) begin
+                expected <= ~merge_row[95:64];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Flit register and verdict
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        for (int j = 0; j < 32; j++) begin
+            state_advanced[j] = ^(state & STATE_MASK[j]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            state <= '0;
+        end else if (partial_valid && partial_index == 2'd0) begin
+            state <= ROW0_START ^ partial;
+        end else if (partial_valid && partial_index != 2'd3) begin
+            state <= state_advanced ^ partial;
+        end
+    end
+
+    // The stored field is inverted, which stands for the final inversion
+    assign check_valid = partial_valid && (partial_index == 2'd3);
+    assign check_abort = partial_abort;
+    assign crc_good    = ((state_advanced ^ partial) == expected);
+
+endmodule
