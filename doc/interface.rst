@@ -170,7 +170,12 @@ lock after two markers found at one offset, 1,025 words apart. In lock it
 checks only the expected marker position. A failed check counts as a bad
 marker, four bad markers in a row lose lock, and one good marker clears the
 count. In lock, the word at the expected marker position is passed on as a
-marker whether it was good or bad.
+marker whether it was good or bad. A marker is good when its pattern and
+zero field match. Its sequence and lane fields are not checked by the
+partition. The first marker of a search is not passed on, and writing
+starts with the marker that declares lock. A bad marker keeps the block
+type of the block before it, and is not BIP-checked, nor is the marker
+after it.
 
 The PRBS-31 checker predicts each training payload bit from the previous
 31 received training payload bits. It is armed by one training payload word
@@ -210,7 +215,9 @@ Bits         Field          Use
 ===========  =============  ===================================================
 
 The CRC is the IEEE 802.3 CRC-32 (reflected, initial value all ones, final
-inversion), taken over flit bytes 0 to 255 in order.
+inversion), taken over flit bytes 0 to 255 in order. Bit 64 holds the least
+significant bit of the CRC value, so bytes 8 to 11 carry it in little-endian
+order.
 
 3.3 Slot contents
 -----------------
@@ -295,8 +302,10 @@ Bits        Field        Use
 ``host_credit[15]`` is low while the core domain is in reset and rises one
 cycle or more after the reset ends. When it rises, the host owns 64 store
 slots and must send a start flit with sequence 0 before any other non-idle
-flit. Until a start flit arrives after a core reset, the block discards
-every flit and returns no slots. A start flit at any other time is ignored.
+flit. Until a start flit with a good CRC arrives after a core reset, the
+block discards every flit and returns no slots. That start flit sets the
+expected sequence to 0 whatever its own field holds. A start flit at any
+other time is ignored.
 
 After the start flit the expected sequence number E is 0. Only non-idle
 flits advance the sequence, and an idle flit carries the number of the next
@@ -338,8 +347,13 @@ is given a walk:
 - otherwise it takes the lowest free entry of 0 to 6, if no queued store is
   waiting for an entry;
 - otherwise it waits in the queue without an entry. Entries 0 to 6 are
-  granted to such stores oldest first. Entry 7 is granted only to the store
-  at the head of the queue, and takes no joiners.
+  granted to such stores oldest first, and a store whose turn comes joins a
+  walk of its window and page that is not stale, if one is outstanding.
+  Entry 7 is granted only to the store at the head of the queue when no
+  other entry is free, and takes no joiners.
+
+A walk allocated in the cycle in which an invalidate or flush applies is
+not stale, because its request leaves after the event.
 
 A fresh walk sends one walk request. A walk response is written into its
 entry. It is installed in the cache unless its walk is stale, it faults, or
@@ -357,8 +371,8 @@ their way the most recently used.
 The replay queue holds 64 entries and drains in order. A queued hit keeps
 its finished put header. A queued miss keeps the fields that its put header
 needs and the number of its walk entry. The head leaves on any cycle with a
-free east credit and no fresh store issued: a hit or status put as it is, a
-miss once its walk response has arrived. A head whose response faults, or
+free east credit in which no fresh store is sent east: a hit or status put
+as it is, a miss once its walk response has arrived. A head whose response faults, or
 lacks write permission, is dropped and counted, and returns its slot.
 
 The three stores of a flit are issued at fixed cycles, one per cycle, each
@@ -367,9 +381,11 @@ store is never queued behind a later store of its own window, and stores of
 one window leave east in stream order. Stores of different windows may
 leave in any order.
 
-A status flit sends one status put. It is queued behind every store that
-preceded it, of every window, and its counters are captured when the flit
-is processed. A store that must be queued while the queue is full is
+A status flit sends one status put. It goes east at once only when the
+queue is empty, and is otherwise queued behind every store that preceded
+it, of every window. Later stores may overtake it. Its counters are
+captured when the flit is processed. A store's slot, and a status flit's
+last slot, return when its beat leaves the output register. A store that must be queued while the queue is full is
 dropped and counted, which only a host that breaks the slot rule can cause.
 
 5.4 Invalidation
@@ -435,8 +451,9 @@ core reset between two lanes' markers    The deskew search starts afresh and ali
 6 Configuration registers
 =========================
 
-A config flit writes one register for each used slot, in slot order, at its
-place in the stream. A write to an unlisted address is counted as a protocol
+A config flit writes one register for each used slot, one slot a cycle in
+slot order, at its place in the stream. Invalidate slots apply the same
+way. A write to an unlisted address is counted as a protocol
 error and has no other effect.
 
 =========  ===================  ==========  ========================================
@@ -447,7 +464,9 @@ Address    Register             Reset       Fields
 0x02       ``STATUS_ADDRESS``   0x0         [47:0] remote address
 =========  ===================  ==========  ========================================
 
-With the cache disabled every lookup misses, and no response is installed.
+With the cache disabled every store misses, and no response is installed.
+The enable is read when a store issues. Disabling the cache does not clear
+it, so entries that are still valid hit again once it is enabled.
 
 7 Counters and status put
 =========================
@@ -517,6 +536,9 @@ leaves a valid head for the next cycle, so the top can pop on consecutive
 cycles.
 
 Only data blocks enter the deskew FIFO: their marker and their payload
-words. Training blocks are checked and dropped in the partition. When a
-word arrives with the FIFO full, the FIFO is emptied, the word is dropped,
-``deskew_flush`` pulses, and the lane writes again from its next marker.
+words. Training blocks are checked and dropped in the partition. The FIFO
+holds ``DESKEW_DEPTH`` words, the head included. When a word arrives with
+the FIFO full and no pop, the FIFO is emptied, the word is dropped,
+``deskew_flush`` pulses, and the lane writes again from its next good data
+marker. After a lane or core reset the FIFO also starts at a good data
+marker. Loss of lock does not empty the FIFO.

@@ -158,3 +158,162 @@ power estimates used for the analysis are 2.0 mW per 256x64, 1.2 mW per
 
 SLVT cells are held to 25% of the cells at each level. Synthesis maps to RVT
 and LVT, and SLVT is used only in repair.
+
+4 Lane partition
+================
+
+4.1 Stages
+----------
+
+The partition's stages are listed below from west to east. A word taken
+into the input register at lane edge n is written into the elastic buffer
+at edge n+5.
+
+=====================  ========  ======================================================
+Stage                  Clock     Work
+=====================  ========  ======================================================
+input register         lane      ``lane_data`` and ``lane_valid``
+marker search          lane      pattern test at all 64 offsets of the last two words
+offset decode          lane      one-hot match vector to an offset
+lock control           lane      two markers 1,025 words apart lock, four bad ones in
+                                 a row lose lock
+shifter                lane      barrel shifter to the locked offset
+descrambler, checks    lane      descrambling of data payload, BIP-8 check, PRBS-31
+                                 checker, buffer word with its error events
+elastic buffer         lane and  16 entries of 64 data bits and six flags, 5-bit Gray
+                       core      pointers through two-flop synchronizers
+read side              core      two synchronizer flops and a read register
+counters               core      BIP, PRBS, lock-loss and flush counters
+deskew FIFO            core      ``DESKEW_DEPTH`` words of data and two flags, with a
+                                 registered head
+=====================  ========  ======================================================
+
+Error events travel through the elastic buffer with the words, so the
+counters sit in the core domain and need no crossing of their own. A word
+that reaches an empty deskew FIFO is at its head four core cycles after it
+was written into the elastic buffer: two synchronizer flops, the read
+register and the head register. ``lane_up`` follows a change of lock by
+three core cycles, so it changes before the marker that caused the change
+reaches the head.
+
+The elastic buffer never fills, because the core clock is faster than any
+lane clock. The deskew FIFO never holds back the buffer: a lane whose FIFO
+fills while it waits at a marker drops what it holds and searches again.
+
+4.2 Storage without reset
+-------------------------
+
+The elastic buffer entries (1,120 flops) and the deskew FIFO entries (1,980
+flops at a depth of 30) have no reset, because every entry is written
+before it is read. Every control flop has a synchronous reset.
+
+4.3 Sizing by deskew depth
+--------------------------
+
+``DESKEW_DEPTH`` sets the skew tolerance and is the partition's sizing
+parameter, with an accepted range of 16 to 30. One FIFO word costs about
+150 cells. At the first synthesis the partition came to 15,187 cells and
+2,177 um2 at a depth of 30, the top of the range. The depth is therefore
+set to 30, which gives a skew tolerance of 26 words (26 ns). The partition
+remains about 20% under its estimate of 19,000 cells, because the
+estimate assumed that the FIFO was most of the partition, while it is
+about 37% of it.
+
+5 Top
+=====
+
+5.1 Deskew and merge
+--------------------
+
+The deskew controller pops the eight partitions through registered pop
+outputs. A searching lane pops at full rate. A marker that it pops gives it
+its block position, and it then stops on its next marker. A head is a
+usable marker when it is a marker, is not bad, and carries its own lane
+number. Once all eight heads are usable markers with one sequence number
+and every ``lane_up`` is high, the controller pops all eight together and
+is aligned. A lane whose head marker is older (the difference of the two
+sequences modulo 256 lies between 1 and 127) discards to its next marker.
+If the heads do not agree within 30 core cycles of the first marker held,
+which is ``DESKEW_DEPTH`` less 4 lane words at nine core cycles to eight
+lane cycles, every held marker is released and the search starts again.
+A ``deskew_flush`` or a falling ``lane_up`` also restarts the search.
+
+While aligned, all eight lanes pop together whenever every head is valid,
+using ``deskew_more`` for pops on consecutive cycles. Marker rows must come
+on all lanes together every 1,025 rows. A bad marker at the expected row is
+accepted. A marker at a payload row, a missing marker, pops that did not
+happen on all lanes, a flush or a falling ``lane_up`` counts one deskew
+loss and starts the search again. A flit cut short by the loss is
+discarded three cycles later, and the gap on the next good flit returns
+its slots and acts as a lost flush.
+
+The merge register loads the eight head outputs on every edge, one cycle
+after the head registers, and a separate flag marks a real row.
+
+5.2 Flit check
+--------------
+
+The CRC is computed one row at a time: the contribution of each row is
+registered one edge after the row loads, and added into the flit's state on
+the next edge. For row 3 the state is combined and compared in cycle 1,
+and the verdict is registered at edge 2. Each output bit of a row's
+contribution is a balanced exclusive-OR tree of the row's bits under a
+constant mask, computed at elaboration.
+
+The verdict, the lost flush and the number of slots returned by the flit
+are registered together at edge 2, and ``host_credit`` includes them from
+edge 3.
+
+5.3 Lookup pipeline
+-------------------
+
+Row 0 of a flit is in the merge register at cycle -3 at the latest. Its
+store slots are looked up speculatively, one a cycle, before the CRC
+verdict. For slot k, with row 0 in the merge register in cycle r:
+
+==============  ==============================================================
+When            Work
+==============  ==============================================================
+edge r+1        row 0 fields captured
+cycle r+1+k     set index to all eight macros; valid bits, LRU state and the
+                window's pending bit sampled
+edge r+2+k      macros take the address
+edge r+3+k      tags and entries into flops beside the macros
+cycle r+3+k     tag compare and way select
+edge r+4+k      result register of slot k, with its kill bit
+edge r+5+k      LRU update of a hit
+cycle 2         flit verdict and lost flush
+cycle 2+k       compare of slot k's window against the queue
+cycle 3+k       issue of slot k: east, queue or drop; walk join or allocation;
+                config write or invalidate; a lost flush applies in cycle 3
+edge 4+k        transport register and queue write
+edge 5+k        east output register
+==============  ==============================================================
+
+The first put of a flit therefore leaves in cycle 5, three cycles inside
+the limit. Valid bits are read in the cycle in which the macros are read,
+so a way filled between the read and the compare cannot match an old tag.
+A lookup of a window whose invalidate applies while it is in flight is
+killed and counts as a miss.
+
+Installs and sweep reads use the macro cycles that no lookup takes, and
+alternate when both wait. An install reads the set, chooses its way from
+the set's state at the write, and aborts if its walk turns stale, a flush
+applies or the cache is disabled before the write. A sweep moves the
+pending bits into its own set when it starts and needs 256 free macro
+cycles. At the full store rate a sweep takes about 1,000 cycles, since
+installs share the free cycles.
+
+5.4 Replay queue and east port
+------------------------------
+
+The replay queue is held in ten register files: eight for the 512-bit
+lines and two for the 128-bit headers. Its per-entry state (kind, window,
+walk entry, waiting for an entry) is held in flops, so the window compare
+and the grant scan need no register-file read. The head is read ahead of
+its turn. A store queued at edge 4+k can leave in cycle 5+k at the
+earliest, so a streaming window whose first store missed keeps a latency
+of 7 cycles until its stream pauses for a cycle, at the full rate.
+
+East credits are counted in a register, so a ``put_credit`` pulse can be
+used two cycles after it arrives.

@@ -30,16 +30,27 @@ module atu_lane_aligner (
     // Input register
     // ------------------------------------------------------------------------
 
+    logic [63:0] capture_data;
+    logic        capture_valid;
     logic [63:0] input_data;
     logic        input_valid;
+
+    // The PHY changes lane_data up to 350 ps after the rising edge at the
+    // port, while the lane tree delays the edge at these flops by about
+    // 300 ps. The falling edge samples the middle of the data eye, and the
+    // next rising edge retimes it with no logic between.
+    always_ff @(negedge clk) begin
+        capture_data  <= lane_data;
+        capture_valid <= lane_valid;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             input_data  <= '0;
             input_valid <= 1'b0;
         end else begin
-            input_data  <= lane_data;
-            input_valid <= lane_valid;
+            input_data  <= capture_data;
+            input_valid <= capture_valid;
         end
     end
 

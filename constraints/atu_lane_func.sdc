@@ -1,0 +1,108 @@
+# ============================================================================
+# atu_lane_func.sdc: lane partition, functional mode
+# ============================================================================
+
+# Times in ps, capacitances in fF.
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk  -period 888.9 [get_ports core_clk]
+create_clock -name lane_rclk -period 999.7 [get_ports lane_rclk]
+
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks lane_rclk]
+set_clock_uncertainty -hold  10 [get_clocks {core_clk lane_rclk}]
+
+# Functional clocks at both roots. The tester holds the scan clock and
+# every scan input low outside shift.
+set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk scan_in[*]}]
+
+# ============================================================================
+# Environment
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ============================================================================
+# Lane interface, west edge
+# ============================================================================
+
+set lane_inputs [get_ports {lane_data[*] lane_valid}]
+
+# The top feeds the lane words through one port buffer, which matches the
+# buffer ahead of the lane clock pin, so the top's 350 ps carries over.
+set_input_delay {*}[at_mean_arrival lane_rclk] -max 350 $lane_inputs
+set_input_delay {*}[at_mean_arrival lane_rclk] -min 0   $lane_inputs
+
+# The PHY launches data and clock together at the lane_rclk pin, while the
+# input flops see the clock only after the partition tree. This copy of the
+# early edge counts from the pin itself, so hold pays for that insertion.
+set_input_delay -clock lane_rclk -min 0 -add_delay $lane_inputs
+
+set_input_delay -clock lane_rclk 0 [get_ports lane_rst_n]
+
+# lane_rst_n is asynchronous and enters through its reset synchronizers.
+set_max_delay 500 -ignore_clock_latency -from [get_ports lane_rst_n]
+# Same reset: the synchronizer settles any removal, so no hold check.
+set_false_path -hold -from [get_ports lane_rst_n]
+
+# ============================================================================
+# Core interface, east edge
+# ============================================================================
+
+# Both sides keep their registers at the boundary. The top needs most of
+# the cycle for the eight-lane marker compare into its pop register, so it
+# takes 650 ps after each output and 200 ps ahead of each input.
+set core_inputs  [get_ports {core_rst_n deskew_pop}]
+set core_outputs [get_ports {deskew_valid deskew_more deskew_marker deskew_bad
+                             deskew_data[*] deskew_flush lane_up lane_counts[*]}]
+
+set_input_delay  {*}[at_mean_arrival core_clk] -max 200 $core_inputs
+set_input_delay  {*}[at_mean_arrival core_clk] -min 0   $core_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 650 $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0   $core_outputs
+
+# ============================================================================
+# Scan interface, east edge
+# ============================================================================
+
+# Each scan output follows the last flop of its chain, so outside shift it
+# is timed as an ordinary output of that flop's clock.
+set_output_delay {*}[at_mean_arrival lane_rclk] -max 650 [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival lane_rclk] -min 0   [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival core_clk]  -max 650 [get_ports {scan_out[1]}]
+set_output_delay {*}[at_mean_arrival core_clk]  -min 0   [get_ports {scan_out[1]}]
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+# Gray pointers and the lock flag end on the first stage of a two-flop
+# synchronizer. The bound keeps each pointer bit within 500 ps of its launch
+# flop, and the synchronizer absorbs the rest, so hold is not checked.
+set sync_first [get_pins -hierarchical */stage1*/D -filter "full_name !~ *reset_sync*"]
+set_max_delay 500 -ignore_clock_latency -to $sync_first
+# Same synchronizer inputs, hold side.
+set_false_path -hold -to $sync_first
+
+# An elastic buffer entry is read only after its write pointer has passed
+# the synchronizer, so the entry has been stable for two core cycles.
+set buffer_entries [get_pins elastic_buffer.g_entry*.stored*/CLK]
+set buffer_read    [get_pins elastic_buffer.read_data*/D]
+set_max_delay 500 -ignore_clock_latency -from $buffer_entries -to $buffer_read
+# Same qualified read data, hold side.
+set_false_path -hold -from $buffer_entries -to $buffer_read
+
+# The core reset also clears the write side of the elastic buffer through a
+# reset synchronizer on the lane clock.
+set lane_side_reset [get_pins core_to_lane_reset_sync/*/RESETN]
+set_max_delay 500 -ignore_clock_latency -from [get_ports core_rst_n] -to $lane_side_reset
+# Same reset crossing, removal side.
+set_false_path -hold -from [get_ports core_rst_n] -to $lane_side_reset

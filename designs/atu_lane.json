@@ -1,0 +1,105 @@
+{
+  "top": "atu_lane",
+  "files": [
+    "rtl/common/atu_clock_gate.sv",
+    "rtl/common/atu_clock_mux.sv",
+    "rtl/common/atu_reset_sync.sv",
+    "rtl/common/atu_sync2.sv",
+    "rtl/lane/atu_lane.sv",
+    "rtl/lane/atu_lane_aligner.sv",
+    "rtl/lane/atu_lane_counters.sv",
+    "rtl/lane/atu_lane_descrambler.sv",
+    "rtl/lane/atu_lane_deskew_fifo.sv",
+    "rtl/lane/atu_lane_elastic_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "lane_rclk",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "lane_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "core_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "atu_tb",
+    "files": [
+      "rtl/top/atu.sv",
+      "rtl/top/atu_config.sv",
+      "rtl/top/atu_deskew_control.sv",
+      "rtl/top/atu_east.sv",
+      "rtl/top/atu_entry_ram.sv",
+      "rtl/top/atu_flit_buffer.sv",
+      "rtl/top/atu_flit_crc.sv",
+      "rtl/top/atu_flit_sequence.sv",
+      "rtl/top/atu_front.sv",
+      "rtl/top/atu_host_credit.sv",
+      "rtl/top/atu_install.sv",
+      "rtl/top/atu_lookup.sv",
+      "rtl/top/atu_merge.sv",
+      "rtl/top/atu_replay_queue.sv",
+      "rtl/top/atu_replay_ram.sv",
+      "rtl/top/atu_status.sv",
+      "rtl/top/atu_sweep.sv",
+      "rtl/top/atu_tag_ram.sv",
+      "rtl/top/atu_walk_table.sv",
+      "rtl/top/atu_xlate.sv",
+      "rtl/macro/fakeram7_256x32.sv",
+      "rtl/macro/fakeram_256x64.sv",
+      "rtl/macro/fakeregfile_64x64.sv",
+      "tb/atu_tb_pkg.sv",
+      "tb/atu_ref_model_pkg.sv",
+      "tb/atu_tb_lane_tx.sv",
+      "tb/atu_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane_0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/atu_lane/config.mk",
+    "sdc": [
+      "constraints/atu_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

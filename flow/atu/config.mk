@@ -1,0 +1,37 @@
+# ============================================================================
+# config.mk: top level flow settings
+# ============================================================================
+
+export DESIGN_NAME = atu
+include $(dir $(DESIGN_CONFIG))../lib/orfs.mk
+
+# The partition comes in as a hardened block, so its RTL stays out.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+
+LANE_VIEWS = $(PROJECT_ROOT)/build/flow/atu_lane/results/asap7/atu_lane/base
+RAMS       = fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
+RAM_LIBS   = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+export ADDITIONAL_LEFS = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lef/$(ram).lef) \
+                         $(LANE_VIEWS)/atu_lane.lef
+export ADDITIONAL_LIBS = $(RAM_LIBS) $(LANE_VIEWS)/atu_lane_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(LANE_VIEWS)/atu_lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(LANE_VIEWS)/atu_lane_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# The register file's shipped model has the wrong ports; the kit's view
+# stands as a black box.
+export SYNTH_BLACKBOXES = $(RAMS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# floorplan.tcl sets the outline from the partition's size.
+export CORE_UTILIZATION  = 40
+export CORE_ASPECT_RATIO = 0.5
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+export PLACE_DENSITY     = 0.55

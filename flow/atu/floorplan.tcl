@@ -1,0 +1,191 @@
+# ============================================================================
+# floorplan.tcl: top level outline, macros, pins and power grid
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Instances of a master, in the dictionary order of their names
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    set sorted {}
+    foreach pair [lsort -dictionary -index 0 $found] {
+        lappend sorted [lindex $pair 1]
+    }
+    return $sorted
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The eight partitions stack in one column with 2.16 um (eight rows) of
+# plain channel between them. The die is twice as wide as it is tall, and
+# a row and a half of edge keeps the outer rails on the die.
+set row_height 0.27
+set site_width 0.054
+set lane       [$db findMaster atu_lane]
+set lane_width  [um [$lane getWidth]]
+set lane_height [um [$lane getHeight]]
+set channel     [expr {8 * $row_height}]
+set edge        [expr {4 * $row_height}]
+set strip       [expr {round(5.0 / $site_width) * $site_width}]
+
+set height [expr {8 * $lane_height + 7 * $channel + 2 * $edge}]
+set width  [expr {round(2 * $height / (2 * $site_width)) * 2 * $site_width}]
+utl::info FLW 911 [format "Top outline %.3f x %.3f um, partitions %.3f x %.3f um." $width $height $lane_width $lane_height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $edge $edge [expr {$width - $edge}] [expr {$height - $edge}]] \
+    -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# Lane 0 at the south, lane 7 at the north, behind the west strip
+set lane_x [expr {$edge + $strip}]
+set lane_y {}
+set i 0
+foreach inst [instances_of atu_lane] {
+    set y [expr {$edge + $i * ($lane_height + $channel)}]
+    place_macro -macro_name [$inst getName] -location [list $lane_x $y] -orientation R0
+    lappend lane_y $y
+    incr i
+}
+set region_x [expr {$lane_x + $lane_width + $channel}]
+
+# ============================================================================
+# Cache macros
+# ============================================================================
+
+# Two rows of two way pairs against the north edge. The tag macro is
+# mirrored so that its pins face the entry macro's across an 8 um channel
+# for the read flops, the compare and the hold buffers.
+set tags    [instances_of fakeram7_256x32]
+set entries [instances_of fakeram_256x64]
+set pair_channel 8.1
+set tag_width    [um [[[lindex $tags 0] getMaster] getWidth]]
+set entry_width  [um [[[lindex $entries 0] getMaster] getWidth]]
+set ram_height   [um [[[lindex $entries 0] getMaster] getHeight]]
+set pair_width   [expr {$tag_width + $pair_channel + $entry_width}]
+set cache_x      [expr {$width - $edge - 6.0 - 2 * $pair_width}]
+
+for {set way 0} {$way < 4} {incr way} {
+    set x [expr {$cache_x + ($way % 2) * $pair_width}]
+    set y [expr {$height - $edge - (1 + $way / 2) * $ram_height}]
+    place_macro -macro_name [[lindex $tags $way] getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [[lindex $entries $way] getName] \
+        -location [list [expr {$x + $tag_width + $pair_channel}] $y] -orientation R0
+}
+
+# ============================================================================
+# Replay macros
+# ============================================================================
+
+# Mirrored pairs against the south edge, pins facing across a 5 um channel
+set replay        [instances_of fakeregfile_64x64]
+set replay_width  [um [[[lindex $replay 0] getMaster] getWidth]]
+set replay_channel 5.13
+set replay_x      [expr {$region_x + 3.0}]
+for {set k 0} {$k < [llength $replay]} {incr k 2} {
+    set x [expr {$replay_x + ($k / 2) * (2 * $replay_width + $replay_channel)}]
+    place_macro -macro_name [[lindex $replay $k] getName] -location [list $x $edge] -orientation MY
+    place_macro -macro_name [[lindex $replay [expr {$k + 1}]] getName] \
+        -location [list [expr {$x + $replay_width + $replay_channel}] $edge] -orientation R0
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc bus {name from to} {
+    set bits {}
+    for {set i $from} {$i <= $to} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+# West: each lane's pins beside its own partition, clock in the middle
+for {set i 0} {$i < 8} {incr i} {
+    set data [bus lane_data [expr {64 * $i}] [expr {64 * $i + 63}]]
+    set pins [concat "lane_rst_n\[$i\]" "lane_valid\[$i\]" [lrange $data 0 31] \
+                  "lane_rclk\[$i\]" [lrange $data 32 63]]
+    set y [lindex $lane_y $i]
+    set_io_pin_constraint -pin_names $pins -region left:$y-[expr {$y + $lane_height}] -group -order
+}
+set top_lane [lindex $lane_y 7]
+set_io_pin_constraint -pin_names [bus host_credit 0 15] \
+    -region left:[expr {$top_lane + $lane_height}]-[expr {$height - $edge}]
+
+# East: put packets
+set_io_pin_constraint -pin_names [concat put_valid put_credit [bus put_header 0 95] [bus put_line 0 511]] \
+    -region right:*
+
+# North: walk interface west of the cache macros, core clock and reset
+set walk [concat walk_req_valid walk_req_ready walk_rsp_valid walk_rsp_ready \
+              [bus walk_req 0 63] [bus walk_rsp 0 127]]
+set_io_pin_constraint -pin_names [concat core_clk core_rst_n $walk] -region top:$region_x-$cache_x
+
+# South: scan, below the east end of the partition column, reached on M7
+set scan [concat scan_clk scan_mode scan_en [bus scan_in 0 23] [bus scan_out 0 23]]
+set_io_pin_constraint -pin_names $scan -region bottom:[expr {$region_x - 20.0}]-$replay_x
+
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.096
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x 0.54 -halo_width_y 0.54
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, M7 straps over everything, M8 and M9 for power
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# pdngen's own M8 to M9 vias break the via spacing rule.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions' M6 pins join the M7 straps. pdngen's own M6 to M7 vias
+# stand 34 nm apart, under the deck's 45 nm.
+define_pdn_grid -name lanes -macro -cells atu_lane -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# The SRAMs' M4 pins reach M7 through M5 and M6 straps of their own.
+define_pdn_grid -name rams -macro -cells {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} \
+    -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid rams -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.54
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+pdngen

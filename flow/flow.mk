@@ -1,0 +1,129 @@
+# ============================================================================
+# flow.mk: physical design targets for both levels
+# ============================================================================
+
+FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD_FLOW := $(FLOW_ROOT)/build/flow
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 4
+
+# The platform sets its own list over any in a design file, so it goes on
+# the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+       WORK_HOME=$(BUILD_FLOW)/$(1) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE)'
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage runs again when the content of its inputs, the stamp of the stage
+# before it or the tools change. File dates are not looked at, so a fresh
+# checkout rebuilds nothing that it already has.
+# $(call stage,BLOCK,STAGE,INPUTS,EARLIER STAGES,ORFS TARGETS[,EXTRA COMMAND])
+# Earlier stages are named BLOCK/STAGE.
+define stage
+	@stamps=$(BUILD_FLOW)/$(1)/stamps; mkdir -p $$stamps; \
+	digest=$$(cd $(FLOW_ROOT) && { sha256sum $(sort $(3)); \
+	          $(foreach earlier,$(4),cat $(BUILD_FLOW)/$(dir $(earlier))stamps/$(notdir $(earlier)).sha;) \
+	          echo '$(DONT_USE)'; \
+	          openroad -version; yosys -V; } | sha256sum | cut -c1-64); \
+	if [ "$$digest" = "$$(cat $$stamps/$(2).sha 2>/dev/null)" ]; then \
+	    echo "$(1) $(2): inputs unchanged"; \
+	else \
+	    rm -f $$stamps/$(2).sha; start=$$(date +%s); \
+	    $(call orfs,$(1)) $(5) $(if $(6),&& $(6)) || exit 1; \
+	    echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_FLOW)/$(1)/times.txt; \
+	    echo $$digest > $$stamps/$(2).sha; \
+	fi
+endef
+
+check = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/$(2).tcl RUN_LOG_NAME_STEM=$(3)
+
+# Layout picture, about 1200 pixels wide
+# $(call image,BLOCK,HEIGHT IN PIXELS,EXTRA LEF FILES)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+image = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
+            DEF_FILE=$(BUILD_FLOW)/$(1)/$(1).def && \
+        LEF_FILES="$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(3)" \
+        DEF_FILE=$(BUILD_FLOW)/$(1)/$(1).def IMAGE_FILE=$(BUILD_FLOW)/$(1)/$(1).png \
+        IMAGE_WIDTH=1200 IMAGE_HEIGHT=$(2) klayout -b -r $(FLOW_ROOT)/flow/lib/image.py
+
+LIB_INPUTS   := flow/lib/orfs.mk
+SYNTH_INPUTS  = $(LIB_INPUTS) flow/lib/synth.tcl flow/lib/clock_gate_map.v \
+                flow/lib/scan.tcl flow/lib/scan_replace.tcl \
+                flow/$(1)/config.mk constraints/$(1)_func.sdc
+PLAN_INPUTS   = $(LIB_INPUTS) flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl \
+                flow/lib/done.tcl
+PLACE_INPUTS  = $(LIB_INPUTS) flow/$(1)/setup.tcl flow/lib/scan.tcl \
+                flow/lib/scan_stitch.tcl flow/lib/check_place.tcl flow/lib/check_legal.tcl
+CLOCK_INPUTS  = $(LIB_INPUTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+                flow/$(1)/eco.tcl constraints/$(1)_func.sdc
+VIEW_INPUTS   = $(LIB_INPUTS) flow/lib/views.tcl constraints/$(1)_func.sdc
+
+PLACE_STEPS  := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+LEGAL_STEPS  := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ============================================================================
+# Lane partition
+# ============================================================================
+
+LANE_RTL := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
+
+.PHONY: synth-lane floorplan-lane place-lane cts-lane views-lane image-lane
+
+synth-lane:
+	$(call stage,atu_lane,synth,$(LANE_RTL) $(call SYNTH_INPUTS,atu_lane),,do-yosys-canonicalize do-yosys do-1_synth,\
+	    $(call check,atu_lane,scan_replace,1_3_scan))
+
+floorplan-lane: synth-lane
+	$(call stage,atu_lane,floorplan,$(call PLAN_INPUTS,atu_lane),atu_lane/synth,do-floorplan)
+
+place-lane: floorplan-lane
+	$(call stage,atu_lane,place,$(call PLACE_INPUTS,atu_lane),atu_lane/floorplan,$(PLACE_STEPS),\
+	    $(call check,atu_lane,check_place,3_3_check) && \
+	    $(call orfs,atu_lane) $(LEGAL_STEPS) && \
+	    $(call check,atu_lane,check_legal,3_5_check))
+
+cts-lane: place-lane
+	$(call stage,atu_lane,cts,$(call CLOCK_INPUTS,atu_lane),atu_lane/place,do-cts)
+
+views-lane: place-lane
+	$(call stage,atu_lane,views,$(call VIEW_INPUTS,atu_lane),atu_lane/place,\
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow,\
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast)
+
+image-lane: place-lane
+	$(call image,atu_lane,160)
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+
+.PHONY: synth-top floorplan-top place-top cts-top image-top
+
+synth-top: views-lane
+	$(call stage,atu,synth,$(TOP_RTL) $(call SYNTH_INPUTS,atu),atu_lane/views,do-yosys-canonicalize do-yosys do-1_synth,\
+	    $(call check,atu,scan_replace,1_3_scan))
+
+floorplan-top: synth-top
+	$(call stage,atu,floorplan,$(call PLAN_INPUTS,atu),atu/synth,do-floorplan)
+
+place-top: floorplan-top
+	$(call stage,atu,place,$(call PLACE_INPUTS,atu),atu/floorplan,$(PLACE_STEPS),\
+	    $(call check,atu,check_place,3_3_check) && \
+	    $(call orfs,atu) $(LEGAL_STEPS) && \
+	    $(call check,atu,check_legal,3_5_check))
+
+cts-top: place-top
+	$(call stage,atu,cts,$(call CLOCK_INPUTS,atu),atu/place,do-cts)
+
+image-top: place-top
+	$(call image,atu,620,$(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef \
+	    $(KIT_LEF)/fakeregfile_64x64.lef $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base/atu_lane.lef)

@@ -1,0 +1,72 @@
+#!/bin/bash
+# ============================================================================
+# ci.sh: checks run on every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+THREADS=${THREADS:-4}
+
+# Each step runs in the background with its own log; the summary counts
+# a step as passed only on exit status 0.
+declare -A pids
+step() {
+    local name=$1
+    shift
+    ( "$@" ) > build/ci/$name.log 2>&1 &
+    pids[$name]=$!
+}
+
+# ============================================================================
+# Bench and RTL checks
+# ============================================================================
+
+step bench_atu      signoff run signoff/atu.toml --only lock,design,bench -j $THREADS --out build/signoff/ci_bench_atu
+step bench_atu_lane signoff run signoff/atu_lane.toml --only lock,design,bench -j $THREADS --out build/signoff/ci_bench_atu_lane
+
+# ============================================================================
+# Partition flow to global placement, and the top's synthesis
+# ============================================================================
+
+lane_flow() {
+    make place-lane NUM_CORES=$THREADS &&
+    signoff run signoff/atu_lane.toml --early build/flow/atu_lane/results/asap7/atu_lane/base/3_place.odb \
+        -j $THREADS --out build/signoff/ci_early_atu_lane &&
+    BLOCK=atu_lane openroad -exit -no_init scripts/check_floorplan.tcl &&
+    openroad -exit -no_init tests/faults/misplace_pin.tcl &&
+    if BLOCK=atu_lane PLACED_DB=build/faults/atu_lane_misplaced_pin.odb \
+           openroad -exit -no_init scripts/check_floorplan.tcl; then
+        echo "check_floorplan.tcl passed a misplaced pin"
+        false
+    else
+        echo "check_floorplan.tcl rejected the misplaced pin, as it must"
+    fi
+}
+step lane_flow lane_flow
+
+top_early() {
+    make synth-top NUM_CORES=$THREADS &&
+    signoff run signoff/atu.toml --early build/flow/atu/results/asap7/atu/base/1_synth.v \
+        -j $THREADS --out build/signoff/ci_early_atu
+}
+step top_early top_early
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+passed=0
+failed=0
+for name in bench_atu bench_atu_lane lane_flow top_early; do
+    if wait ${pids[$name]}; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (build/ci/$name.log)"
+        tail -30 build/ci/$name.log
+        failed=$((failed + 1))
+    fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

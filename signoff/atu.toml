@@ -1,0 +1,32 @@
+# ============================================================================
+# atu.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/atu.limits.toml"
+design  = "designs/atu.json"
+
+[files]
+synth = "build/flow/atu/results/asap7/atu/base/1_synth.v"
+odb   = "build/flow/atu/results/asap7/atu/base/6_final.odb"
+gds   = "build/flow/atu/results/asap7/atu/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/atu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/atu_shift.sdc"]
+
+# Macro models
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macro/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macro/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]

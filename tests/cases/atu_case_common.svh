@@ -1,0 +1,116 @@
+// ============================================================================
+// atu_case_common.svh: link setup, bring-up and end-of-run checks
+// ============================================================================
+
+// ============================================================================
+// Lane timing at the full skew tolerance
+// ============================================================================
+// Delays count whole words, one more when a bit offset splits the word, and
+// the lane phase. The lane with the earliest phase is 24 words late and the
+// one with the latest phase is on time, so no pair of lanes is more than 24
+// words apart at the pins.
+task automatic configure_link();
+    int    late_lane;
+    int    early_lane;
+    int    delay_words;
+    real   period;
+
+    lane_period_ps = (seed % 2 == 1) ? 999.7 : 1000.0;
+    period         = lane_period_ps;
+    core_phase_ps  = real'(random_range(0, 800));
+    stream_start   = BLOCK_WORDS - STREAM_LEAD;
+    rows_made      = stream_start;
+
+    for (int l = 0; l < LANES; l++) begin
+        lane_phase_ps[l]   = real'(random_range(5, int'(period) - 5));
+        lane_bit_offset[l] = random_range(0, 63);
+    end
+
+    late_lane  = 0;
+    early_lane = 0;
+    for (int l = 1; l < LANES; l++) begin
+        if (lane_phase_ps[l] < lane_phase_ps[late_lane]) late_lane = l;
+        if (lane_phase_ps[l] > lane_phase_ps[early_lane]) early_lane = l;
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+        if (l == late_lane) delay_words = MAX_SKEW_WORDS;
+        else if (l == early_lane) delay_words = 0;
+        else delay_words = random_range(0, MAX_SKEW_WORDS - 1);
+        if (delay_words == 0) lane_bit_offset[l] = 0;
+        lane_skew[l] = delay_words - ((lane_bit_offset[l] != 0) ? 1 : 0);
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+        $display("lane %0d: skew %0d words, bit offset %0d, phase %0.0f ps", l, lane_skew[l],
+                 lane_bit_offset[l], lane_phase_ps[l]);
+    end
+endtask
+
+// ============================================================================
+// Bring-up
+// ============================================================================
+task automatic bring_up();
+    #(30.0);
+    lane_rst_n = 8'hFF;
+    #(1.3);
+    core_rst_n = 1'b1;
+    wait_running();
+    $display("[%0t] host running from flit %0d", $time, flit_count);
+endtask
+
+// ============================================================================
+// End of run
+// ============================================================================
+task automatic finish_run();
+    east_mode = EAST_FULL;
+    walk_held.delete();
+    hold_fence = 1'b0;
+    walk_delays(4, 30);
+    status(1'b1);
+    drain();
+    wait_cycles(50);
+
+    model.final_check();
+    if (host_returned != host_spent) begin
+        bench_error($sformatf("host slots: %0d spent, %0d returned", host_spent, host_returned));
+    end
+    if (host_owned() != HOST_SLOTS) begin
+        bench_error($sformatf("host owns %0d slots after draining, expected %0d", host_owned(), HOST_SLOTS));
+    end
+    if (walks.size() != 0 || presenting) begin
+        bench_error($sformatf("%0d walk responses still waiting at the end", walks.size()));
+    end
+
+    $display("[%0t] %0d stores delivered, %0d dropped, %0d lost, %0d status puts, %0d walks, %0d flits",
+             $time, model.delivered, model.dropped, model.lost, status_puts, walk_requests, flit_count);
+    if (bench_errors == 0) begin
+        $display("BENCH PASS");
+    end else begin
+        $display("BENCH FAIL (%0d errors)", bench_errors);
+    end
+    $finish;
+endtask
+
+// ============================================================================
+// Helpers
+// ============================================================================
+// Page with the given set index and tag bits
+function automatic longint page_in_set(input int set_index, input int tag);
+    return (longint'(tag) << 8) | longint'(set_index & 8'hFF);
+endfunction
+
+// One store to each page, one flit each, then wait for every walk to finish
+task automatic warm_pages(input int windows [$], input longint pages [$]);
+    foreach (pages[i]) begin
+        store(windows[i], pages[i]);
+    end
+    drain();
+endtask
+
+// A sweep takes up to 256 free macro cycles, so a step that counts walks
+// after an invalidate waits for it to end first.
+task automatic settle();
+    drain();
+    wait_cycles(600);
+endtask

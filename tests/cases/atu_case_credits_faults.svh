@@ -1,0 +1,104 @@
+// ============================================================================
+// atu_case_credits_faults.svh: walk faults, permission drops, credit limits
+// ============================================================================
+
+// Withholds east credits and uses up the grants that the fabric has banked
+task automatic exhaust_east(input int window, input longint pages [$]);
+    int pick;
+    east_mode = EAST_NONE;
+    wait_cycles(2);
+    while (east_beats < east_grants) begin
+        if (ops.size() < 3) begin
+            pick = random_range(0, pages.size() - 1);
+            store(window, pages[pick]);
+        end
+        @(posedge core_clk);
+    end
+endtask
+
+task automatic test_credits_faults();
+    int     windows [$];
+    longint pages [$];
+    longint warm [6];
+    longint faulting [2];
+    longint readonly;
+    longint beats;
+    int     waited;
+
+    walk_delays(10, 40);
+    for (int k = 0; k < 6; k++) begin
+        warm[k] = page_in_set(30 + k, random_range(0, 4095));
+        windows.push_back(92);
+        pages.push_back(warm[k]);
+    end
+    warm_pages(windows, pages);
+
+    // ========================================================================
+    // Walk faults and permission drops, counted exactly
+    // ========================================================================
+    faulting[0] = page_in_set(50, 1);
+    faulting[1] = page_in_set(51, 1);
+    readonly    = page_in_set(52, 1);
+    remap(90, faulting[0], fresh_translation(1'b1, 1'b0));
+    remap(90, faulting[1], fresh_translation(1'b1, 1'b1));
+    remap(91, readonly, fresh_translation(1'b0, 1'b0));
+    for (int n = 0; n < 4; n++) begin
+        store(90, faulting[0]);
+        store(92, warm[n]);
+    end
+    store(90, faulting[1]);
+    store(90, faulting[1]);
+    store(91, readonly);
+    store(92, warm[4]);
+    store(91, readonly);
+    drain();
+    store(91, readonly);
+    store(90, faulting[0]);
+    store(92, warm[5]);
+    status(1'b1);
+
+    // ========================================================================
+    // East credits withheld: the host runs out of slots
+    // ========================================================================
+    exhaust_east(92, pages);
+    for (int n = 0; n < 3 * 40; n++) store(92, warm[n % 6]);
+    waited = 0;
+    while (host_owned() >= 3 && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+    end
+    beats = east_beats;
+    wait_cycles(300);
+    if (host_owned() >= 3) bench_error("host slots not exhausted with east credits withheld");
+    if (east_beats != beats) bench_error("put beats sent with no credit granted");
+    east_mode = EAST_FULL;
+    drain();
+
+    // ========================================================================
+    // Status flits while east credits are withheld
+    // ========================================================================
+    exhaust_east(92, pages);
+    for (int n = 0; n < 40; n++) begin
+        status(1'b0);
+        if (n % 3 == 0) store(92, warm[n % 6]);
+    end
+    waited = 0;
+    while (host_owned() >= 3 && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+    end
+    wait_cycles(300);
+    east_mode = EAST_FULL;
+    drain();
+
+    // ========================================================================
+    // Sparse east credits
+    // ========================================================================
+    east_mode    = EAST_RANDOM;
+    east_percent = 15;
+    for (int n = 0; n < 3 * 60; n++) store(92, warm[n % 6]);
+    status(1'b0);
+    for (int n = 0; n < 6; n++) store(90, faulting[n % 2]);
+    drain();
+    east_mode = EAST_FULL;
+endtask

@@ -1,0 +1,90 @@
+// ============================================================================
+// atu_case_miss_replay.svh: misses, walks, replay and entry reuse
+// ============================================================================
+
+task automatic test_miss_replay();
+    int     windows [$];
+    longint pages [$];
+    longint stream_pages [4];
+    longint rotation_pages [12];
+    longint background [8];
+    longint first;
+    int     walks_before;
+    int     count;
+    real    lane_cycles;
+    real    rate;
+
+    // ========================================================================
+    // One window streams from a cold page, and its queue drains
+    // ========================================================================
+    walk_delays(150, 150);
+    for (int k = 0; k < 4; k++) stream_pages[k] = page_in_set(16 + k, random_range(0, 4095));
+    mark(2);
+    for (int n = 0; n < 3 * 480; n++) store(5, stream_pages[n % 4]);
+    while (!mark_flit.exists(2)) @(posedge core_clk);
+
+    // Measure one block once the queue has had 200 flits to drain
+    first = mark_flit[2] + 200;
+    measure_first_flit = first;
+    measure_last_flit  = first + FLITS_PER_BLOCK;
+    drain();
+    if (measure_last_ps == 0) begin
+        bench_error("miss_replay: the measured flits never left");
+    end else begin
+        lane_cycles = real'(measure_last_ps - measure_first_ps) / lane_period_ps;
+        rate = 100.0 * real'(3 * FLITS_PER_BLOCK) / (0.75 * lane_cycles);
+        $display("miss_replay: rate after the miss %0.2f%%", rate);
+        if (rate < 99.5) bench_error($sformatf("rate did not recover after the miss: %0.2f%%", rate));
+    end
+    measure_first_flit = -1;
+    measure_last_ps    = 0;
+
+    // ========================================================================
+    // Twelve windows in rotation from a cold cache
+    // ========================================================================
+    flush();
+    drain();
+    walk_delays(20, 300);
+    walks_before = model.walk_log.size();
+    for (int w = 0; w < 12; w++) rotation_pages[w] = page_in_set(40 + w, random_range(0, 4095));
+    for (int n = 0; n < 16; n++) begin
+        for (int w = 0; w < 12; w++) store(100 + w, rotation_pages[w]);
+    end
+    drain();
+    count = 0;
+    for (int w = 0; w < 12; w++) begin
+        expect_walks(100 + w, rotation_pages[w], 1, 16, 0, "rotation");
+        count += model.walks_of(8'(100 + w), 27'(rotation_pages[w]));
+    end
+    expect_walk_total(count, count, walks_before, "rotation, walks of other pages");
+
+    // ========================================================================
+    // Entry reuse while lookups hold the macros
+    // ========================================================================
+    // A response lands while three lookups a flit keep the macros busy and
+    // its store leaves at once. A second miss follows at a range of
+    // distances, and both pages are read back through the cache.
+    walk_delays(4, 30);
+    for (int k = 0; k < 8; k++) begin
+        background[k] = page_in_set(80 + k, random_range(0, 4095));
+        windows.push_back(20);
+        pages.push_back(background[k]);
+    end
+    warm_pages(windows, pages);
+    walk_delays(1, 1);
+    for (int distance = 0; distance < 8; distance++) begin
+        store(30, page_in_set(100 + distance, distance));
+        for (int n = 0; n < 3 * distance + 2; n++) store(20, background[n % 8]);
+        store(31, page_in_set(120 + distance, distance));
+        for (int n = 0; n < 24; n++) store(20, background[n % 8]);
+        store(30, page_in_set(100 + distance, distance));
+        store(31, page_in_set(120 + distance, distance));
+        for (int n = 0; n < 6; n++) store(20, background[n % 8]);
+    end
+    drain();
+    for (int distance = 0; distance < 8; distance++) begin
+        store(30, page_in_set(100 + distance, distance));
+        store(31, page_in_set(120 + distance, distance));
+    end
+    drain();
+endtask
