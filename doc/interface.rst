@@ -393,11 +393,18 @@ dropped and counted, which only a host that breaks the slot rule can cause.
 
 An invalidate of window W applies at its place in the stream. It sets W's
 pending bit, marks every walk of W stale, and kills every lookup of W in
-flight. While W's pending bit is set, every lookup of W misses. A sweep
-reads every set in the free macro cycles and clears the valid bit of every
-way whose window is pending at the start of the sweep. At the end of a
-sweep, the pending bits that were set at its start are cleared. A window
-invalidated during a sweep stays pending until the next sweep ends.
+flight, including finished lookups whose stores have not issued. While W's
+pending bit is set, every lookup of W misses. A sweep starts when any
+pending bit is set and no sweep runs. At its start the pending bits move
+into the sweep's own set. The sweep reads every set in the free macro
+cycles and clears the valid bit of every way whose window is in its set. A
+lookup of a window that is pending or in the sweep's set misses. An
+invalidate during a sweep sets its window's pending bit again, even when
+the window is in the sweep's set, so that window is swept once more. The
+end of a sweep clears only the sweep's own set.
+
+An install checks its walk's stale bit again in the cycle of its write,
+and is abandoned if the walk turned stale at any time before.
 
 A flush, and a lost flush, clears all 1,024 valid bits and every pending
 bit in one cycle, ends any sweep, marks every walk stale and kills every
@@ -405,8 +412,11 @@ lookup in flight.
 
 Stores that follow an invalidate in the stream never use a translation
 cached or requested before it. Stores that precede it may use a
-translation from before or after it. A status put sent after an invalidate
-is the host's fence for it.
+translation from before or after it. The host must change a translation in
+its tables before it sends the invalidate, because a store sent between
+the invalidate and the change can walk and install the old translation
+again. A status put sent after an invalidate is then the host's fence for
+it: no later put reaches the old remote page.
 
 5.5 Walks after a core reset
 ----------------------------
@@ -414,7 +424,8 @@ is the host's fence for it.
 After a core reset the block first sends a fence request. It accepts and
 discards every walk response until the fence's answer arrives, and sends no
 other walk request before that. This removes responses to requests made
-before the reset.
+before the reset. A response for an entry with no walk outstanding, or a
+fence answer outside this wait, is accepted and ignored.
 
 5.6 Outcomes where requests meet
 --------------------------------

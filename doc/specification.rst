@@ -317,3 +317,165 @@ of 7 cycles until its stream pauses for a cycle, at the full rate.
 
 East credits are counted in a register, so a ``put_credit`` pulse can be
 used two cycles after it arrives.
+
+6 Memories
+==========
+
+The 18 SRAMs are the kit's fakeram macros, each behind a wrapper, and all
+are clocked by the core clock. They are listed below.
+
+====================  =========================  =====  ==============  ==================
+Use                   Macro                      Count  Size (um)       Wrapper
+====================  =========================  =====  ==============  ==================
+cache tags            ``fakeram7_256x32``        4      8.36 x 42.0     ``atu_tag_ram``
+cache entries         ``fakeram_256x64``         4      16.72 x 42.0    ``atu_entry_ram``
+replay lines          ``fakeregfile_64x64``      8      8.36 x 28.0     ``atu_replay_ram``
+replay headers        ``fakeregfile_64x64``      2      8.36 x 28.0     ``atu_replay_ram``
+====================  =========================  =====  ==============  ==================
+
+A tag word holds the window in bits [26:19] and page bits [26:8] in bits
+[18:0], with bits [31:27] zero. An entry word holds the node in bits
+[11:0], the remote key in [35:12], the remote page in [62:36] and the
+write permission in bit 63. Both register-file clocks are tied to the core
+clock, and their write masks to all ones.
+
+The project writes its own models of the three macros with a plain
+overwrite, because the kit's models OR new data into the old word and the
+register file's model has the wrong ports. In the models a read returns the
+old word, and the read data holds while the macro is not enabled. The
+design uses read data only in the cycle after a read. The macros have only
+a typical timing view, so their arcs carry a 10% derate, and figures that
+rest on them are estimates.
+
+8 Protocol models
+=================
+
+The translation, walk and replay rules were model-checked in Murphi before
+their RTL was written. ``make model`` builds both models with rumur and
+runs each on four threads, and fails on an error, a deadlock or a run of
+over ten minutes.
+
+8.1 Results
+-----------
+
+The sizes checked and the outcomes are listed below. The host may stop
+sending at any point, after which every path must empty the replay queue,
+so a state that can no longer change with stores still queued is reported
+as a deadlock.
+
+===============  ========================================================  ===========  ======  =========
+Model            Size                                                      States       Time    Verdict
+===============  ========================================================  ===========  ======  =========
+message model    2 windows of 1 page, 2 ways, 2 walk entries (one kept     29,611,816   229 s   no error
+                 for the head), queue of 2, 4 host slots, 0 or 1 east
+                 credit, 1 flit on the link, 1 core reset
+pipeline model   2 windows of 1 page, 2 ways, 2 walk entries, queue of 2,  2,141,724    102 s   no error
+                 0 or 1 east credit, 2 store slots a flit, a row or a
+                 bubble each cycle
+===============  ========================================================  ===========  ======  =========
+
+The message model checks that every store put carries a translation valid
+for it, that stores of a window leave in stream order, that a walk entry
+serves one page at a time and is never reused while a store waits on it or
+its install is pending, and that every host slot returns exactly once. The
+pipeline model checks the same properties cycle by cycle, with the three
+lookup stages, the kill bits, the installs and sweep reads in free macro
+cycles, the fixed issue cycles and the drain on free east beats.
+
+Larger sizes did not finish within five minutes: two pages a window with
+three walk entries, a queue of three and two credits passed 90 million
+states in ten minutes. Both models therefore leave out a second page in a
+window, and so every LRU eviction, more than one shared walk entry, more
+than one east credit, configuration flits and the cache enable, and all but
+one set (the sweep is a single read). The message model also leaves out
+write permission and store flits with more than one store. The pipeline
+model leaves out the third store slot, the core reset and fence, faults,
+status flits and slot returns, which the message model covers, and holds
+``walk_req_ready`` high.
+
+8.2 Findings
+------------
+
+Each deliberate fault below was planted in a copy of a model and caught in
+under a second. Each counterexample is a case of the bench.
+
+=================================  ==================================================  =======================
+Fault planted                      Counterexample                                      Rule
+=================================  ==================================================  =======================
+install of a stale walk            a flush applies after the response and before       the stale bit is read
+                                   the install's write, and a later store hits the     again at the install's
+                                   old translation                                     write
+fence dropped                      a response from before a core reset completes a     fence after reset
+                                   walk made after it
+joiner takes a stale walk          a store after an invalidate joins a walk whose      stale walks take no
+                                   install is still pending                            joiners
+pending bits cleared as written    a second invalidate of a window during its sweep    the sweep's own set,
+                                   records nothing, and the sweep's end clears the     and pending set again
+                                   window while a walk from before the second
+                                   invalidate is installed
+no kill bit                        a lost flush shown by a gap does not reach a        kill bits on every
+                                   finished lookup, which then issues as a hit         result not yet issued
+entry freed before its install     the last waiter leaves between the install's        free only after the
+                                   read and write, and the entry is reused             install
+=================================  ==================================================  =======================
+
+Writing the models settled these rules, which are now in the interface
+reference: the sweep keeps its own set of windows and an invalidate during
+a sweep sets the pending bit again; a lookup in flight includes a finished
+result whose store has not issued; a lost flush shown by a gap applies at
+the verdict of the flit that shows it, before its stores; the head leaves
+on any cycle in which no fresh store goes east; and the host changes a
+translation before it sends the invalidate.
+
+The last rule comes from a case that the models allow: a store sent after
+an invalidate but before the host changed its tables walks and installs the
+old translation, and later stores hit it until the next invalidate.
+
+9 Verification
+==============
+
+9.1 Bench
+---------
+
+The top-level bench is self-checking against a SystemVerilog reference
+model written from the interface reference. Eight lane transmitters run on
+independent clocks at one transmitter rate, each with its own phase, bit
+offset and word skew up to the tolerance. A host model builds flits, keeps
+its slot count and follows the start-flit rule. A walk responder answers in
+any order with set delays, can hold a response back and honours the fence.
+An east fabric grants, withholds or thins out credits. The model predicts
+every store put exactly, per window in stream order, every status put and
+its counters, and which walks may appear. Port protocol checks run in every
+run.
+
+The runs are listed below by their ``+test`` argument.
+
+=========================  ==================================================================
+Run                        Content
+=========================  ==================================================================
+workload                   sustained all-hit stores after a warm-up, at full skew
+                           tolerance; prints ``store_rate_pct`` and ``hit_latency_cycles``
+miss_replay                one streaming window started by a miss; twelve windows in
+                           rotation from a cold cache; entry reuse against busy macros
+invalidate                 invalidates racing walks, queued hits and back-to-back lookups;
+                           a response held across 300 invalidates; two windows invalidated
+                           during a sweep; one page installed twice during a sweep
+replace_config_status      six pages through one set; configuration writes; status puts;
+                           reserved flit types and unlisted registers
+link_errors                CRC errors, lost flits, a corrupted invalidate, BIP-8 and PRBS
+                           errors, ``lane_valid`` pauses
+lane_reset                 a lane reset in mid-traffic, traffic in the first cycle after it
+core_reset                 a core reset in mid-traffic with a full queue and a held walk;
+                           old idle flits before the start flit; a stale walk response;
+                           a reset released between two lanes' copies of one marker
+credits_faults             walk faults, permission drops, host and east credits exhausted
+=========================  ==================================================================
+
+Four more runs repeat workload, miss_replay, invalidate and core_reset
+with other seeds, which change the skews, bit offsets, phases and the
+lane period (999.7 ps or 1,000 ps).
+
+The bench cannot see the merge register, so the hit latency is measured
+from the lane pins and the minimum depth of the path from the pins to the
+merge register is subtracted. The figure is therefore an upper bound of
+the latency defined in section 3.3.

@@ -11,7 +11,7 @@
 
 const
   WINDOWS : 2;
-  PAGES   : 2;
+  PAGES   : 1;
   WAYS    : 2;
   ENTRIES : 2;
   QUEUE   : 2;
@@ -22,6 +22,13 @@ const
 -- The host owns QUEUE + 2 slots, as 64 slots stand against 64 queue entries.
 -- With fewer than three slots the host cannot send, so the queue can fill
 -- exactly, and at most one flit is on the link.
+
+-- The sizes are cut to finish within five minutes. Left out are a second
+-- page per window (two tags fit the two ways, so no way is ever evicted),
+-- more than one shared walk entry, more than one east credit, store flits
+-- with more than one store, config flits and the cache enable, and the
+-- read-only permission. A remap toggles a window between mapped and not
+-- mapped.
 
 type
   window_t : scalarset(WINDOWS);
@@ -118,6 +125,7 @@ var
 
   -- checking state
   live          : array [window_t] of order_t;
+  draining      : boolean;
 
 -- ============================================================================
 -- Checking state
@@ -222,6 +230,13 @@ begin
   end;
 end;
 
+procedure send_request(e : entry_t);
+begin
+  assert !host_request[e] "two requests outstanding for one entry";
+  host_request[e] := true;
+  walks[e].state := WALK_OUT;
+end;
+
 procedure start_walk(e : entry_t; w : window_t; p : page_t);
 begin
   assert walks[e].state = WALK_FREE "walk entry reused while busy";
@@ -233,6 +248,57 @@ begin
   walks[e].waiters := 1;
   walks[e].install := false;
   walks[e].old     := false;
+  if fence = FENCE_DONE then
+    send_request(e);
+  end;
+end;
+
+function oldest_waiting() : index_t;
+var
+  i    : index_t;
+  done : boolean;
+begin
+  done := false;
+  for k : index_t do
+    if !done & k < queue_count & queue[k].kind = QUEUED_WAIT then
+      i := k;
+      done := true;
+    end;
+  end;
+  return i;
+end;
+
+function free_shared_entry() : boolean;
+begin
+  return exists k : entry_t do k < ENTRIES - 1 & walks[k].state = WALK_FREE end;
+end;
+
+-- Entries below the last go to the oldest waiting store, as soon as one is
+-- free. The last entry goes only to the head, and takes no joiners.
+procedure grant_entries();
+var
+  i     : index_t;
+  found : boolean;
+  e     : entry_t;
+begin
+  while waiting_without_entry()
+        & (free_shared_entry()
+           | (queue[0].kind = QUEUED_WAIT & walks[ENTRIES - 1].state = WALK_FREE)) do
+    i := oldest_waiting();
+    found := false;
+    for k : entry_t do
+      if !found & k < ENTRIES - 1 & walks[k].state = WALK_FREE then
+        found := true;
+        e := k;
+      end;
+    end;
+    if !found then
+      e := ENTRIES - 1;
+    end;
+    start_walk(e, queue[i].store.window, queue[i].store.page);
+    queue[i].kind  := QUEUED_MISS;
+    queue[i].entry := e;
+  end;
 end;
 
 procedure clear_way(k : way_t);
@@ -394,7 +460,7 @@ end;
 
 function host_can_send() : boolean;
 begin
-  return host_slots >= 3 & !channel_full;
+  return host_slots >= 3 & !channel_full & !draining;
 end;
 
 procedure host_send(f : flit_t);
@@ -462,7 +528,7 @@ end;
 -- its window. A remap changes both pages of the window.
 ruleset w : window_t do
   rule "host remaps a window"
-    remap_allowed[w]
+    remap_allowed[w] & !draining
   ==>
   begin
     if table[w] = READ_WRITE then
@@ -529,6 +595,7 @@ begin
     return_slots(2);
     take_status();
   end;
+  grant_entries();
 end;
 
 -- Idle flits carry the next sequence number, so they show a gap once the
@@ -553,17 +620,6 @@ begin
   fence := FENCE_WAIT;
 end;
 
-ruleset e : entry_t do
-  rule "block sends a walk request"
-    fence = FENCE_DONE & walks[e].state = WALK_REQUEST
-  ==>
-  begin
-    assert !host_request[e] "two requests outstanding for one entry";
-    host_request[e] := true;
-    walks[e].state := WALK_OUT;
-  end;
-end;
-
 -- The answer to the fence follows every answer to the requests sent
 -- before it.
 rule "host answers the fence"
@@ -575,6 +631,12 @@ begin
     error "fence answer with no fence outstanding";
   end;
   fence := FENCE_DONE;
+  for e : entry_t do
+    if walks[e].state = WALK_REQUEST then
+      send_request(e);
+    end;
+  end;
+  grant_entries();
 end;
 
 procedure take_response(e : entry_t; before : boolean);
@@ -597,6 +659,7 @@ ruleset e : entry_t do
   begin
     host_request[e] := false;
     take_response(e, false);
+    grant_entries();
   end;
 
   -- responses to requests from before a core reset
@@ -608,6 +671,7 @@ ruleset e : entry_t do
     if fence = FENCE_DONE then
       take_response(e, true);
     end;
+    grant_entries();
   end;
 end;
 
@@ -653,60 +717,13 @@ ruleset e : entry_t do
       lru := 1 - way;
     end;
     free_walk_if_done(e);
+    grant_entries();
   end;
 end;
 
 -- ============================================================================
 -- Replay queue
 -- ============================================================================
-
-function oldest_waiting() : index_t;
-var
-  i    : index_t;
-  done : boolean;
-begin
-  done := false;
-  for k : index_t do
-    if !done & k < queue_count & queue[k].kind = QUEUED_WAIT then
-      i := k;
-      done := true;
-    end;
-  end;
-  return i;
-end;
-
-function free_shared_entry() : boolean;
-begin
-  return exists k : entry_t do k < ENTRIES - 1 & walks[k].state = WALK_FREE end;
-end;
-
--- Entries below the last go to the oldest waiting store. The last entry
--- goes only to the head, and takes no joiners.
-rule "oldest waiting store gets an entry"
-  waiting_without_entry()
-  & (free_shared_entry()
-     | (queue[0].kind = QUEUED_WAIT & walks[ENTRIES - 1].state = WALK_FREE))
-==>
-var
-  i     : index_t;
-  found : boolean;
-  e     : entry_t;
-begin
-  i := oldest_waiting();
-  found := false;
-  for k : entry_t do
-    if !found & k < ENTRIES - 1 & walks[k].state = WALK_FREE then
-      found := true;
-      e := k;
-    end;
-  end;
-  if !found then
-    e := ENTRIES - 1;
-  end;
-  start_walk(e, queue[i].store.window, queue[i].store.page);
-  queue[i].kind  := QUEUED_MISS;
-  queue[i].entry := e;
-end;
 
 function head_can_leave() : boolean;
 begin
@@ -755,6 +772,7 @@ begin
   if q.kind = QUEUED_MISS then
     free_walk_if_done(q.entry);
   end;
+  grant_entries();
 end;
 
 -- ============================================================================
@@ -820,7 +838,7 @@ end;
 -- rises, and flits still on the link are discarded before the start flit.
 -- Requests held by the host interface survive the reset.
 rule "core reset"
-  resets_left > 0
+  resets_left > 0 & !draining
 ==>
 begin
   resets_left := resets_left - 1;
@@ -858,6 +876,7 @@ begin
   host_fence := false;
   clear_block();
   fence := FENCE_DONE;
+  draining := false;
 end;
 
 -- credit conservation
@@ -888,6 +907,20 @@ invariant "a request is outstanding only for a walk that sent one"
     host_request[e] = (walks[e].state = WALK_OUT) | fence != FENCE_DONE
   end;
 
--- deadlock: from every state the queue can empty
-liveness "every store eventually leaves"
-  queue_count = 0;
+-- Deadlock check. The host may stop sending at any time. From then on
+-- every rule makes progress, so a state with stores left and no rule
+-- enabled is reported as a deadlock. Once the queue is empty the host
+-- resumes.
+rule "host stops sending"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
+rule "host resumes"
+  draining & queue_count = 0
+==>
+begin
+  draining := false;
+end;

@@ -10,9 +10,17 @@
 -- and the fresh bit of a lookup are checking state with no hardware behind
 -- them.
 
+-- The sizes are cut to finish within five minutes. Left out are a third
+-- store slot, a second page per window (so no way is ever evicted), more
+-- than one shared walk entry and more than one east credit. Core reset, the
+-- fence, faults, status flits and slot returns are left to the message
+-- model. The host sends a store only when the queue has room for it,
+-- walk_req_ready is held high, and at most one walk response or east credit
+-- arrives in a cycle.
+
 const
   WINDOWS : 2;
-  PAGES   : 2;
+  PAGES   : 1;
   WAYS    : 2;
   ENTRIES : 2;
   QUEUE   : 2;
@@ -114,6 +122,7 @@ var
 
   -- checking state
   epoch         : array [window_t] of epoch_t;
+  draining      : boolean;
 
 -- ============================================================================
 -- Checking state
@@ -742,7 +751,7 @@ end;
 
 function new_flit_ok() : boolean;
 begin
-  return !assembling() & (!flits[1].used | flits[0].timer = 4);
+  return !draining & !assembling() & (!flits[1].used | flits[0].timer = 4);
 end;
 
 function store_flit(valid0 : boolean; w0 : window_t; p0 : page_t;
@@ -835,6 +844,7 @@ begin
   queue_count := 0;
   east_credits := 0;
   host_slots := QUEUE;
+  draining := false;
 end;
 
 -- ============================================================================
@@ -888,5 +898,19 @@ invariant "an install in progress owns a busy entry"
   !installer.busy
   | (walks[installer.entry].state = WALK_DONE & walks[installer.entry].install);
 
-liveness "every store eventually leaves"
-  queue_count = 0;
+-- Deadlock check. The host may stop sending at any time. From then on a
+-- cycle that changes nothing whatever its inputs is reported as a deadlock
+-- unless the block is empty, when the host resumes.
+rule "host stops sending"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
+rule "host resumes"
+  draining & queue_count = 0 & !flits[0].used & !flits[1].used
+==>
+begin
+  draining := false;
+end;
