@@ -64,7 +64,9 @@ The east port is credit based. Each cycle in which ``put_credit`` is high
 grants one beat. The block counts the grants, starting from zero after a
 core reset, and sends one beat for each grant, with ``put_valid`` high for
 exactly one cycle per beat. The fabric must not hold more than 127 grants
-unused. ``put_credit`` is ignored during a core reset.
+unused. The block counts grants from the edge at which ``host_credit[15]``
+rises, and ignores ``put_credit`` before that edge, so the fabric starts
+granting once it sees ``host_credit[15]`` high.
 
 1.3 Resets
 ----------

@@ -196,6 +196,12 @@ register and the head register. ``lane_up`` follows a change of lock by
 three core cycles, so it changes before the marker that caused the change
 reaches the head.
 
+A word with no bit offset reaches the elastic buffer one lane cycle later
+than a word split over two PHY words, because the aligner takes it from the
+older of its two input words. At the full skew tolerance the heads can
+therefore be 27 words apart, which is the most that the deskew timeout of
+section 5.1 accepts.
+
 The elastic buffer never fills, because the core clock is faster than any
 lane clock. The deskew FIFO never holds back the buffer: a lane whose FIFO
 fills while it waits at a marker drops what it holds and searches again.
@@ -205,7 +211,16 @@ fills while it waits at a marker drops what it holds and searches again.
 
 The elastic buffer entries (1,120 flops) and the deskew FIFO entries (1,980
 flops at a depth of 30) have no reset, because every entry is written
-before it is read. Every control flop has a synchronous reset.
+before it is read. Nor have the 65 falling-edge capture flops of the lane
+input, because the retime register behind them is reset. Every other
+control flop has a synchronous reset.
+
+The lane inputs are captured on the falling edge of the lane clock. The PHY
+changes its data up to 350 ps after the rising edge at the port, and the
+lane tree delays that edge by about 300 ps at the input flops, so a rising
+edge at the flops would fall inside the data transition. The falling edge
+samples the middle of the data eye, and the next rising edge retimes the
+word with no logic between.
 
 4.3 Sizing by deskew depth
 --------------------------
@@ -247,8 +262,10 @@ loss and starts the search again. A flit cut short by the loss is
 discarded three cycles later, and the gap on the next good flit returns
 its slots and acts as a lost flush.
 
-The merge register loads the eight head outputs on every edge, one cycle
-after the head registers, and a separate flag marks a real row.
+The merge register loads the eight head outputs on every edge, and a
+separate flag marks a real row. Because the pop is registered, a row whose
+words reach empty FIFOs is flagged two edges after its head registers
+load.
 
 5.2 Flit check
 --------------

@@ -10,16 +10,20 @@ module atu_tb;
     import atu_tb_pkg::*;
     import atu_ref_model_pkg::*;
 
-    // Pipeline depth from the lane pins to the merge register. The hit
-    // latency figure counts from the merge register, so this depth is taken
-    // off the latency measured at the pins. Placeholder until it is derived
-    // from the partition's stage list.
-    localparam int FRONT_LATENCY_CORE_CYCLES = 0;
+    // Shortest depth from the lane capture to the merge register, taken off
+    // the latency measured at the pins. The falling-edge capture, the retime
+    // and five more lane edges to the elastic buffer write take 5.5 lane
+    // cycles (6.19 core cycles). Four core edges then reach the deskew head,
+    // the first of which can follow the write at once, and one more the
+    // merge register, 10.19 core cycles at least. Rounding down to 10 makes
+    // the printed hit latency an upper bound of the true one.
+    localparam int FRONT_LATENCY_CORE_CYCLES = 10;
+    localparam int HIT_PATH_CYCLES           = 5;
 
     localparam int START_FLITS      = 16;
     localparam int TRAINING_BLOCKS  = 3;
     localparam int STREAM_LEAD      = 40;
-    localparam int MAX_SKEW_WORDS   = 24;
+    localparam int MAX_SKEW_WORDS   = 26;
 
     // ========================================================================
     // Run options
@@ -606,6 +610,7 @@ module atu_tb;
     longint store_puts;
     longint status_puts;
     bit     reset_seen_low;
+    bit     credit_sampled;
 
     // Rate and latency measurement
     longint measure_first_flit = -1;
@@ -613,6 +618,7 @@ module atu_tb;
     longint measure_first_ps;
     longint measure_last_ps;
     int     latency_max = -1;
+    int     latency_min = 1000;
     int     latency_samples;
 
     initial put_credit = 1'b0;
@@ -620,6 +626,10 @@ module atu_tb;
     always @(posedge core_clk) begin
         int serial;
 
+        // Grants count from the edge at which host_credit[15] rises, and
+        // ready is seen one edge later, so each grant is counted an edge
+        // after the block samples it. Grants during the reset and the
+        // synchronizer delay that follows it must be ignored.
         if (!core_rst_n) begin
             reset_seen_low = 1'b1;
         end else if (reset_seen_low) begin
@@ -627,7 +637,8 @@ module atu_tb;
             east_grants    = 0;
             east_beats     = 0;
         end
-        if (core_rst_n && put_credit) east_grants++;
+        if (credit_sampled && core_rst_n && host_credit[15] === 1'b1) east_grants++;
+        credit_sampled = core_rst_n && put_credit;
 
         if ($isunknown(put_valid) && reset_high_cycles > 4) bench_error("put_valid is unknown");
         if (put_valid === 1'b1) begin
@@ -647,13 +658,23 @@ module atu_tb;
 
         case (east_mode)
             EAST_NONE:   put_credit <= 1'b0;
-            EAST_RANDOM: put_credit <= (random_range(0, 99) < east_percent) && (east_grants - east_beats < 127);
-            default:     put_credit <= (east_grants - east_beats < 127);
+            EAST_RANDOM: put_credit <= (random_range(0, 99) < east_percent) && (east_unused() < 127);
+            default:     put_credit <= (east_unused() < 127);
         endcase
     end
 
+    // A grant sampled at the last edge may still count
+    function automatic longint east_unused();
+        return east_grants + longint'(credit_sampled) - east_beats;
+    endfunction
+
     function automatic longint lane_edge_ps(input int l, input longint edge_index);
         return edge_ps(lane_phase_ps[l], lane_period_ps, 2 * edge_index);
+    endfunction
+
+    // The lane input is captured on the falling edge before the given one
+    function automatic longint lane_capture_ps(input int l, input longint edge_index);
+        return edge_ps(lane_phase_ps[l], lane_period_ps, 2 * edge_index - 1);
     endfunction
 
     function automatic longint first_core_edge_after(input longint time_ps);
@@ -676,13 +697,21 @@ module atu_tb;
 
         latest_ps = 0;
         for (int l = 0; l < LANES; l++) begin
-            if (lane_edge_ps(l, row3_entry[flit % FLIT_RING][l]) > latest_ps) begin
-                latest_ps = lane_edge_ps(l, row3_entry[flit % FLIT_RING][l]);
+            if (lane_capture_ps(l, row3_entry[flit % FLIT_RING][l]) > latest_ps) begin
+                latest_ps = lane_capture_ps(l, row3_entry[flit % FLIT_RING][l]);
             end
         end
         first_edge = first_core_edge_after(latest_ps);
         latency = int'(core_cycle - 1 - first_edge) - FRONT_LATENCY_CORE_CYCLES;
         if (latency > latency_max) latency_max = latency;
+        if (latency < latency_min) latency_min = latency;
+
+        // Five cycles from the merge register to the pins, and the front
+        // depth taken off is its shortest, so no put can come sooner
+        if (latency < HIT_PATH_CYCLES) begin
+            bench_error($sformatf("store %0d left %0d cycles after its flit, under the %0d-cycle hit path",
+                                  serial, latency, HIT_PATH_CYCLES));
+        end
         latency_samples++;
         if (flit == measure_first_flit) measure_first_ps = core_edge_ps(core_cycle);
         if (flit == measure_last_flit) measure_last_ps = core_edge_ps(core_cycle);
@@ -714,6 +743,7 @@ module atu_tb;
     logic   request_ready_last;
     logic [63:0] request_last;
     longint walk_requests;
+    int     walk_entries [$];
     longint walk_responses;
 
     initial begin
@@ -761,6 +791,7 @@ module atu_tb;
 
         if (walk_req_valid === 1'b1 && walk_req_ready) begin
             walk_requests++;
+            walk_entries.push_back(int'(walk_req[2:0]));
             model.walk_request_seen(walk_req);
             request.entry       = walk_req[2:0];
             request.key         = page_key(walk_req[10:3], walk_req[37:11]);

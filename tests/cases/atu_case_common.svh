@@ -6,13 +6,21 @@
 // Lane timing at the full skew tolerance
 // ============================================================================
 // Delays count whole words, one more when a bit offset splits the word, and
-// the lane phase. The lane with the earliest phase is 24 words late and the
-// one with the latest phase is on time, so no pair of lanes is more than 24
-// words apart at the pins.
+// the lane phase. The lane with the earliest phase is 26 words late and the
+// one with the latest phase is on time, so no pair of lanes is more than 26
+// words apart at the pins, the skew tolerance of DESKEW_DEPTH less 4.
+//
+// The workload runs take the corner of that tolerance. The aligner takes a
+// word with no bit offset from the older of its two input words, a lane word
+// later than one that is split, so the late lane gets no offset and the
+// early lane one. Their phases are a few ps apart, which leaves the two
+// markers just under 26 words apart in time.
 task automatic configure_link();
     int    late_lane;
     int    early_lane;
     int    delay_words;
+    int    first_words;
+    bit    corner;
     real   period;
 
     lane_period_ps = (seed % 2 == 1) ? 999.7 : 1000.0;
@@ -20,6 +28,8 @@ task automatic configure_link();
     core_phase_ps  = real'(random_range(0, 800));
     stream_start   = BLOCK_WORDS - STREAM_LEAD;
     rows_made      = stream_start;
+    corner         = (test_name == "workload");
+    first_words    = corner ? 1 : 0;
 
     for (int l = 0; l < LANES; l++) begin
         lane_phase_ps[l]   = real'(random_range(5, int'(period) - 5));
@@ -33,10 +43,17 @@ task automatic configure_link();
         if (lane_phase_ps[l] > lane_phase_ps[early_lane]) early_lane = l;
     end
 
+    // Corner of the tolerance
+    if (corner) begin
+        lane_phase_ps[early_lane]   = lane_phase_ps[late_lane] + real'(random_range(1, 20));
+        lane_bit_offset[late_lane]  = 0;
+        lane_bit_offset[early_lane] = random_range(1, 63);
+    end
+
     for (int l = 0; l < LANES; l++) begin
-        if (l == late_lane) delay_words = MAX_SKEW_WORDS;
-        else if (l == early_lane) delay_words = 0;
-        else delay_words = random_range(0, MAX_SKEW_WORDS - 1);
+        if (l == late_lane) delay_words = first_words + MAX_SKEW_WORDS;
+        else if (l == early_lane) delay_words = first_words;
+        else delay_words = random_range(first_words, first_words + MAX_SKEW_WORDS - 1);
         if (delay_words == 0) lane_bit_offset[l] = 0;
         lane_skew[l] = delay_words - ((lane_bit_offset[l] != 0) ? 1 : 0);
     end
@@ -51,11 +68,23 @@ endtask
 // Bring-up
 // ============================================================================
 task automatic bring_up();
+    longint word;
+
+    // Lanes lock at the marker of block 2, which arms the PRBS-31 checker
+    // for the payload behind it. One line error in that payload on every
+    // lane is counted, and the BIP-8 of the marker after it may be too.
+    for (int l = 0; l < LANES; l++) begin
+        word = 2 * BLOCK_WORDS + 200 + 16 * l;
+        line_flip[lane_key(word, l)] = 64'h2 << (4 * l);
+        lane_events.push_back('{CNT_PRBS + l, word});
+    end
+
     #(30.0);
     lane_rst_n = 8'hFF;
     #(1.3);
     core_rst_n = 1'b1;
     wait_running();
+    for (int l = 0; l < LANES; l++) model.expect_count(CNT_BIP + l, 0, 1);
     $display("[%0t] host running from flit %0d", $time, flit_count);
 endtask
 

@@ -2,17 +2,26 @@
 // atu_case_credits_faults.svh: walk faults, permission drops, credit limits
 // ============================================================================
 
-// Withholds east credits and uses up the grants that the fabric has banked
+// Withholds east credits and uses up the grants that the fabric has banked.
+// Every banked grant must turn into a beat, so a grant that the block lost
+// shows here as a stream of hits that never leaves.
 task automatic exhaust_east(input int window, input longint pages [$]);
     int pick;
+    int waited;
     east_mode = EAST_NONE;
     wait_cycles(2);
-    while (east_beats < east_grants) begin
+    waited = 0;
+    while (east_beats < east_grants && waited < 3000) begin
         if (ops.size() < 3) begin
             pick = random_range(0, pages.size() - 1);
             store(window, pages[pick]);
         end
         @(posedge core_clk);
+        waited++;
+    end
+    if (east_beats < east_grants) begin
+        bench_error($sformatf("%0d east grants never used: %0d granted, %0d beats", east_grants - east_beats,
+                              east_grants, east_beats));
     end
 endtask
 

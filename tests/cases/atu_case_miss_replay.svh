@@ -87,4 +87,32 @@ task automatic test_miss_replay();
         store(31, page_in_set(120 + distance, distance));
     end
     drain();
+
+    // ========================================================================
+    // Every entry free again once the block is quiet
+    // ========================================================================
+    // Seven misses to held walks take entries 0 to 6 in order, the lowest
+    // free entry each time, so no entry may stay busy after its last use.
+    wait_cycles(100);
+    first = walk_entries.size();
+    for (int k = 0; k < 7; k++) hold_walk(32 + k, page_in_set(140 + k, 7));
+    for (int k = 0; k < 7; k++) store(32 + k, page_in_set(140 + k, 7));
+    wait_ops();
+    count = 0;
+    while (walk_entries.size() < first + 7 && count < 400) begin
+        @(posedge core_clk);
+        count++;
+    end
+    for (int k = 0; k < 7; k++) begin
+        if (first + k >= walk_entries.size()) begin
+            bench_error($sformatf("quiet block: only %0d of 7 walks sent", walk_entries.size() - first));
+            break;
+        end
+        if (walk_entries[first + k] != k) begin
+            bench_error($sformatf("quiet block: walk %0d took entry %0d, expected the lowest free entry %0d", k,
+                                  walk_entries[first + k], k));
+        end
+    end
+    for (int k = 0; k < 7; k++) release_walk(32 + k, page_in_set(140 + k, 7));
+    drain();
 endtask

@@ -44,8 +44,8 @@ task automatic test_workload();
     end else begin
         lane_cycles = real'(measure_last_ps - measure_first_ps) / lane_period_ps;
         rate = 100.0 * real'(3 * FLITS_PER_BLOCK * WORKLOAD_MEASURE_BLOCKS) / (0.75 * lane_cycles);
-        $display("workload: %0d flits in %0.1f lane cycles, %0d latency samples", measure_last_flit - first,
-                 lane_cycles, latency_samples);
+        $display("workload: %0d flits in %0.1f lane cycles, %0d latency samples from %0d to %0d cycles",
+                 measure_last_flit - first, lane_cycles, latency_samples, latency_min, latency_max);
         $display("FIGURE store_rate_pct %0.1f", rate);
         $display("FIGURE hit_latency_cycles %0d", latency_max);
     end
