@@ -57,17 +57,33 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # Core interface, east edge
 # ============================================================================
 
-# Both sides keep their registers at the boundary. The top needs most of
-# the cycle for the eight-lane marker compare into its pop register, so it
-# takes 650 ps after each output and 200 ps ahead of each input.
-set core_inputs  [get_ports {core_rst_n deskew_pop}]
+# Both sides keep their registers at the boundary. The top's pop logic
+# (eight head sequence compares into the pop and older registers) took
+# 620 to 690 ps at the slow corner in its synthesized netlist, setup
+# included and wires not, so the top keeps 650 ps after each output. The
+# partition is left 214 ps from its head register to the pin, which its
+# flop, inverter and port buffer met with 8 ps to spare at placement.
 set core_outputs [get_ports {deskew_valid deskew_more deskew_marker deskew_bad
                              deskew_data[*] deskew_flush lane_up lane_counts[*]}]
 
-set_input_delay  {*}[at_mean_arrival core_clk] -max 200 $core_inputs
-set_input_delay  {*}[at_mean_arrival core_clk] -min 0   $core_inputs
+set_input_delay  {*}[at_mean_arrival core_clk] -max 200 [get_ports deskew_pop]
+set_input_delay  {*}[at_mean_arrival core_clk] -min 0   [get_ports deskew_pop]
 set_output_delay {*}[at_mean_arrival core_clk] -max 650 $core_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0   $core_outputs
+
+# core_rst_n comes from the top's reset register, and it also clears the
+# write side of the elastic buffer through a reset synchronizer on the lane
+# clock. A budget from the mean arrival would put the whole core tree into
+# that crossing's bound, so the port is timed as a reset input instead.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+
+# Reset input and its crossing to the lane side, bounded from the pin so
+# that no clock latency counts. With the top's 200 ps to the pin, the core
+# side is still released well inside one cycle.
+set_max_delay 500 -ignore_clock_latency -from [get_ports core_rst_n]
+# Same reset: the lane-side synchronizer settles any removal, and the core
+# side is released by the top's register, so no hold check here.
+set_false_path -hold -from [get_ports core_rst_n]
 
 # ============================================================================
 # Scan interface, east edge
@@ -99,10 +115,3 @@ set buffer_read    [get_pins elastic_buffer.read_data*/D]
 set_max_delay 500 -ignore_clock_latency -from $buffer_entries -to $buffer_read
 # Same qualified read data, hold side.
 set_false_path -hold -from $buffer_entries -to $buffer_read
-
-# The core reset also clears the write side of the elastic buffer through a
-# reset synchronizer on the lane clock.
-set lane_side_reset [get_pins core_to_lane_reset_sync/*/RESETN]
-set_max_delay 500 -ignore_clock_latency -from [get_ports core_rst_n] -to $lane_side_reset
-# Same reset crossing, removal side.
-set_false_path -hold -from [get_ports core_rst_n] -to $lane_side_reset

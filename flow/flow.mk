@@ -8,8 +8,8 @@ FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 4
 
 # The platform sets its own list over any in a design file, so it goes on
-# the command line. DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# the command line. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \

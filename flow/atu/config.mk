@@ -28,7 +28,9 @@ export SYNTH_BLACKBOXES = $(RAMS)
 # Floorplan
 # ============================================================================
 
-# floorplan.tcl sets the outline from the partition's size.
+# floorplan.tcl sets the outline from the partition's size and places the
+# macros, so the macro placement stage only keeps them.
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export CORE_UTILIZATION  = 40
 export CORE_ASPECT_RATIO = 0.5
 export MAX_ROUTING_LAYER = M7

@@ -30,18 +30,22 @@ proc instances_of {master} {
 # ============================================================================
 
 # The eight partitions stack in one column with 2.16 um (eight rows) of
-# plain channel between them. The die is twice as wide as it is tall, and
-# a row and a half of edge keeps the outer rails on the die.
+# plain channel between them. The die is twice as wide as it is tall.
+# place_macro puts every macro origin on the 48 nm grid of the M4 and M5
+# tracks, so the core edges lie on rows that are also on that grid (every
+# 2.16 um), and the column gets one grid step per partition of room.
 set row_height 0.27
 set site_width 0.054
+set grid       0.048
 set lane       [$db findMaster atu_lane]
 set lane_width  [um [$lane getWidth]]
 set lane_height [um [$lane getHeight]]
 set channel     [expr {8 * $row_height}]
-set edge        [expr {4 * $row_height}]
+set edge        [expr {8 * $row_height}]
 set strip       [expr {round(5.0 / $site_width) * $site_width}]
 
-set height [expr {8 * $lane_height + 7 * $channel + 2 * $edge}]
+set column [expr {8 * ($lane_height + $grid) + 7 * $channel}]
+set height [expr {ceil($column / $edge - 1e-6) * $edge + 2 * $edge}]
 set width  [expr {round(2 * $height / (2 * $site_width)) * 2 * $site_width}]
 utl::info FLW 911 [format "Top outline %.3f x %.3f um, partitions %.3f x %.3f um." $width $height $lane_width $lane_height]
 
@@ -59,7 +63,7 @@ set lane_x [expr {$edge + $strip}]
 set lane_y {}
 set i 0
 foreach inst [instances_of atu_lane] {
-    set y [expr {$edge + $i * ($lane_height + $channel)}]
+    set y [expr {ceil(($edge + $i * ($lane_height + $channel)) / $grid - 1e-6) * $grid}]
     place_macro -macro_name [$inst getName] -location [list $lane_x $y] -orientation R0
     lappend lane_y $y
     incr i
@@ -118,17 +122,21 @@ proc bus {name from to} {
     return $bits
 }
 
-# West: each lane's pins beside its own partition, clock in the middle
+# West: each lane's pins beside its own partition, clock in the middle.
+# The column fills the whole height, so host_credit takes the north end
+# of lane 7's span, above that lane's pins.
+set credit_span 4.32
 for {set i 0} {$i < 8} {incr i} {
     set data [bus lane_data [expr {64 * $i}] [expr {64 * $i + 63}]]
     set pins [concat "lane_rst_n\[$i\]" "lane_valid\[$i\]" [lrange $data 0 31] \
                   "lane_rclk\[$i\]" [lrange $data 32 63]]
-    set y [lindex $lane_y $i]
-    set_io_pin_constraint -pin_names $pins -region left:$y-[expr {$y + $lane_height}] -group -order
+    set y   [lindex $lane_y $i]
+    set top [expr {$y + $lane_height - ($i == 7 ? $credit_span : 0.0)}]
+    set_io_pin_constraint -pin_names $pins -region left:$y-$top -group -order
 }
-set top_lane [lindex $lane_y 7]
+set credit_top [expr {[lindex $lane_y 7] + $lane_height}]
 set_io_pin_constraint -pin_names [bus host_credit 0 15] \
-    -region left:[expr {$top_lane + $lane_height}]-[expr {$height - $edge}]
+    -region left:[expr {$credit_top - $credit_span}]-$credit_top
 
 # East: put packets
 set_io_pin_constraint -pin_names [concat put_valid put_credit [bus put_header 0 95] [bus put_line 0 511]] \
@@ -165,7 +173,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+# The pitch leaves a VDD and a VSS strap over every macro's 6.6 um of M6
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -189,3 +198,12 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# ============================================================================
+# Floorplan repair
+# ============================================================================
+
+# The stage repairs timing next, before any wire is known. It works on the
+# worst tenth of the failing endpoints, because a full pass spent most of
+# its time on paths that placement decides.
+set ::env(TNS_END_PERCENT) 10

@@ -17,7 +17,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan.tcl sets the outline again from the scan netlist's area.
 export CORE_UTILIZATION  = 58
-export CORE_ASPECT_RATIO = 0.084
+export CORE_ASPECT_RATIO = 0.107
 export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5

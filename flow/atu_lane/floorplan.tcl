@@ -9,12 +9,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# The height is one slot of the top's partition column (73 rows). The core
-# stays one row and ten sites inside it, because rails on the die edge lose
-# their vias. The width gives 58% utilization to the scan netlist.
+# The height is one slot of the top's partition column (81 rows), chosen
+# with the top's die so that the region east of the column comes to about
+# 48% utilization. The core stays one row and ten sites inside it, because
+# rails on the die edge lose their vias. The width gives 58% utilization to
+# the scan netlist.
 set row_height 0.27
 set site_width 0.054
-set height     [expr {73 * $row_height}]
+set height     [expr {81 * $row_height}]
 set margin_x   [expr {10 * $site_width}]
 set margin_y   $row_height
 set target     0.58

@@ -73,8 +73,10 @@ foreach inst $macros {
         lappend failed macro
     }
     foreach other $macros {
-        if {$other ne $inst && [$box overlaps [$other getBBox]] &&
-            [[$box intersect [$other getBBox]] area] > 0} {
+        set other_box [$other getBBox]
+        if {$other ne $inst &&
+            [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
             puts "FAIL macro $name: overlaps [$other getName]"
             lappend failed macro
         }

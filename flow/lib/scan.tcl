@@ -3,29 +3,35 @@
 # ============================================================================
 
 # The flow's own scan insertion crashes on ASAP7, so flops are swapped and
-# stitched in the database. SDFH has only QN, so every chain inverts, and no
-# scan flop has an asynchronous reset, so reset synchronizers stay plain.
+# stitched in the database. SDFH and SDFL have only QN, so every chain
+# inverts, and no scan flop has an asynchronous reset, so reset
+# synchronizers stay plain.
 
 namespace eval scan {
     variable roots {}
 }
 
-# Scan twin of a plain flop, DFFHQNx2_ASAP7_75t_L to SDFHx2_ASAP7_75t_L
+# Scan twin of a plain flop, DFFHQNx2_ASAP7_75t_L to SDFHx2_ASAP7_75t_L,
+# and of a falling-edge flop, DFFLQNx1_ASAP7_75t_R to SDFLx1_ASAP7_75t_R
 proc scan::twin {name} {
-    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+    if {![regexp {^DFF(H|L)QNx([1-3])_ASAP7_75t_(R|L|SL)$} $name -> edge drive vt]} {
         return ""
     }
-    return SDFHx${drive}_ASAP7_75t_$vt
+    return SDF${edge}x${drive}_ASAP7_75t_$vt
 }
 
 proc scan::flops {block} {
     set found {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDF\[HL\]* [[$inst getMaster] getName]]} {
             lappend found $inst
         }
     }
     return $found
+}
+
+proc scan::falling {inst} {
+    return [string match SDFL* [[$inst getMaster] getName]]
 }
 
 # ============================================================================
@@ -135,16 +141,38 @@ proc scan::order {flops band} {
     return $sorted
 }
 
+# Falling-edge flops lead their chain. Behind a rising-edge flop, one
+# would take the value that flop has just loaded in the same shift cycle,
+# and a bit would be lost.
+proc scan::falling_first {chain} {
+    set falling {}
+    set rising {}
+    foreach inst $chain {
+        if {[scan::falling $inst]} {
+            lappend falling $inst
+        } else {
+            lappend rising $inst
+        }
+    }
+    return [concat $falling $rising]
+}
+
 # A chain must not start or end on a synchronizer's first stage, where a
 # shifted value would cross into another domain. Such an end changes place
-# with its neighbour.
+# with a neighbour of the same clock edge.
 proc scan::clear_ends {chain} {
     set last [expr {[llength $chain] - 1}]
-    foreach {end next} [list 0 1 $last [expr {$last - 1}]] {
-        if {[string match */stage1* [[lindex $chain $end] getName]]} {
-            set held [lindex $chain $end]
-            lset chain $end [lindex $chain $next]
-            lset chain $next $held
+    foreach {end step} [list 0 1 $last -1] {
+        set inst [lindex $chain $end]
+        if {![string match */stage1* [$inst getName]]} continue
+        for {set next [expr {$end + $step}]} {$next >= 0 && $next <= $last} {incr next $step} {
+            set other [lindex $chain $next]
+            if {![string match */stage1* [$other getName]] &&
+                [scan::falling $other] == [scan::falling $inst]} {
+                lset chain $end $other
+                lset chain $next $inst
+                break
+            }
         }
     }
     return $chain
@@ -223,7 +251,8 @@ proc scan::stitch {chains {band 2.16}} {
 
         for {set k 0} {$k < $count} {incr k} {
             set bit [expr {$first + $k}]
-            set chain [scan::clear_ends [lrange $flops [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]]
+            set chain [lrange $flops [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
+            set chain [scan::clear_ends [scan::falling_first $chain]]
 
             set previous [scan::port_net $block "scan_in\[$bit\]"]
             foreach inst $chain {
@@ -238,7 +267,11 @@ proc scan::stitch {chains {band 2.16}} {
             if {$tied ne "NULL"} {
                 scan::drop_driver $tied
             }
-            utl::info FLW 903 "Scan: chain $bit on $root holds [llength $chain] flops."
+            set falling 0
+            foreach inst $chain {
+                incr falling [scan::falling $inst]
+            }
+            utl::info FLW 903 "Scan: chain $bit on $root holds [llength $chain] flops, $falling on the falling edge first."
         }
     }
 }

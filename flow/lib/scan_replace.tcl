@@ -9,3 +9,6 @@ source $::env(FLOW_LIB)/scan.tcl
 read_db $::env(RESULTS_DIR)/1_synth.odb
 scan::replace
 write_db $::env(RESULTS_DIR)/1_synth.odb
+
+# Netlist for the early constraint checks, chains not yet stitched
+write_verilog $::env(RESULTS_DIR)/1_synth.v

@@ -16,7 +16,35 @@ load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
+set view $::env(RESULTS_DIR)/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner $view
+
+# The placed partition has no tree yet, so its arcs count from ideal
+# clocks. The clock tree paths that the model derives from the unbuffered
+# clock nets (1.4 to 2.5 ns) would shift every arc at the top, so they are
+# written as zero until the views come from a built tree.
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set tree 0
+set count 0
+set edited {}
+foreach line $lines {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+        set tree 1
+    } elseif {[regexp {timing\(\)|pin\(} $line]} {
+        set tree 0
+    }
+    if {$tree && [regsub {values\("[^"]*"\)} $line {values("0.0")} line]} {
+        incr count
+    }
+    lappend edited $line
+}
+set file [open $view w]
+puts -nonewline $file [join $edited "\n"]
+close $file
+utl::info FLW 920 "View $corner: $count clock tree path values set to zero."
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
 }
