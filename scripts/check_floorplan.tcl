@@ -42,7 +42,10 @@ set targets(atu_lane,chains)       {scan_in[0] lane_rclk scan_in[1] core_clk}
 set targets(atu,top_layer)         M7
 set targets(atu,power_layers)      {M1 M2 M5 M6 M7 M8 M9}
 set targets(atu,max_channel)       12.0
-set targets(atu,chains)            {}
+set targets(atu,chains)            {
+    scan_in[16] core_clk scan_in[17] core_clk scan_in[18] core_clk scan_in[19] core_clk
+    scan_in[20] core_clk scan_in[21] core_clk scan_in[22] core_clk scan_in[23] core_clk
+}
 
 set failures 0
 proc fail {message} {
@@ -200,7 +203,11 @@ proc macros_of {macros master} {
             lappend found $inst
         }
     }
-    return [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $found]
+    set by_name {}
+    foreach inst $found {
+        dict set by_name [$inst getName] $inst
+    }
+    return [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
 }
 # A fakeram has its pins on its west edge, so a mirrored macro has them east.
 proc pin_edge {inst} {
@@ -331,71 +338,67 @@ proc clock_port {iterm} {
     return $clock_cache($start)
 }
 
+# A chain is traced backwards from its scan_out port, through buffers that
+# repair may have put on its links, flop by flop to the scan_in port. Each
+# net has one driver, so the trace cannot stray into functional logic.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 foreach {pin domain} $targets($block_name,chains) {
-    set bterm [$block findBTerm $pin]
-    if {$bterm eq "NULL"} {
-        fail "scan: no port $pin"
+    set out_pin [string map {scan_in scan_out} $pin]
+    set bterm [$block findBTerm $out_pin]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "scan: no port $out_pin"
         continue
     }
     set net [$bterm getNet]
     set length 0
     set domains {}
-    set first ""
-    set last ""
-    set end ""
-    while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-                set flop [$iterm getInst]
-                if {$first eq ""} {
-                    set first [$flop getName]
-                }
-                set last [$flop getName]
-                incr length
-                lappend domains [clock_port [$flop findITerm CLK]]
-                set next [[$flop findITerm QN] getNet]
+    set flops {}
+    set start ""
+    while {$net ne "NULL" && $length <= 100000} {
+        set in_ports {}
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                lappend in_ports [$port getName]
             }
         }
-        # Port buffers between the last flop and scan_out
-        if {$next eq "NULL"} {
-            foreach iterm [$net getITerms] {
-                set master [[$iterm getInst] getMaster]
-                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-                    foreach output [[$iterm getInst] getITerms] {
-                        if {[$output isOutputSignal]} {
-                            set next [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        if {$next eq "NULL"} {
-            foreach out [$net getBTerms] {
-                if {[string match scan_out* [$out getName]]} {
-                    set end [$out getName]
-                }
-            }
+        if {[llength $in_ports]} {
+            set start [lindex $in_ports 0]
             break
         }
-        set net $next
-        if {$length > 100000} break
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            incr length
+            lappend flops [$inst getName]
+            lappend domains [clock_port [$inst findITerm CLK]]
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
     }
-    set domains [lsort -unique $domains]
-    if {$domains ne [list $domain]} {
-        fail "scan: chain from $pin clocked by '$domains', planned $domain"
-    }
-    set expected_end [string map {scan_in scan_out} $pin]
+    set domains [lsort -unique [concat {*}$domains]]
     if {$length == 0} {
-        fail "scan: $pin reaches no scan flop"
-    } elseif {$end ne $expected_end} {
-        fail "scan: chain from $pin ends at '$end' after $length flops, not at $expected_end"
-    } elseif {[llength $domains] != 1} {
-        fail "scan: chain from $pin crosses clock domains: $domains"
-    } elseif {[string match */stage1* $first] || [string match */stage1* $last]} {
-        fail "scan: chain from $pin ends on a synchronizer's first stage"
+        fail "scan: $out_pin is driven by no scan flop"
+    } elseif {$start ne $pin} {
+        fail "scan: chain to $out_pin starts at '$start' after $length flops, not at $pin"
+    } elseif {$domains ne [list $domain]} {
+        fail "scan: chain to $out_pin clocked by '$domains', planned $domain"
+    } elseif {[string match */stage1* [lindex $flops 0]] || [string match */stage1* [lindex $flops end]]} {
+        fail "scan: chain to $out_pin ends on a synchronizer's first stage"
     } else {
-        pass "scan: $pin to $expected_end, $length flops of one domain ($domains)"
+        pass "scan: $pin to $out_pin, $length flops of one domain ($domains)"
     }
 }
 

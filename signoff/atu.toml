@@ -18,6 +18,12 @@ sdc  = ["constraints/atu_func.sdc"]
 name = "shift"
 sdc  = ["constraints/atu_shift.sdc"]
 
+# Hardened lane partition, from its own flow
+[[macro]]
+name = "atu_lane"
+lef  = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane.lef"
+lib  = { slow = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_slow.lib", typical = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_typical.lib", fast = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_fast.lib" }
+
 # Macro models
 [[macro]]
 name  = "fakeram7_256x32"
