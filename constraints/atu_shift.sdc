@@ -17,9 +17,9 @@ set_clock_uncertainty -hold  10 [get_clocks scan_clk]
 # Every clock root, in the top and in each partition, selects scan_clk.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Each partition's lane clock mux lies inside its view, which is written in
-# func mode, so the view knows no scan_clk on that root. The tester holds
-# every lane clock low in shift, and the view's lane registers stay quiet.
+# The tester holds every lane clock low in shift. Each partition's lane
+# clock mux lies inside its view, whose chain ports are timed from the
+# partition's scan_clk pin.
 set_case_analysis 0 [get_ports {lane_rclk[*]}]
 
 # ============================================================================

@@ -95,7 +95,9 @@ cts-lane: place-lane
 views-lane: place-lane
 	$(call stage,atu_lane,views,$(call VIEW_INPUTS,atu_lane),atu_lane/place,\
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow,\
-	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast)
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast && \
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
+	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)')
 
 image-lane: place-lane
 	$(call image,atu_lane,160)

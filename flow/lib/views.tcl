@@ -13,6 +13,12 @@ proc set_driving_cell {args} {}
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+
+# The view serves both modes at the top: scan_clk is a clock of its own
+# and the test clock muxes pass both inputs, so the chains' ports get arcs
+# from the scan_clk pin as well as from the functional clock pins.
+unset_case_analysis [get_ports {scan_mode scan_en scan_clk scan_in[*]}]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 estimate_parasitics -placement
 
 set name $::env(DESIGN_NAME)
