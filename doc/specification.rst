@@ -364,6 +364,82 @@ design uses read data only in the cycle after a read. The macros have only
 a typical timing view, so their arcs carry a 10% derate, and figures that
 rest on them are estimates.
 
+7 Floorplan
+===========
+
+7.1 Die and partition outline
+-----------------------------
+
+The die is a rectangle twice as wide as it is tall, so that data crosses
+its long dimension from west to east. The eight partitions form one column
+on the west side, lane 0 at the south, behind a 5 um strip for the lane
+port buffers and the ``host_credit`` register. The top region east of the
+column holds the top's own cells and all 18 macros.
+
+The outline was derived from the areas measured after scan insertion:
+
+================================================  =============
+Item                                              Area (um2)
+================================================  =============
+top cells after scan                              8,445
+macro hold buffers: 1,244 data and address        453
+inputs, five BUFx2 each
+cache and replay macros                           6,554
+top region contents                               15,453
+partition cells after scan                        2,515
+================================================  =============
+
+The top region should hold its contents at 45 to 50% utilization, which
+asks for 30,900 to 34,300 um2. The partition's width follows from its cell
+area at 58% over its rows, so a taller partition makes a narrower and
+taller column and, through the 2:1 die, a wider top region. The region
+comes to 53% with partitions of 79 rows, 47.6% with 81 rows and 43% with
+83. The partition is therefore 81 rows tall.
+
+===================================  =========================
+Item                                 Value
+===================================  =========================
+partition outline                    204.444 x 21.870 um
+partition core                       79 rows, 58.3% at the floorplan
+channels between partitions          2.16 to 2.18 um
+die                                  393.12 x 196.56 um
+top region                           177.17 x 192.24 um, 45.7% as placed
+===================================  =========================
+
+Every macro origin lies on the 48 nm track grid, so the core edges are
+inset by 2.16 um (a multiple of both 0.27 and 0.048 um) and each partition
+is rounded up to that grid.
+
+7.2 Top region
+--------------
+
+The eight cache macros sit flush with the north edge in two rows of two
+way pairs. In each pair the tag macro is mirrored, so that its pins face
+the entry macro's pins across an 8.1 um channel that holds the way's read
+flops, compare and hold buffers. The ten replay macros sit flush with the
+south edge in mirrored pairs around 5.13 um channels. The hit path runs east
+through the band between the two groups to the output registers on the east
+edge, and the walk table sits by its pins on the north edge, west of the
+cache macros.
+
+The pins are placed by edge: each lane's pins on the west edge beside its
+own partition, ``host_credit`` at the north end of lane 7's span, the put
+port on the east edge, the walk port, ``core_clk`` and ``core_rst_n`` on the
+north edge west of the cache macros, and the scan pins on the south edge.
+Inside a partition the lane pins are on the west edge and every other pin
+on the east edge.
+
+7.3 Power grid and routing layers
+---------------------------------
+
+The partitions route signals on M1 to M6, with M1 and M2 rails and M5 and
+M6 straps, and their supply pins on M6. The top routes signals on M1 to M7, and carries
+power on M7 straps at a 5.4 um pitch and M8 and M9 straps at 21.6 um. The
+partitions' M6 pins join the M7 straps, and each macro's M4 pins reach M7
+through M5 and M6 straps of its own. The via arrays between M6 and M7 and
+between M8 and M9 use a set cut pitch, because the default arrays break the
+via spacing rules.
+
 8 Protocol models
 =================
 
