@@ -166,10 +166,12 @@ column.
        mix of two words, while the timer adds the same insertion to the
        launch and reports hold as met.
      - high
-     - The lane inputs are also timed from the edge at the lane_rclk port,
-       with real insertion and minimum delay 0.
-     - Partition constraints and placed timing (section 7 of the
-       specification).
+     - The lane inputs are captured on the falling edge of the lane clock,
+       in the middle of the data eye, and retimed on the next rising edge.
+       They are timed from the edge at the lane_rclk port with real
+       insertion and a minimum delay of 0.
+     - Partition constraints; setup and hold at the lane inputs after the
+       partition's clock tree, at both corners.
    * - R2
      - After a core reset alone, the host still sends idle flits with its
        old sequence number. A marker in that interval aligns the lanes, and
