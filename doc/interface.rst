@@ -387,7 +387,9 @@ A status flit sends one status put. It goes east at once only when the
 queue is empty, and is otherwise queued behind every store that preceded
 it, of every window. Later stores may overtake it. Its counters are
 captured when the flit is processed. A store's slot, and a status flit's
-last slot, return when its beat leaves the output register. A store that must be queued while the queue is full is
+last slot, return when its beat leaves the output register. A status flit
+that must be queued while the queue is full is dropped, counted as a queue
+overflow drop, and returns its last slot, and no status put is sent. A store that must be queued while the queue is full is
 dropped and counted, which only a host that breaks the slot rule can cause.
 
 5.4 Invalidation

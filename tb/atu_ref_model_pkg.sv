@@ -298,6 +298,12 @@ package atu_ref_model_pkg;
             band_high[index] += high;
         endfunction
 
+        // After a status put, a counter can be held to the value it showed
+        function automatic void pin_count(input int index);
+            band_low[index]  = last_reported[index];
+            band_high[index] = last_reported[index];
+        endfunction
+
         // ====================================================================
         // Store resolution
         // ====================================================================

@@ -185,6 +185,7 @@ module atu_tb;
     localparam int OP_REMAP    = 10;
     localparam int OP_MARK     = 11;
     localparam int OP_FLIP     = 12;
+    localparam int OP_OVERDRAW = 13;
 
     typedef struct {
         int           kind;
@@ -213,6 +214,7 @@ module atu_tb;
     longint     start_until_word;
     bit         corrupt_next;
     bit         lose_next;
+    int         overdraw_flits;
     int         flip_next_lane;
     int         flip_next_bit;
     longint     flit_count;
@@ -445,6 +447,10 @@ module atu_tb;
                     flip_next_bit  = int'(ops[0].data);
                     void'(ops.pop_front());
                 end
+                OP_OVERDRAW: begin
+                    overdraw_flits = ops[0].count;
+                    void'(ops.pop_front());
+                end
                 OP_BREAK: begin
                     void'(ops.pop_front());
                 end
@@ -466,10 +472,11 @@ module atu_tb;
                     return;
                 end
                 default: begin
-                    if (host_owned() < 3) begin
+                    if (host_owned() < 3 && overdraw_flits == 0) begin
                         idle_flit(word);
                         return;
                     end
+                    if (host_owned() < 3) overdraw_flits--;
                     if (operation_flit(word)) return;
                 end
             endcase
@@ -493,6 +500,8 @@ module atu_tb;
         position = int'(word % BLOCK_WORDS);
         index    = int'(word % RING_ROWS);
 
+        // A core reset can fall in a training block, where no flit is built
+        if (!host_ready) host_state = HOST_WAIT_READY;
         if (host_state == HOST_WAIT_READY && host_ready) begin
             host_state       = HOST_STARTING;
             host_sequence    = 8'd0;
@@ -736,6 +745,7 @@ module atu_tb;
     int     walk_delay_max;
     int     walk_ready_percent;
     bit     walk_held [logic [34:0]];
+    longint walk_from [logic [34:0]];
     bit     hold_fence;
     bit     presenting;
     walk_t  presented;
@@ -761,6 +771,7 @@ module atu_tb;
             end
             return 1'b1;
         end
+        if (walk_from.exists(walks[index].key) && core_cycle < walk_from[walks[index].key]) return 1'b0;
         return !walk_held.exists(walks[index].key);
     endfunction
 
@@ -911,6 +922,14 @@ module atu_tb;
         push(blank_op(OP_LOSE));
     endtask
 
+    // The host sends the given number of flits without owning their slots
+    task automatic overdraw(input int flits);
+        op_t op;
+        op       = blank_op(OP_OVERDRAW);
+        op.count = flits;
+        push(op);
+    endtask
+
     task automatic flip_next_flit(input int lane_number, input int bit_number);
         op_t op;
         op       = blank_op(OP_FLIP);
@@ -980,6 +999,13 @@ module atu_tb;
     endtask
 
     task automatic release_walk(input int window, input longint page);
+        walk_held.delete(page_key(8'(window), 27'(page)));
+    endtask
+
+    // The response is offered at the edge of the given cycle and taken at
+    // the next one
+    task automatic release_walk_at(input int window, input longint page, input longint cycle);
+        walk_from[page_key(8'(window), 27'(page))] = cycle;
         walk_held.delete(page_key(8'(window), 27'(page)));
     endtask
 

@@ -18,6 +18,8 @@ module atu_tb_lane_tx #(
     longint      edge_count;
     longint      pauses;
     longint      paused_word;
+    longint      held_word;
+    int          hold_left;
     longint      last_word;
     longint      completed_word;
     logic [63:0] scrambler_history;
@@ -29,6 +31,8 @@ module atu_tb_lane_tx #(
         edge_count        = 0;
         pauses            = 0;
         paused_word       = -1;
+        held_word         = -1;
+        hold_left         = 0;
         last_word         = -1;
         completed_word    = -1;
         scrambler_history = mix64(64'(LANE) + 64'h100);
@@ -104,7 +108,17 @@ module atu_tb_lane_tx #(
         word = stream_start + edge_count - longint'(lane_skew[LANE]) - pauses;
         edge_count++;
 
-        if (pause_before.exists(word) && paused_word != word) begin
+        // A hold on this lane alone delivers nothing for the given cycles
+        if (hold_left == 0 && held_word != word && lane_hold.exists(lane_key(word, LANE))) begin
+            held_word = word;
+            hold_left = lane_hold[lane_key(word, LANE)];
+        end
+
+        if (hold_left > 0) begin
+            hold_left--;
+            pauses++;
+            lane_valid <= 1'b0;
+        end else if (pause_before.exists(word) && paused_word != word) begin
             paused_word = word;
             pauses++;
             lane_valid <= 1'b0;

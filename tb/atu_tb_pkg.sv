@@ -308,6 +308,7 @@ package atu_tb_pkg;
     logic [63:0]  line_flip [longint];
     logic [7:0]   bip_flip  [longint];
     bit           pause_before [longint];
+    int           lane_hold    [longint];
 
     // Lane clock edge at which each lane's row 3 word of a flit was complete
     // on the pins

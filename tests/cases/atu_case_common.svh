@@ -143,3 +143,44 @@ task automatic settle();
     drain();
     wait_cycles(600);
 endtask
+
+// Background hits, topped up so that every flit carries three stores
+task automatic keep_busy(input int window, input longint pages [$], input int cycles);
+    for (int c = 0; c < cycles; c++) begin
+        while (ops.size() < 6) store(window, pages[random_range(0, pages.size() - 1)]);
+        @(posedge core_clk);
+    end
+endtask
+
+// Core cycle 0 of a marked flit, the edge that loads its row 3 into the
+// merge register. The front depth taken off in measure_put is the shortest
+// one, and against it the 5-cycle hit path measures 7 or 8 cycles, so cycle
+// 0 is taken 12 edges after the first edge that follows the latest capture
+// of row 3. It may lie one edge later.
+task automatic flit_cycle_zero(input int id, output longint cycle0);
+    longint flit;
+    longint latest_ps;
+    while (!mark_flit.exists(id)) @(posedge core_clk);
+    flit = mark_flit[id];
+    while (rows_made < mark_word[id] + 3 + MAX_SKEW_WORDS + 6) @(posedge core_clk);
+    latest_ps = 0;
+    for (int l = 0; l < LANES; l++) begin
+        if (lane_capture_ps(l, row3_entry[flit % FLIT_RING][l]) > latest_ps) begin
+            latest_ps = lane_capture_ps(l, row3_entry[flit % FLIT_RING][l]);
+        end
+    end
+    cycle0 = first_core_edge_after(latest_ps) + FRONT_LATENCY_CORE_CYCLES + 2;
+    mark_flit.delete(id);
+    mark_word.delete(id);
+endtask
+
+// Waits for the walk of a page to be requested
+task automatic wait_walk(input int window, input longint page, input int baseline, input string step);
+    int waited;
+    waited = 0;
+    while (model.walks_of(8'(window), 27'(page)) <= baseline && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+    end
+    if (waited >= 2000) bench_error($sformatf("%s: the walk of window %0d page %0h never left", step, window, page));
+endtask

@@ -28,6 +28,7 @@ task automatic test_core_reset();
     longint release_ps;
     int     baseline;
     int     waited;
+    longint word;
 
     walk_delays(10, 40);
     for (int k = 0; k < 8; k++) begin
@@ -128,5 +129,27 @@ task automatic test_core_reset();
 
     for (int n = 0; n < 3 * 40; n++) store(80 + n % 4, page_in_set(70 + n % 8, n % 5));
     store(83, held);
+    drain();
+
+    // ========================================================================
+    // Reset inside a training block with PRBS errors
+    // ========================================================================
+    // Every lane carries a PRBS error in each training word from well before
+    // the reset to well before its release, an even number so that the
+    // BIP-8 holds. Words written into the elastic buffer before the reset are
+    // counted and then cleared, and the reset of the write side drops the
+    // rest, so every PRBS count after the reset must be zero. A write side
+    // that kept running would hand its last words to the read side again.
+    block = rows_made / BLOCK_WORDS + 2;
+    training_block[block] = 1'b1;
+    word = block * BLOCK_WORDS;
+    for (int w = 300; w < 440; w++) begin
+        for (int l = 0; l < LANES; l++) line_flip[lane_key(word + w, l)] = 64'h1;
+    end
+    while (rows_made < word + 400) @(posedge core_clk);
+    core_reset_pulse(100);
+    wait_running();
+    expect_restart_counts();
+    for (int n = 0; n < 3 * 20; n++) store(80 + n % 4, page_in_set(70 + n % 8, n % 5));
     drain();
 endtask

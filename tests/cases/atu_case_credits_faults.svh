@@ -33,6 +33,8 @@ task automatic test_credits_faults();
     longint readonly;
     longint beats;
     int     waited;
+    longint overflow_page;
+    int     first_serial;
 
     walk_delays(10, 40);
     for (int k = 0; k < 6; k++) begin
@@ -110,4 +112,28 @@ task automatic test_credits_faults();
     for (int n = 0; n < 6; n++) store(90, faulting[n % 2]);
     drain();
     east_mode = EAST_FULL;
+
+    // ========================================================================
+    // Queue overflow from a host that breaks the slot rule
+    // ========================================================================
+    // Seventy stores of one window wait behind a held walk, three flits more
+    // than the host owns. The queue takes the first 64, and the six that
+    // find it full are dropped, counted and return their slots.
+    overflow_page = page_in_set(53, 1);
+    hold_walk(93, overflow_page);
+    first_serial = model.stores.size();
+    overdraw(3);
+    for (int n = 0; n < 70; n++) store(93, overflow_page);
+    wait_ops();
+    wait_cycles(60);
+    for (int s = first_serial + 64; s < first_serial + 70; s++) model.stores[s].may_lose = 1'b1;
+    model.expect_count(CNT_OVERFLOW, 6, 6);
+    release_walk(93, overflow_page);
+    drain();
+    for (int s = first_serial; s < first_serial + 70; s++) begin
+        if ((s < first_serial + 64) != (model.stores[s].state == STORE_DELIVERED)) begin
+            bench_error($sformatf("queue overflow: store %0d of 70 %s", s - first_serial + 1,
+                                  (s < first_serial + 64) ? "never left" : "left from a full queue"));
+        end
+    end
 endtask

@@ -11,6 +11,12 @@ task automatic test_invalidate();
     longint page;
     longint page_b;
     int     baseline;
+    longint busy_pages [$];
+    longint swept_page;
+    int     swept_base;
+    longint late_pages [6];
+    int     late_base [6];
+    longint cycle0;
 
     walk_delays(10, 30);
 
@@ -171,4 +177,113 @@ task automatic test_invalidate();
     settle();
     for (int n = 0; n < 6; n++) store(48, page);
     drain();
+
+    // ========================================================================
+    // Remap, invalidate, then a store of the page
+    // ========================================================================
+    // The host changes its tables first, so the store must carry the new
+    // remote page.
+    page = page_in_set(8, 21);
+    store(50, page);
+    drain();
+    baseline = model.walks_of(50, 27'(page));
+    remap(50, page, fresh_translation(1'b0, 1'b1));
+    invalidate(50);
+    store(50, page);
+    drain();
+    expect_walks(50, page, 1, 1, baseline, "store after a remap and an invalidate");
+
+    // ========================================================================
+    // Second invalidate of a window during its sweep
+    // ========================================================================
+    // A walk made after the first invalidate is installed in set 0 once the
+    // sweep has read that set. The host then remaps the page and invalidates
+    // the window again, so the sweep must not be the last one of the window.
+    // No sweep may run before the first invalidate, or set 0 would be read
+    // after the install.
+    foreach (busy[k]) busy_pages.push_back(busy[k]);
+    settle();
+    walk_delays(1, 1);
+    swept_page = page_in_set(0, 321);
+    swept_base = model.walks_of(51, 27'(swept_page));
+    hold_walk(51, swept_page);
+    keep_busy(49, busy_pages, 20);
+    mark(10);
+    invalidate(51);
+    store(51, swept_page);
+    wait_walk(51, swept_page, swept_base, "second invalidate");
+    keep_busy(49, busy_pages, 10);
+    release_walk(51, swept_page);
+    keep_busy(49, busy_pages, 60);
+    remap(51, swept_page, fresh_translation(1'b0, 1'b1));
+    mark(11);
+    invalidate(51);
+    while (!mark_flit.exists(11)) keep_busy(49, busy_pages, 1);
+    keep_busy(49, busy_pages, 20);
+
+    // A sweep needs 256 free macro cycles, more than 50 flits take
+    if (mark_flit[11] - mark_flit[10] > 50) begin
+        bench_error($sformatf("second invalidate %0d flits after the first, so the sweep may have ended",
+                              mark_flit[11] - mark_flit[10]));
+    end
+    mark_flit.delete(10);
+    mark_flit.delete(11);
+
+    // ========================================================================
+    // Walk responses taken just before an invalidate applies
+    // ========================================================================
+    // Each response is taken in a different cycle from two before to three
+    // after cycle 0 of the invalidate flit, so installs are caught at every
+    // step by the invalidate of their window. Set 0 is read first by the
+    // sweep, so an install written after the invalidate would survive it.
+    walk_delays(1, 1);
+    for (int k = 0; k < 6; k++) begin
+        late_pages[k] = page_in_set(0, 400 + k);
+        late_base[k]  = model.walks_of(8'(53 + k), 27'(late_pages[k]));
+        hold_walk(53 + k, late_pages[k]);
+        store(53 + k, late_pages[k]);
+        wait_walk(53 + k, late_pages[k], late_base[k], "response before an invalidate");
+        remap(53 + k, late_pages[k], fresh_translation(1'b0, 1'b1));
+        mark(20);
+        invalidate(53 + k);
+        flit_cycle_zero(20, cycle0);
+        if (cycle0 + k - 3 <= core_cycle) bench_error("response before an invalidate: flit seen too late");
+        release_walk_at(53 + k, late_pages[k], cycle0 + k - 3);
+        wait_cycles(40);
+    end
+
+    // Every sweep over, then each page must walk again
+    settle();
+    wait_cycles(300);
+    store(51, swept_page);
+    for (int k = 0; k < 6; k++) store(53 + k, late_pages[k]);
+    drain();
+    expect_walks(51, swept_page, 2, 2, swept_base, "store after a second invalidate during the sweep");
+    for (int k = 0; k < 6; k++) begin
+        expect_walks(53 + k, late_pages[k], 2, 2, late_base[k],
+                     $sformatf("store after a response %0d cycles from the invalidate", k - 2));
+    end
+
+    // ========================================================================
+    // Walk responses taken just before a flush applies
+    // ========================================================================
+    // As above with a flush, which leaves no sweep behind it, so the check
+    // store follows each step at once.
+    for (int k = 0; k < 7; k++) begin
+        page = page_in_set(9 + k, 500 + k);
+        baseline = model.walks_of(52, 27'(page));
+        hold_walk(52, page);
+        store(52, page);
+        wait_walk(52, page, baseline, "response before a flush");
+        remap(52, page, fresh_translation(1'b0, 1'b1));
+        mark(21);
+        flush();
+        flit_cycle_zero(21, cycle0);
+        if (cycle0 + k - 4 <= core_cycle) bench_error("response before a flush: flit seen too late");
+        release_walk_at(52, page, cycle0 + k - 4);
+        wait_cycles(60);
+        store(52, page);
+        drain();
+        expect_walks(52, page, 2, 2, baseline, $sformatf("store after a response %0d cycles from the flush", k - 3));
+    end
 endtask

@@ -10,6 +10,8 @@ task automatic test_link_errors();
     longint block;
     longint word;
     int     baseline;
+    longint spent;
+    int     waited;
 
     walk_delays(6, 30);
     for (int k = 0; k < 4; k++) begin
@@ -72,6 +74,43 @@ task automatic test_link_errors();
     for (int n = 0; n < 6; n++) store(60, warm[n % 4]);
     drain();
     expect_walks(61, page, 1, 2, baseline, "store after a corrupted invalidate");
+
+    // ========================================================================
+    // A lost flit, then a store to a cached page in the next flit
+    // ========================================================================
+    // The store's lookup hits before the verdict of its flit, and the lost
+    // flush shown by the gap must kill it. The host has remapped the page,
+    // so the old translation must not leave. A lost flit and one with a bad
+    // CRC are tried in turn.
+    page = page_in_set(41, 4);
+    store(62, page);
+    drain();
+    for (int variant = 0; variant < 2; variant++) begin
+        baseline = model.walks_of(62, 27'(page));
+        spent = host_spent;
+        remap(62, page, fresh_translation(1'b0, 1'b1));
+        if (variant == 0) lose_next_flit();
+        else corrupt_next_flit();
+        store(60, warm[0]);
+        store(60, warm[1]);
+        store(60, warm[2]);
+        flit_break();
+        store(62, page);
+        wait_ops();
+
+        // Three slots for the lost flit, one for the store
+        waited = 0;
+        while (host_returned < spent + 6 && waited < 400) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        if (host_returned != spent + 6) begin
+            bench_error($sformatf("%s flit before a store: %0d of 6 slots returned", variant ? "corrupted" : "lost",
+                                  host_returned - spent));
+        end
+        drain();
+        expect_walks(62, page, 1, 1, baseline, variant ? "store after a corrupted flit" : "store after a lost flit");
+    end
 
     // ========================================================================
     // Line bit errors in flit payload: CRC at the top, BIP-8 in the lane

@@ -9,6 +9,11 @@ task automatic test_miss_replay();
     longint rotation_pages [12];
     longint background [8];
     longint first;
+    longint background_pages [$];
+    longint reuse_page;
+    int     reuse_base;
+    int     probe_base [6];
+    longint fresh_pages [6];
     int     walks_before;
     int     count;
     real    lane_cycles;
@@ -87,6 +92,51 @@ task automatic test_miss_replay();
         store(31, page_in_set(120 + distance, distance));
     end
     drain();
+
+    // ========================================================================
+    // Entry reuse with the install held back
+    // ========================================================================
+    // A response comes back at once to a lone miss, and its store, at the
+    // head, leaves in the next free east cycle. Its install has to wait for
+    // free macro cycles, which three lookups a flit and a running sweep
+    // share, so it is written at least two flits later. Six misses to held
+    // walks follow in the two flits after the next, and none may take the
+    // entry before the install is written. A store that took it before the
+    // install began would cancel it, and the page would walk again when it
+    // is read back. One that took it before the install read the set would
+    // mix its page into the tag written, which a probe of that tag in the
+    // first page's set and window would then hit.
+    foreach (background[k]) background_pages.push_back(background[k]);
+    walk_delays(1, 1);
+    reuse_page = page_in_set(150, 1);
+    reuse_base = model.walks_of(24, 27'(reuse_page));
+    for (int k = 0; k < 6; k++) begin
+        fresh_pages[k] = page_in_set(160 + k, 2 + k);
+        probe_base[k]  = model.walks_of(24, 27'(page_in_set(150, 2 + k)));
+        hold_walk(25, fresh_pages[k]);
+    end
+    invalidate(26);
+    keep_busy(20, background_pages, 40);
+    flit_break();
+    store(24, reuse_page);
+    for (int n = 0; n < 5; n++) store(20, background[n % 8]);
+    for (int k = 0; k < 6; k++) store(25, fresh_pages[k]);
+    keep_busy(20, background_pages, 150);
+    for (int k = 0; k < 6; k++) begin
+        store(25, fresh_pages[k]);
+        store(20, background[k % 8]);
+    end
+    keep_busy(20, background_pages, 100);
+    for (int k = 0; k < 6; k++) release_walk(25, fresh_pages[k]);
+    drain();
+    for (int k = 0; k < 6; k++) store(25, fresh_pages[k]);
+    store(24, reuse_page);
+    for (int k = 0; k < 6; k++) store(24, page_in_set(150, 2 + k));
+    drain();
+    expect_walks(24, reuse_page, 1, 1, reuse_base, "entry reuse, first page read back");
+    for (int k = 0; k < 6; k++) begin
+        expect_walks(24, page_in_set(150, 2 + k), 1, 1, probe_base[k], "entry reuse, probe of a mixed tag");
+    end
 
     // ========================================================================
     // Every entry free again once the block is quiet
