@@ -22,7 +22,7 @@ sdc  = ["constraints/atu_shift.sdc"]
 [[macro]]
 name = "atu_lane"
 lef  = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane.lef"
-lib  = { slow = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_slow.lib", typical = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_typical.lib", fast = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_fast.lib" }
+lib  = { slow = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_slow.lib", typical = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_typical.lib", fast = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_fast.lib" }
 
 # Macro models
 [[macro]]

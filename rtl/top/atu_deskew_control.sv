@@ -37,6 +37,7 @@ module atu_deskew_control #(
     logic [7:0]             popping;
     logic [7:0]             will_be_valid;
     logic [7:0][7:0]        head_sequence;
+    logic [7:0][7:0]        held_sequence;
     logic [7:0]             head_good;
     logic [7:0]             hold;
     logic [7:0]             held_next;
@@ -110,12 +111,15 @@ module atu_deskew_control #(
     assign lock    = !aligned && agree && !flush_any && !lane_fall;
 
     // Older heads, registered and acted on one cycle late
+    // A held lane has had its marker at the head since the cycle before, so
+    // the sequences are taken from a register of the heads and the late
+    // partition outputs stay off the subtraction.
     always_comb begin
         logic [7:0] distance;
         older_next = '0;
         for (int i = 0; i < 8; i++) begin
             for (int j = 0; j < 8; j++) begin
-                distance = head_sequence[j] - head_sequence[i];
+                distance = held_sequence[j] - held_sequence[i];
                 if (held[i] && held[j] && (distance != 8'd0) && !distance[7]) begin
                     older_next[i] = 1'b1;
                 end
@@ -183,16 +187,18 @@ module atu_deskew_control #(
             known         <= '0;
             older         <= '0;
             count         <= '0;
+            held_sequence <= '0;
             timer         <= '0;
             position      <= '0;
         end else begin
-            aligned      <= lock || (aligned && !alignment_lost);
-            pop          <= pop_next;
-            lane_up_last <= lane_up;
-            held         <= held_next;
-            known        <= known_next;
-            older        <= older_next;
-            count        <= count_next;
+            aligned       <= lock || (aligned && !alignment_lost);
+            pop           <= pop_next;
+            lane_up_last  <= lane_up;
+            held          <= held_next;
+            known         <= known_next;
+            older         <= older_next;
+            count         <= count_next;
+            held_sequence <= head_sequence;
 
             if (aligned || restart || lock || !(|held)) begin
                 timer <= '0;

@@ -11,8 +11,7 @@ module atu_east (
     input  logic         flit_accept,
     input  logic         lost_flush,
 
-    // Slot being issued
-    output logic [1:0]   slot_select,
+    // Slot being issued, from the issue registers
     output logic [1:0]   next_select,
     input  logic [2:0]   slot_op,
     input  logic         slot_used,
@@ -107,8 +106,8 @@ module atu_east (
         end
     end
 
+    // The slot of the next cycle is copied into the issue registers
     assign issuing     = |issue_phase;
-    assign slot_select = issue_phase[2] ? 2'd2 : (issue_phase[1] ? 2'd1 : 2'd0);
     assign next_select = issue_phase[1] ? 2'd2 : (issue_phase[0] ? 2'd1 : 2'd0);
 
     // ========================================================================
@@ -186,7 +185,7 @@ module atu_east (
     assign overflow_drop = (store_queue || status_queue) && queue_full;
 
     assign issue_store = store_slot;
-    assign miss_valid  = store_queue && !hit_use && !queue_full;
+    assign miss_valid  = store_slot && !hit_use && !queue_full;
     assign miss_window = store_window;
     assign miss_page   = store_page;
 
@@ -284,16 +283,18 @@ module atu_east (
         .gclk        (transport_clock)
     );
 
+    // The register loads for a fresh put or a drain, so the late choice
+    // between them is the last select of each bit
     always_ff @(posedge transport_clock) begin
-        if (status_east) begin
-            transport_header <= status_header;
-            transport_line   <= status_line;
-        end else if (store_east) begin
-            transport_header <= store_header;
-            transport_line   <= slot_line;
-        end else begin
+        if (!fresh_east) begin
             transport_header <= drain_header;
             transport_line   <= head_line;
+        end else if (status_slot) begin
+            transport_header <= status_header;
+            transport_line   <= status_line;
+        end else begin
+            transport_header <= store_header;
+            transport_line   <= slot_line;
         end
     end
 

@@ -11,7 +11,7 @@ module atu_flit_buffer (
     input  logic [1:0]   line_index,
     input  logic [511:0] line,
 
-    input  logic [1:0]   read_index,
+    input  logic [1:0]   next_index,
     output logic [511:0] read_line
 );
 
@@ -69,12 +69,30 @@ module atu_flit_buffer (
     end
 
     // Read port
-    always_comb begin
-        case (read_index)
-            2'd1:    read_line = slot_line[1];
-            2'd2:    read_line = slot_line[2];
-            default: read_line = slot_line[0];
-        endcase
+    // The slot index is registered from the one of the next cycle, one copy
+    // for each 64-bit slice, to keep the select tree of the wide mux short.
+    // The copies are kept from merging, and from FSM extraction, which
+    // takes them for state registers and fails on them.
+    for (genvar b = 0; b < 8; b++) begin : g_read
+        (* fsm_encoding = "none" *)
+        logic [1:0] index_q;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                index_q <= 2'd0;
+            end else begin
+                index_q <= next_index;
+            end
+        end
+
+        always_comb begin
+            case (index_q)
+                2'd1:    read_line[64 * b +: 64] = slot_line[1][64 * b +: 64];
+                2'd2:    read_line[64 * b +: 64] = slot_line[2][64 * b +: 64];
+                default: read_line[64 * b +: 64] = slot_line[0][64 * b +: 64];
+            endcase
+        end
     end
 
 endmodule

@@ -50,11 +50,14 @@ module atu_flit_crc (
         return masks;
     endfunction
 
-    function automatic logic [31:0][31:0] state_masks();
+    function automatic logic [31:0][31:0] state_masks(input int rows);
         logic [31:0][31:0] masks;
         logic [31:0]       column;
         for (int m = 0; m < 32; m++) begin
-            column = advance_row(32'd1 << m);
+            column = 32'd1 << m;
+            for (int r = 0; r < rows; r++) begin
+                column = advance_row(column);
+            end
             for (int j = 0; j < 32; j++) begin
                 masks[j][m] = column[j];
             end
@@ -62,9 +65,11 @@ module atu_flit_crc (
         return masks;
     endfunction
 
-    localparam logic [31:0][511:0] ROW_MASK   = row_masks();
-    localparam logic [31:0][31:0]  STATE_MASK = state_masks();
-    localparam logic [31:0]        ROW0_START = advance_row(32'hFFFF_FFFF);
+    localparam logic [31:0][511:0] ROW_MASK    = row_masks();
+    localparam logic [31:0][31:0]  STATE_MASK  = state_masks(1);
+    localparam logic [31:0][31:0]  STATE2_MASK = state_masks(2);
+    localparam logic [31:0]        ROW0_START  = advance_row(32'hFFFF_FFFF);
+    localparam logic [31:0]        ROW1_START  = advance_row(ROW0_START);
 
     logic [511:0] crc_row;
     logic [31:0]  partial_next;
@@ -74,6 +79,9 @@ module atu_flit_crc (
     logic         partial_abort;
     logic [31:0]  state;
     logic [31:0]  state_advanced;
+    logic [31:0]  state_advanced2;
+    logic [31:0]  partial_advanced;
+    logic [31:0]  closing;
     logic [31:0]  expected;
 
     // ------------------------------------------------------------------------
@@ -115,23 +123,31 @@ module atu_flit_crc (
 
     always_comb begin
         for (int j = 0; j < 32; j++) begin
-            state_advanced[j] = ^(state & STATE_MASK[j]);
+            state_advanced[j]   = ^(state & STATE_MASK[j]);
+            state_advanced2[j]  = ^(state & STATE2_MASK[j]);
+            partial_advanced[j] = ^(partial & STATE_MASK[j]);
         end
     end
 
+    // Each new state is also stored advanced by one row and against the
+    // expected value, which is what row 3 is compared with. This keeps the
+    // advance off the verdict path.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            state <= '0;
+            state   <= '0;
+            closing <= '0;
         end else if (partial_valid && partial_index == 2'd0) begin
-            state <= ROW0_START ^ partial;
+            state   <= ROW0_START ^ partial;
+            closing <= ROW1_START ^ partial_advanced ^ expected;
         end else if (partial_valid && partial_index != 2'd3) begin
-            state <= state_advanced ^ partial;
+            state   <= state_advanced ^ partial;
+            closing <= state_advanced2 ^ partial_advanced ^ expected;
         end
     end
 
     // The stored field is inverted, which stands for the final inversion
     assign check_valid = partial_valid && (partial_index == 2'd3);
     assign check_abort = partial_abort;
-    assign crc_good    = ((state_advanced ^ partial) == expected);
+    assign crc_good    = (partial == closing);
 
 endmodule

@@ -10,9 +10,9 @@ module atu_install (
     input  logic [7:0]   install_pending,
     input  logic [7:0]   entry_stale,
     output logic [2:0]   select_entry,
-    input  logic [7:0]   entry_window,
-    input  logic [26:0]  entry_page,
-    input  logic [63:0]  entry_translation,
+    input  logic [7:0][7:0]  window_table,
+    input  logic [7:0][26:0] page_table,
+    input  logic [7:0][63:0] translation_table,
     output logic         done,
 
     // Invalidation and configuration
@@ -26,8 +26,8 @@ module atu_install (
     output logic         write_request,
     output logic [7:0]   set,
     output logic [1:0]   way,
-    output logic [26:0]  tag,
-    output logic [63:0]  entry,
+    output logic [1:0][26:0] tag,
+    output logic [1:0][63:0] entry,
     input  logic         grant,
     input  logic         touch_pending,
 
@@ -56,6 +56,8 @@ module atu_install (
     state_t     state;
     logic       abort;
     logic [2:0] lowest_pending;
+    logic       start;
+    logic [7:0] window;
     logic [3:0] same_match;
     logic       same_found;
     logic [1:0] same_way;
@@ -93,12 +95,57 @@ module atu_install (
     assign abort = (state != STATE_IDLE)
                 && (entry_stale[select_entry]
                  || event_flush
-                 || (event_invalidate && (event_window == entry_window))
+                 || (event_invalidate && (event_window == window))
                  || !cache_enable);
 
-    assign set   = entry_page[7:0];
-    assign tag   = {entry_window, entry_page[26:8]};
-    assign entry = entry_translation;
+    // Write data
+    // The set and window are taken with the entry number. The rest is copied
+    // during the read, one copy for each pair of ways, since the macros need
+    // it no earlier than the write. Each copy has its own entry select, and
+    // synthesis must keep the copies apart.
+    assign start = (state == STATE_IDLE) && (|install_pending) && !touch_pending;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            set    <= page_table[lowest_pending][7:0];
+            window <= window_table[lowest_pending];
+        end
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_pair
+        (* fsm_encoding = "none" *)
+        logic [2:0] tag_select;
+        (* fsm_encoding = "none" *)
+        logic [2:0] entry_select;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (start) begin
+                tag_select <= lowest_pending;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (start) begin
+                entry_select <= lowest_pending;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (state == STATE_READ) begin
+                tag[p] <= {window, page_table[tag_select][26:8]};
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (state == STATE_READ) begin
+                entry[p] <= translation_table[entry_select];
+            end
+        end
+    end
 
     assign read_request  = (state == STATE_READ) && !abort;
     assign write_request = (state == STATE_WRITE) && !abort;
@@ -107,7 +154,7 @@ module atu_install (
     // Same tag in the set read back
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            same_match[w] = read_valid[w] && (read_tags[27 * w +: 27] == tag);
+            same_match[w] = read_valid[w] && (read_tags[27 * w +: 27] == tag[0]);
         end
     end
 
@@ -163,7 +210,7 @@ module atu_install (
         end else begin
             case (state)
                 STATE_IDLE: begin
-                    if ((|install_pending) && !touch_pending) begin
+                    if (start) begin
                         state        <= STATE_READ;
                         select_entry <= lowest_pending;
                     end

@@ -22,8 +22,8 @@ module atu_lookup (
     input  logic         install_write_request,
     input  logic [7:0]   install_set,
     input  logic [1:0]   install_way,
-    input  logic [26:0]  install_tag,
-    input  logic [63:0]  install_entry,
+    input  logic [1:0][26:0] install_tag,
+    input  logic [1:0][63:0] install_entry,
     output logic         install_grant,
     output logic         install_touch_pending,
 
@@ -49,9 +49,9 @@ module atu_lookup (
     output logic [1:0]   touch_way,
 
     // Slot results
-    input  logic [1:0]   result_select,
     input  logic [1:0]   next_select,
     output logic [7:0]   next_key,
+    output logic [26:0]  next_page,
     output logic [2:0]   result_op,
     output logic         result_used,
     output logic [7:0]   result_key,
@@ -208,7 +208,7 @@ module atu_lookup (
             .enable     (tag_enable[w]),
             .write      (way_write[w]),
             .address    (macro_address),
-            .write_data ({5'd0, install_tag}),
+            .write_data ({5'd0, install_tag[w / 2]}),
             .read_data  (tag_read[w])
         );
 
@@ -217,7 +217,7 @@ module atu_lookup (
             .enable     (entry_enable[w]),
             .write      (way_write[w]),
             .address    (macro_address),
-            .write_data (install_entry),
+            .write_data (install_entry[w / 2]),
             .read_data  (entry_read[w])
         );
     end
@@ -235,6 +235,26 @@ module atu_lookup (
     logic [7:0]        install_touch_set;
     logic [1:0]        install_touch_way;
 
+    // A written way turns valid one edge after the macro write, which is
+    // still before any later read samples the set. A clear of the same edge
+    // comes from a read older than the write, so it wins as it did before.
+    logic       fill_valid;
+    logic [7:0] fill_set;
+    logic [1:0] fill_way;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fill_valid <= 1'b0;
+        end else begin
+            fill_valid <= install_write_now;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fill_set <= install_set;
+        fill_way <= install_way;
+    end
+
     // Valid bits and LRU state of each set
     for (genvar s = 0; s < 256; s++) begin : g_set
         always_ff @(posedge clk) begin
@@ -242,10 +262,10 @@ module atu_lookup (
                 valid_bits[s] <= 4'd0;
             end else begin
                 for (int w = 0; w < 4; w++) begin
-                    if (install_write_now && (install_set == 8'(s)) && (install_way == 2'(w))) begin
-                        valid_bits[s][w] <= 1'b1;
-                    end else if (clear_valid && (clear_set == 8'(s)) && clear_mask[w]) begin
+                    if (clear_valid && (clear_set == 8'(s)) && clear_mask[w]) begin
                         valid_bits[s][w] <= 1'b0;
+                    end else if (fill_valid && (fill_set == 8'(s)) && (fill_way == 2'(w))) begin
+                        valid_bits[s][w] <= 1'b1;
                     end
                 end
             end
@@ -290,8 +310,8 @@ module atu_lookup (
     logic        m1_install;
     logic        m1_sweep;
     logic [7:0]  m1_set;
-    logic [3:0]  m1_valid;
-    logic [5:0]  m1_lru;
+    logic [7:0]  m1_valid_set;
+    logic [7:0]  m1_lru_set;
     logic        m2_install;
     logic        m2_sweep;
     logic [7:0]  m2_set;
@@ -341,13 +361,25 @@ module atu_lookup (
         end
     end
 
+    // Valid bits and LRU state are sampled in the cycle after the macro
+    // address, from own copies of the set register that synthesis must not
+    // merge. No write to the arrays falls between the macro cycle and this
+    // one, so the sample is the same.
     always_ff @(posedge clk) begin
         m1_set   <= macro_address;
-        m1_valid <= valid_update(valid_bits[macro_address], macro_address);
-        m1_lru   <= lru_update(lru_bits[macro_address], macro_address);
         m2_set   <= m1_set;
-        m2_valid <= valid_update(m1_valid, m1_set);
-        m2_lru   <= lru_update(m1_lru, m1_set);
+        m2_valid <= valid_update(valid_bits[m1_valid_set], m1_set);
+        m2_lru   <= lru_update(lru_bits[m1_lru_set], m1_set);
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        m1_valid_set <= macro_address;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        m1_lru_set <= macro_address;
     end
 
     // Read flops beside the macros
@@ -396,7 +428,6 @@ module atu_lookup (
     logic [7:0]  s1_key;
     logic [47:0] s1_data;
     logic        s1_kill;
-    logic        s1_pending;
     logic        s2_valid;
     logic [1:0]  s2_slot;
     logic [2:0]  s2_op;
@@ -432,14 +463,13 @@ module atu_lookup (
         s1_lookup  <= a_lookup;
         s1_key     <= a_key;
         s1_data    <= a_data;
-        s1_pending <= window_pending[a_key];
         s2_slot    <= s1_slot;
         s2_op      <= s1_op;
         s2_used    <= s1_used;
         s2_lookup  <= s1_lookup;
         s2_key     <= s1_key;
         s2_data    <= s1_data;
-        s2_pending <= s1_pending;
+        s2_pending <= window_pending[s1_key];
     end
 
     // Tag compare and way select
@@ -543,44 +573,70 @@ module atu_lookup (
         end
     end
 
+    // ========================================================================
+    // Issue registers
+    // ========================================================================
+
+    // The slot that issues next is copied out one cycle ahead, so the issue
+    // logic starts from flops. Its kill bit takes the events of the copy
+    // cycle, as the slot's own kill bit does.
+    logic [2:0]  next_op;
+    logic        next_used;
+    logic [47:0] next_data;
+    logic        next_hit;
+    logic        next_kill;
+    logic [63:0] next_translation;
+
     always_comb begin
         case (next_select)
-            2'd1:    next_key = slot_key[1];
-            2'd2:    next_key = slot_key[2];
-            default: next_key = slot_key[0];
+            2'd1: begin
+                next_op          = slot_op[1];
+                next_used        = slot_used[1];
+                next_key         = slot_key[1];
+                next_data        = slot_data[1];
+                next_hit         = slot_hit[1];
+                next_kill        = slot_kill[1];
+                next_translation = slot_translation[1];
+            end
+            2'd2: begin
+                next_op          = slot_op[2];
+                next_used        = slot_used[2];
+                next_key         = slot_key[2];
+                next_data        = slot_data[2];
+                next_hit         = slot_hit[2];
+                next_kill        = slot_kill[2];
+                next_translation = slot_translation[2];
+            end
+            default: begin
+                next_op          = slot_op[0];
+                next_used        = slot_used[0];
+                next_key         = slot_key[0];
+                next_data        = slot_data[0];
+                next_hit         = slot_hit[0];
+                next_kill        = slot_kill[0];
+                next_translation = slot_translation[0];
+            end
         endcase
     end
 
-    always_comb begin
-        case (result_select)
-            2'd1: begin
-                result_op          = slot_op[1];
-                result_used        = slot_used[1];
-                result_key         = slot_key[1];
-                result_data        = slot_data[1];
-                result_hit         = slot_hit[1];
-                result_kill        = slot_kill[1];
-                result_translation = slot_translation[1];
-            end
-            2'd2: begin
-                result_op          = slot_op[2];
-                result_used        = slot_used[2];
-                result_key         = slot_key[2];
-                result_data        = slot_data[2];
-                result_hit         = slot_hit[2];
-                result_kill        = slot_kill[2];
-                result_translation = slot_translation[2];
-            end
-            default: begin
-                result_op          = slot_op[0];
-                result_used        = slot_used[0];
-                result_key         = slot_key[0];
-                result_data        = slot_data[0];
-                result_hit         = slot_hit[0];
-                result_kill        = slot_kill[0];
-                result_translation = slot_translation[0];
-            end
-        endcase
+    assign next_page = next_data[26:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            result_used <= 1'b0;
+            result_kill <= 1'b0;
+        end else begin
+            result_used <= next_used;
+            result_kill <= next_kill || kill_match(next_op, next_key);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        result_op          <= next_op;
+        result_key         <= next_key;
+        result_data        <= next_data;
+        result_hit         <= next_hit;
+        result_translation <= next_translation;
     end
 
 endmodule

@@ -43,13 +43,14 @@ module atu_replay_queue (
 );
 
     logic [6:0]  head_pointer;
+    logic [6:0]  head_after;
     logic [6:0]  tail_pointer;
     logic [6:0]  wait_pointer;
     logic [6:0]  head_next;
     logic [6:0]  tail_next;
     logic [6:0]  count;
-    logic [6:0]  count_next;
     logic [5:0]  head_index;
+    logic [5:0]  after_index;
     logic [5:0]  tail_index;
     logic [5:0]  wait_index;
 
@@ -64,23 +65,27 @@ module atu_replay_queue (
     // Pointers
     // ========================================================================
 
-    assign head_index = head_pointer[5:0];
-    assign tail_index = tail_pointer[5:0];
-    assign wait_index = wait_pointer[5:0];
+    // The head pointer is kept with its successor, so a leaving head only
+    // selects between two registers
+    assign head_index  = head_pointer[5:0];
+    assign after_index = head_after[5:0];
+    assign tail_index  = tail_pointer[5:0];
+    assign wait_index  = wait_pointer[5:0];
 
-    assign count      = tail_pointer - head_pointer;
-    assign full       = count[6];
-    assign empty      = (count == 7'd0);
-    assign head_next  = head_pointer + 7'(head_leave);
-    assign tail_next  = tail_pointer + 7'(write_valid);
-    assign count_next = tail_next - head_next;
+    assign count     = tail_pointer - head_pointer;
+    assign full      = count[6];
+    assign empty     = (count == 7'd0);
+    assign head_next = head_leave ? head_after : head_pointer;
+    assign tail_next = tail_pointer + 7'(write_valid);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head_pointer <= 7'd0;
+            head_after   <= 7'd1;
             tail_pointer <= 7'd0;
         end else begin
             head_pointer <= head_next;
+            head_after   <= head_leave ? (head_pointer + 7'd2) : head_after;
             tail_pointer <= tail_next;
         end
     end
@@ -92,9 +97,8 @@ module atu_replay_queue (
     logic [63:0] write_select;
     logic [63:0] grant_select;
     logic [63:0] entry_clock;
-    logic [63:0] window_match;
     logic [63:0] match_next;
-    logic        write_match;
+    logic [63:0] head_select;
 
     for (genvar i = 0; i < 64; i++) begin : g_entry
         assign write_select[i] = write_valid && (tail_index == 6'(i));
@@ -109,7 +113,7 @@ module atu_replay_queue (
                     occupied[i] <= 1'b1;
                     waiting[i]  <= write_waiting;
                 end else begin
-                    if (head_leave && (head_index == 6'(i))) begin
+                    if (head_leave && head_select[i]) begin
                         occupied[i] <= 1'b0;
                     end
                     if (grant_select[i]) begin
@@ -151,63 +155,140 @@ module atu_replay_queue (
         assign match_next[i] = occupied[i] && is_store[i] && (entry_window[i] == next_window);
     end
 
-    // The window compare runs a cycle ahead of the issue, on the window of
-    // the slot that issues next. Entries that leave meanwhile are masked out,
-    // and a store written meanwhile is compared on its own.
+    // Head fields
+    // The head's kind, wait flag and walk entry are registered. Each cycle
+    // the next values of the head entry and of the entry after it are
+    // formed, with this cycle's write and grant, and the leave picks one.
+    logic       stay_write;
+    logic       stay_grant;
+    logic       after_write;
+    logic       after_grant;
+    logic       stay_miss;
+    logic       stay_waiting;
+    logic [2:0] stay_entry;
+    logic       after_miss;
+    logic       after_waiting;
+    logic [2:0] after_entry;
+
+    assign stay_write  = write_valid && (tail_index == head_index);
+    assign stay_grant  = grant_done && (wait_index == head_index);
+    assign after_write = write_valid && (tail_index == after_index);
+    assign after_grant = grant_done && (wait_index == after_index);
+
+    always_comb begin
+        stay_miss     = stay_write ? write_miss : is_miss[head_index];
+        stay_waiting  = stay_write ? write_waiting : (waiting[head_index] && !stay_grant);
+        stay_entry    = stay_write ? write_entry : (stay_grant ? grant_entry : walk_entry[head_index]);
+        after_miss    = after_write ? write_miss : is_miss[after_index];
+        after_waiting = after_write ? write_waiting : (waiting[after_index] && !after_grant);
+        after_entry   = after_write ? write_entry : (after_grant ? grant_entry : walk_entry[after_index]);
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            window_match <= 64'd0;
+            head_miss    <= 1'b0;
+            head_waiting <= 1'b0;
+            head_entry   <= 3'd0;
+        end else begin
+            head_miss    <= head_leave ? after_miss : stay_miss;
+            head_waiting <= head_leave ? after_waiting : stay_waiting;
+            head_entry   <= head_leave ? after_entry : stay_entry;
+        end
+    end
+
+    // Window compare
+    // The compare runs a cycle ahead of the issue, on the window of the slot
+    // that issues next. Only the head can leave meanwhile, so its match is
+    // kept apart, and a store written meanwhile is compared on its own.
+    logic        others_match;
+    logic        head_match;
+    logic        head_left;
+    logic        write_match;
+
+    always_comb begin
+        for (int i = 0; i < 64; i++) begin
+            head_select[i] = (head_index == 6'(i));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            others_match <= 1'b0;
+            head_match   <= 1'b0;
+            head_left    <= 1'b0;
             write_match  <= 1'b0;
         end else begin
-            window_match <= match_next;
+            others_match <= |(match_next & ~head_select);
+            head_match   <= |(match_next & head_select);
+            head_left    <= head_leave;
             write_match  <= write_valid && write_store && (write_window == next_window);
         end
     end
 
-    assign window_queued = (|(window_match & occupied)) || write_match;
+    assign window_queued = others_match || (head_match && !head_left) || write_match;
     assign waiting_any   = |waiting;
-
-    assign head_miss    = is_miss[head_index];
-    assign head_waiting = waiting[head_index];
-    assign head_entry   = walk_entry[head_index];
 
     // ========================================================================
     // Register files
     // ========================================================================
 
     // The head is read ahead at the next head pointer. A word written on the
-    // same edge reads back old, so the head waits one cycle for it.
-    logic        read_enable;
-    logic        steal;
-    logic        steal_read;
-    logic [5:0]  header_low_address;
-    logic [63:0] header_low;
-    logic [63:0] header_high;
+    // same edge reads back old, so the head waits one cycle for it. Each
+    // pair of macros takes its read address from own copies of the head
+    // pointer and its successor, kept apart in synthesis.
+    logic             read_enable;
+    logic             steal;
+    logic             steal_read;
+    logic [4:0][5:0]  read_head;
+    logic [4:0][5:0]  read_after;
+    logic [4:0][5:0]  read_address;
+    logic [5:0]       header_low_address;
+    logic [63:0]      header_low;
+    logic [63:0]      header_high;
+    logic             next_written;
 
-    assign read_enable        = (count_next != 7'd0) || steal;
-    assign header_low_address = steal ? wait_index : head_next[5:0];
+    // Reads that find the queue about to empty are harmless
+    assign read_enable  = !empty || write_valid || steal;
+    assign next_written = write_valid && (head_leave ? (tail_index == after_index) : (tail_index == head_index));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head_data_ok <= 1'b0;
             steal_read   <= 1'b0;
         end else begin
-            head_data_ok <= read_enable && !steal && !(write_valid && (tail_index == head_next[5:0]));
+            head_data_ok <= read_enable && !steal && !next_written;
             steal_read   <= steal;
         end
+    end
+
+    for (genvar g = 0; g < 5; g++) begin : g_read
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                read_head[g]  <= 6'd0;
+                read_after[g] <= 6'd1;
+            end else begin
+                read_head[g]  <= head_next[5:0];
+                read_after[g] <= head_leave ? (head_index + 6'd2) : after_index;
+            end
+        end
+
+        assign read_address[g] = head_leave ? read_after[g] : read_head[g];
     end
 
     for (genvar b = 0; b < 8; b++) begin : g_line
         atu_replay_ram u_line (
             .clk           (clk),
             .read          (read_enable),
-            .read_address  (head_next[5:0]),
+            .read_address  (read_address[b / 2]),
             .read_data     (head_line[64 * b +: 64]),
             .write         (write_valid),
             .write_address (tail_index),
             .write_data    (write_line[64 * b +: 64])
         );
     end
+
+    assign header_low_address = steal ? wait_index : read_address[4];
 
     atu_replay_ram u_header_low (
         .clk           (clk),
@@ -222,7 +303,7 @@ module atu_replay_queue (
     atu_replay_ram u_header_high (
         .clk           (clk),
         .read          (read_enable),
-        .read_address  (head_next[5:0]),
+        .read_address  (read_address[4]),
         .read_data     (header_high),
         .write         (write_valid),
         .write_address (tail_index),

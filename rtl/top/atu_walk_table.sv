@@ -12,6 +12,8 @@ module atu_walk_table (
     input  logic         miss_valid,
     input  logic [7:0]   miss_window,
     input  logic [26:0]  miss_page,
+    input  logic [7:0]   next_window,
+    input  logic [26:0]  next_page,
     input  logic         waiting_any,
     output logic         miss_has_entry,
     output logic [2:0]   miss_entry,
@@ -41,9 +43,9 @@ module atu_walk_table (
     output logic [7:0]   install_pending,
     output logic [7:0]   entry_stale,
     input  logic [2:0]   install_select,
-    output logic [7:0]   install_window,
-    output logic [26:0]  install_page,
-    output logic [63:0]  install_translation,
+    output logic [7:0][7:0]  window_table,
+    output logic [7:0][26:0] page_table,
+    output logic [7:0][63:0] translation_table,
     input  logic         install_done,
 
     // Walk ports
@@ -69,27 +71,48 @@ module atu_walk_table (
     // Join, allocation and grant
     // ========================================================================
 
-    logic [7:0] compare_window;
-    logic [26:0] compare_page;
-    logic [6:0] join_match;
-    logic       join_blocked;
-    logic       join_found;
-    logic [2:0] join_entry;
-    logic       free_found;
-    logic [2:0] free_entry;
-    logic       allocate;
-    logic       grant_join;
-    logic [7:0] load;
-    logic [7:0] load_window [8];
-    logic [26:0] load_page  [8];
-    logic [7:0] increment;
+    logic [7:0]  slot_match;
+    logic [7:0]  slot_match_next;
+    logic        load_match;
+    logic [6:0]  grant_match;
+    logic [6:0]  join_match;
+    logic        join_blocked;
+    logic        join_found;
+    logic [2:0]  join_entry;
+    logic        free_found;
+    logic [2:0]  free_entry;
+    logic        allocate;
+    logic        grant_join;
+    logic [7:0]  load;
+    logic [7:0]  load_window;
+    logic [26:0] load_page;
+    logic [7:0]  increment;
 
-    // The join compare serves the issuing store, else the oldest waiting one
-    assign compare_window = issue_store ? miss_window : grant_window;
-    assign compare_page   = issue_store ? miss_page : grant_page;
+    // Join compare of the issuing store
+    // The window and page of the slot that issues next are compared with
+    // every entry a cycle ahead. An entry loaded in that cycle is compared
+    // through its load value.
+    assign load_match = (load_window == next_window) && (load_page == next_page);
 
-    // A store behind an invalidate of its window must not join an older walk
-    assign join_blocked = event_flush || (event_invalidate && (event_window == compare_window));
+    always_comb begin
+        for (int e = 0; e < 8; e++) begin
+            slot_match_next[e] = load[e] ? load_match
+                                         : ((window[e] == next_window) && (page[e] == next_page));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_match <= '0;
+        end else begin
+            slot_match <= slot_match_next;
+        end
+    end
+
+    // A store behind an invalidate of its window must not join an older
+    // walk. An issuing store comes with no invalidate of its own, so only
+    // the oldest waiting store meets one.
+    assign join_blocked = event_flush || (!issue_store && event_invalidate && (event_window == grant_window));
 
     always_comb begin
         join_found = 1'b0;
@@ -97,7 +120,8 @@ module atu_walk_table (
         free_found = 1'b0;
         free_entry = 3'd0;
         for (int e = 6; e >= 0; e--) begin
-            join_match[e] = busy[e] && !stale[e] && (window[e] == compare_window) && (page[e] == compare_page);
+            grant_match[e] = (window[e] == grant_window) && (page[e] == grant_page);
+            join_match[e]  = busy[e] && !stale[e] && (issue_store ? slot_match[e] : grant_match[e]);
             if (join_match[e]) begin
                 join_found = 1'b1;
                 join_entry = 3'(e);
@@ -133,14 +157,16 @@ module atu_walk_table (
         end
     end
 
+    // Loads take the issuing store, or else the oldest waiting store
+    assign load_window = issue_store ? miss_window : grant_window;
+    assign load_page   = issue_store ? miss_page : grant_page;
+
     always_comb begin
         for (int e = 0; e < 8; e++) begin
-            load[e]        = (allocate && (free_entry == 3'(e)))
-                          || (grant_done && !grant_join && (grant_entry == 3'(e)));
-            load_window[e] = allocate ? miss_window : grant_window;
-            load_page[e]   = allocate ? miss_page : grant_page;
-            increment[e]   = (miss_valid && miss_has_entry && (miss_entry == 3'(e)))
-                          || (grant_done && (grant_entry == 3'(e)));
+            load[e]      = (allocate && (free_entry == 3'(e)))
+                        || (grant_done && !grant_join && (grant_entry == 3'(e)));
+            increment[e] = (miss_valid && miss_has_entry && (miss_entry == 3'(e)))
+                        || (grant_done && (grant_entry == 3'(e)));
         end
     end
 
@@ -256,8 +282,8 @@ module atu_walk_table (
         logic [63:0] translation_q;
 
         always_ff @(posedge entry_clock[e]) begin
-            window_q <= load_window[e];
-            page_q   <= load_page[e];
+            window_q <= load_window;
+            page_q   <= load_page;
         end
 
         assign window[e] = window_q;
@@ -283,9 +309,13 @@ module atu_walk_table (
     assign head_fault       = fault[head_entry];
     assign head_translation = translation[head_entry];
 
-    assign install_window      = window[install_select];
-    assign install_page        = page[install_select];
-    assign install_translation = translation[install_select];
+    always_comb begin
+        for (int e = 0; e < 8; e++) begin
+            window_table[e]      = window[e];
+            page_table[e]        = page[e];
+            translation_table[e] = translation[e];
+        end
+    end
 
     // ========================================================================
     // Request register and the fence after reset
@@ -318,26 +348,45 @@ module atu_walk_table (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             walk_req_valid <= 1'b0;
-            walk_req       <= 64'd0;
             fence_send     <= 1'b1;
             fence_wait     <= 1'b1;
         end else begin
             if (request_free) begin
                 if (fence_send) begin
                     walk_req_valid <= 1'b1;
-                    walk_req       <= {1'b1, 63'd0};
                     fence_send     <= 1'b0;
-                end else if (!fence_wait && request_found) begin
-                    walk_req_valid <= 1'b1;
-                    walk_req       <= {26'd0, page[request_entry], window[request_entry], request_entry};
                 end else begin
-                    walk_req_valid <= 1'b0;
+                    walk_req_valid <= !fence_wait && request_found;
                 end
             end
 
             if (response_valid && fence_wait && !fence_send && response_fence) begin
                 fence_wait <= 1'b0;
             end
+        end
+    end
+
+    // The request word sits behind a clock gate, so the late ready input
+    // reaches one enable pin instead of the select of every bit
+    logic request_load;
+    logic request_clock;
+
+    assign request_load = !rst_n || (request_free && (fence_send || (!fence_wait && request_found)));
+
+    atu_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_load),
+        .test_enable (scan_en),
+        .gclk        (request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
+        if (!rst_n) begin
+            walk_req <= 64'd0;
+        end else if (fence_send) begin
+            walk_req <= {1'b1, 63'd0};
+        end else begin
+            walk_req <= {26'd0, page[request_entry], window[request_entry], request_entry};
         end
     end
 

@@ -42,9 +42,9 @@ module atu_xlate (
     logic [255:0] window_pending;
 
     // Slot results
-    logic [1:0]   slot_select;
     logic [1:0]   next_select;
     logic [7:0]   next_key;
+    logic [26:0]  next_page;
     logic [2:0]   slot_op;
     logic         slot_used;
     logic [7:0]   slot_key;
@@ -59,8 +59,8 @@ module atu_xlate (
     logic         install_write_request;
     logic [7:0]   install_set;
     logic [1:0]   install_way;
-    logic [26:0]  install_tag;
-    logic [63:0]  install_entry;
+    logic [1:0][26:0] install_tag;
+    logic [1:0][63:0] install_entry;
     logic         install_grant;
     logic         install_touch_pending;
     logic         sweep_read_request;
@@ -99,9 +99,9 @@ module atu_xlate (
     logic [7:0]   install_pending;
     logic [7:0]   entry_stale;
     logic [2:0]   install_select;
-    logic [7:0]   install_window;
-    logic [26:0]  install_page;
-    logic [63:0]  install_translation;
+    logic [7:0][7:0]  window_table;
+    logic [7:0][26:0] page_table;
+    logic [7:0][63:0] translation_table;
     logic         install_done;
 
     // Replay queue
@@ -183,9 +183,9 @@ module atu_xlate (
         .touch_valid           (touch_valid),
         .touch_set             (touch_set),
         .touch_way             (touch_way),
-        .result_select         (slot_select),
         .next_select           (next_select),
         .next_key              (next_key),
+        .next_page             (next_page),
         .result_op             (slot_op),
         .result_used           (slot_used),
         .result_key            (slot_key),
@@ -201,9 +201,9 @@ module atu_xlate (
         .install_pending   (install_pending),
         .entry_stale       (entry_stale),
         .select_entry      (install_select),
-        .entry_window      (install_window),
-        .entry_page        (install_page),
-        .entry_translation (install_translation),
+        .window_table      (window_table),
+        .page_table        (page_table),
+        .translation_table (translation_table),
         .done              (install_done),
         .event_flush       (event_flush),
         .event_invalidate  (event_invalidate),
@@ -259,6 +259,8 @@ module atu_xlate (
         .miss_valid          (miss_valid),
         .miss_window         (miss_window),
         .miss_page           (miss_page),
+        .next_window         (next_key),
+        .next_page           (next_page),
         .issue_store         (issue_store),
         .waiting_any         (waiting_any),
         .miss_has_entry      (miss_has_entry),
@@ -281,9 +283,9 @@ module atu_xlate (
         .install_pending     (install_pending),
         .entry_stale         (entry_stale),
         .install_select      (install_select),
-        .install_window      (install_window),
-        .install_page        (install_page),
-        .install_translation (install_translation),
+        .window_table        (window_table),
+        .page_table          (page_table),
+        .translation_table   (translation_table),
         .install_done        (install_done),
         .walk_req_valid      (walk_req_valid),
         .walk_req            (walk_req),
@@ -336,7 +338,7 @@ module atu_xlate (
         .line_valid (flit_line_valid),
         .line_index (flit_line_index),
         .line       (flit_line),
-        .read_index (slot_select),
+        .next_index (next_select),
         .read_line  (slot_line)
     );
 
@@ -346,7 +348,6 @@ module atu_xlate (
         .scan_en          (scan_en),
         .flit_accept      (flit_accept),
         .lost_flush       (lost_flush),
-        .slot_select      (slot_select),
         .next_select      (next_select),
         .slot_op          (slot_op),
         .slot_used        (slot_used),
