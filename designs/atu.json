@@ -131,7 +131,8 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "atu_lane"
   ],
   "platform": "asap7",
   "flow": {

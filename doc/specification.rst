@@ -272,8 +272,9 @@ load.
 
 The CRC is computed one row at a time: the contribution of each row is
 registered one edge after the row loads, and added into the flit's state on
-the next edge. For row 3 the state is combined and compared in cycle 1,
-and the verdict is registered at edge 2. Each output bit of a row's
+the next edge. The state after row 2 is stored advanced by one row and
+combined with the expected CRC at edge 1, so row 3 is only compared in
+cycle 1, and the verdict is registered at edge 2. Each output bit of a row's
 contribution is a balanced exclusive-OR tree of the row's bits under a
 constant mask, computed at elaboration.
 
@@ -292,15 +293,18 @@ verdict. For slot k, with row 0 in the merge register in cycle r:
 When            Work
 ==============  ==============================================================
 edge r+1        row 0 fields captured
-cycle r+1+k     set index to all eight macros; valid bits, LRU state and the
-                window's pending bit sampled
+cycle r+1+k     set index to all eight macros
 edge r+2+k      macros take the address
+cycle r+2+k     valid bits, LRU state and the window's pending bit sampled
+                from registered copies of the set and window
 edge r+3+k      tags and entries into flops beside the macros
 cycle r+3+k     tag compare and way select
 edge r+4+k      result register of slot k, with its kill bit
 edge r+5+k      LRU update of a hit
 cycle 2         flit verdict and lost flush
-cycle 2+k       compare of slot k's window against the queue
+cycle 2+k       compare of slot k's window against the queue; slot k copied
+                into the issue registers with its kill bit; join compare
+                against the walk entries
 cycle 3+k       issue of slot k: east, queue or drop; walk join or allocation;
                 config write or invalidate; a lost flush applies in cycle 3
 edge 4+k        transport register and queue write
@@ -308,14 +312,17 @@ edge 5+k        east output register
 ==============  ==============================================================
 
 The first put of a flit therefore leaves in cycle 5, three cycles inside
-the limit. Valid bits are read in the cycle in which the macros are read,
-so a way filled between the read and the compare cannot match an old tag.
+the limit. Valid bits are read one cycle after the macro read, and an
+install sets its way's valid bit one edge after its macro write, so a way
+filled between the read and the compare still cannot match an old tag.
 A lookup of a window whose invalidate applies while it is in flight is
 killed and counts as a miss.
 
 Installs and sweep reads use the macro cycles that no lookup takes, and
-alternate when both wait. An install reads the set, chooses its way from
-the set's state at the write, and aborts if its walk turns stale, a flush
+alternate when both wait. An install latches its set, window, tag and
+translation when it starts, with one registered copy of the write data for
+each way pair, reads the set, chooses its way from the set's state at the
+write, and aborts if its walk turns stale, a flush
 applies or the cache is disabled before the write. A sweep moves the
 pending bits into its own set when it starts and needs 256 free macro
 cycles. At the full store rate a sweep takes about 1,000 cycles, since
@@ -334,6 +341,36 @@ of 7 cycles until its stream pauses for a cycle, at the full rate.
 
 East credits are counted in a register, so a ``put_credit`` pulse can be
 used two cycles after it arrives.
+
+5.5 Cell inventory
+------------------
+
+The top's own cells, counted at synthesis with the partitions and macros as
+black boxes, are listed below by kind (commit 551b026). The first review
+expected about 28,000 cells and the requirements 20,000.
+
+===========================  =======
+Kind                         Cells
+===========================  =======
+flip-flops                   11,081
+clock gates                  94
+buffers                      6,687
+inverters                    7,008
+exclusive-OR and -NOR        6,295
+other logic                  30,141
+ties                         2
+total                        61,334
+===========================  =======
+
+The flops serve the valid bits and LRU state (2,560), the flit line buffer
+and its staging (2,048), the merge register (512), the transport and output
+registers (1,218), the pending-window sets (512), the replay queue's entry
+state (about 1,000), the walk table (about 1,000) and the registered copies
+that shorten the long paths. The valid and LRU state with its 256-way read
+and update logic is about 16,000 cells, and the CRC trees about 5,000. Most
+inverters sit on the outputs of the QN-only flops. Each macro input also
+needs about five hold buffers at placement, about 6,200 cells in all, which
+are not in the count above.
 
 6 Memories
 ==========

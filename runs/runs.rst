@@ -44,6 +44,46 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - 7,630 cells before scan
+   * - lane-place-2
+     - c691f95
+     - atu_lane
+     - clock tree
+     - -0.6 (after the tree)
+     - not read
+     - +14.3 (FF, after the tree)
+     - not routed
+     - not routed
+     - 2,515 cells in 4,338 core
+   * - top-place-1
+     - c691f95
+     - atu
+     - detailed placement
+     - -372.9
+     - -646,700
+     - not read
+     - not routed
+     - not routed
+     - 9,139 cells
+   * - lane-route-0
+     - 551b026
+     - atu_lane
+     - detailed routing, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4,067 at 90% of the first pass
+     - not read
+   * - top-place-2
+     - 551b026
+     - atu
+     - detailed placement
+     - TOP2_WNS
+     - TOP2_TNS
+     - not read
+     - not routed
+     - not routed
+     - TOP2_AREA
 
 lane-place-1
 ============
@@ -79,3 +119,85 @@ cells) and the output path registers account for most of the difference.
 The die derived from the partition column, 349.9 x 175 um, left 118 um
 east of the column, and the floorplan stopped with MPL-0034 on a replay
 macro outside the core. The die is to be derived again from these areas.
+
+lane-place-2
+============
+
+The partition was made 81 rows tall, so that the top region east of the
+partition column holds the top's cells and macros at about 47% (see the
+specification, section 7.1), which gives an outline of 204.4 x 21.9 um at
+58.3%. The falling-edge input flops were swapped for SDFL flops at the
+head of the lane-domain chain (4,002 scan flops). Placed slack at the slow
+corner with ideal clocks was -35 ps on ``scan_out[1]``, whose chain end lies
+far from its pin, and -4.7 ps on ``deskew_bad``.
+
+The clock tree step passed after hold repair added 4,062 buffers (10.9% of
+the area), nearly all on scan chain links, where the gated and free
+branches of the tree stand about 60 ps apart. After the tree, with
+placement parasitics:
+
+==========================  ====================  ====================
+Item                        Slow                  Fast
+==========================  ====================  ====================
+core_clk insertion / skew   376 to 464 / 87 ps    190 to 236 / 46 ps
+lane_rclk insertion / skew  330 to 428 / 98 ps    168 to 215 / 47 ps
+setup WNS                   -0.6 ps               +86 ps
+hold worst                  +43.8 ps              +14.3 ps
+lane inputs, setup / hold   +398.6 / +86.1 ps     +267.3 / +276.1 ps
+==========================  ====================  ====================
+
+The lane tree misses its insertion limit of 350 ps and its skew limit of
+80 ps, and the core tree misses the 30 ps skew planned for a partition.
+The tree root is the test clock mux, which synthesized to a weak AO21x1,
+and the gated branches are not balanced against the free ones. Timed from
+the mean clock arrival instead of the lane clock pin, lane-input setup
+misses by 25.5 ps at the slow corner, because the capture flops sit about
+80 ps before the mean. These are the clock tree's next work.
+
+top-place-1
+===========
+
+The top was placed in the new die, 393.1 x 196.6 um, with the partition
+as a hardened macro from its placed views. Worst setup slack at the slow
+corner was -372.9 ps on ``core_clk`` (TNS -646.7 ns, 3,792 endpoints),
+with the lane clocks at +15.6 ps or better. The worst paths were all long
+buffered fan-outs from one register:
+
+================================================  =========
+Path                                              Slack
+================================================  =========
+install entry select to the entry macros' data    -373 ps
+replay head pointer to the transport header       -310 ps
+replay head pointer to the register files' read   -300 ps
+address
+transport line select                             -291 ps
+walk table waiters, queue walk entry              -271 to -283 ps
+deskew sequence compare from the partition pins   -75 ps
+================================================  =========
+
+Routability-driven placement stopped at an estimated peak congestion of
+1.25, above its target, and global routing was not run.
+
+top-place-2
+===========
+
+The paths of top-place-1 were shortened in the RTL: the install's write
+data is registered during its read cycle with one copy per way pair, the
+queue head state and the register files' read address are registered with
+replicated copies, the join compare and the slot's issue fields are taken a
+cycle early, the transport register selects drain against fresh put last,
+the CRC state is stored advanced so the verdict is one compare, and the
+deskew sequence compare reads registered head sequences. The issue cycles
+and the hit latency are unchanged, and the bench passes.
+
+TOP2_TEXT
+
+lane-route-0
+============
+
+A first detailed route of the partition, after its clock tree, was started
+to learn its routing load. Global routing finished with no overflow (M2 at
+53% of its resources, M3 36%, M4 34%). Detailed routing still had 4,067
+violations at 90% of its first pass after 30 minutes, and was stopped to
+free the machine for the landing checks. It is not a result; routing is the
+next stage's work.

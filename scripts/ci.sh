@@ -26,31 +26,41 @@ step bench_atu      signoff run signoff/atu.toml --only lock,design,bench,mutant
 step bench_atu_lane signoff run signoff/atu_lane.toml --only lock,design,bench -j 2 --out build/signoff/ci_bench_atu_lane
 
 # ============================================================================
-# Partition flow to global placement, and the top's synthesis
+# Partition flow to global placement, then the top's synthesis
 # ============================================================================
 
-lane_flow() {
-    make place-lane NUM_CORES=$THREADS &&
-    signoff run signoff/atu_lane.toml --early build/flow/atu_lane/results/asap7/atu_lane/base/3_place.odb \
-        -j $THREADS --out build/signoff/ci_early_atu_lane &&
-    BLOCK=atu_lane openroad -exit -no_init scripts/check_floorplan.tcl &&
-    openroad -exit -no_init tests/faults/misplace_pin.tcl &&
-    if BLOCK=atu_lane PLACED_DB=build/faults/atu_lane_misplaced_pin.odb \
-           openroad -exit -no_init scripts/check_floorplan.tcl; then
-        echo "check_floorplan.tcl passed a misplaced pin"
-        false
-    else
-        echo "check_floorplan.tcl rejected the misplaced pin, as it must"
-    fi
-}
-step lane_flow lane_flow
+# The top's synthesis reads the partition's placed views, so it waits for
+# the partition's flow; the two never run make in one build folder at once.
+flow() {
+    make place-lane NUM_CORES=$THREADS || return 1
 
-top_early() {
+    lane_checks() {
+        signoff run signoff/atu_lane.toml --early build/flow/atu_lane/results/asap7/atu_lane/base/3_place.odb \
+            -j 2 --out build/signoff/ci_early_atu_lane &&
+        BLOCK=atu_lane openroad -exit -no_init scripts/check_floorplan.tcl &&
+        openroad -exit -no_init tests/faults/misplace_pin.tcl &&
+        if BLOCK=atu_lane PLACED_DB=build/faults/atu_lane_misplaced_pin.odb \
+               openroad -exit -no_init scripts/check_floorplan.tcl; then
+            echo "check_floorplan.tcl passed a misplaced pin"
+            false
+        else
+            echo "check_floorplan.tcl rejected the misplaced pin, as it must"
+        fi
+    }
+    lane_checks > build/ci/lane_checks.log 2>&1 &
+    local lane_pid=$!
+
     make synth-top NUM_CORES=$THREADS &&
     signoff run signoff/atu.toml --early build/flow/atu/results/asap7/atu/base/1_synth.v \
         -j $THREADS --out build/signoff/ci_early_atu
+    local top_status=$?
+
+    wait $lane_pid
+    local lane_status=$?
+    cat build/ci/lane_checks.log
+    [ $top_status -eq 0 ] && [ $lane_status -eq 0 ]
 }
-step top_early top_early
+step flow flow
 
 # ============================================================================
 # Summary
@@ -58,7 +68,7 @@ step top_early top_early
 
 passed=0
 failed=0
-for name in bench_atu bench_atu_lane lane_flow top_early; do
+for name in bench_atu bench_atu_lane flow; do
     if wait ${pids[$name]}; then
         echo "PASS $name"
         passed=$((passed + 1))
