@@ -78,12 +78,12 @@ unless stated. A record of each run follows the table.
      - 551b026
      - atu
      - detailed placement
-     - TOP2_WNS
-     - TOP2_TNS
+     - -258.8
+     - -53,463
      - not read
      - not routed
      - not routed
-     - TOP2_AREA
+     - 51,602 with macros and partitions
 
 lane-place-1
 ============
@@ -190,7 +190,26 @@ the CRC state is stored advanced so the verdict is one compare, and the
 deskew sequence compare reads registered head sequences. The issue cycles
 and the hit latency are unchanged, and the bench passes.
 
-TOP2_TEXT
+Placed again from synthesis with these changes, the top's worst slack on
+``core_clk`` at the slow corner is -258.8 ps (TNS -53.5 ns, 1,355 failing
+endpoints), against -372.9 ps (TNS -646.7 ns, 3,792 endpoints) before. The
+lane clocks hold +16.0 ps or more. The remaining misses are led by the
+queue head's walk entry, which fans out through five buffers into the
+64-bit translation mux of the transport header:
+
+================================================  =========
+Endpoint                                          Slack
+================================================  =========
+``u_east.transport_header[59]``                   -258.8 ps
+``u_east.transport_header[60]``                   -235.3 ps
+``u_east.transport_header[35]``                   -234.9 ps
+``u_replay_queue.head_entry[0]``                  -191.6 ps
+================================================  =========
+
+The next changes are to register the head's translation and its arrived,
+fault and permission bits like the other head fields, and to register the
+next slot's window key a cycle earlier for the queue's window compare.
+The target for placed slack, about -44 ps, is not met.
 
 lane-route-0
 ============
