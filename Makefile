@@ -48,8 +48,9 @@ early-top: synth-top
 # Floorplan and scan targets
 # ============================================================================
 
-check-floorplan: place-lane
-	openroad -exit -no_init scripts/check_floorplan.tcl
+check-floorplan: place-lane place-top
+	BLOCK=atu_lane openroad -exit -no_init scripts/check_floorplan.tcl
+	BLOCK=atu openroad -exit -no_init scripts/check_floorplan.tcl
 
 # ============================================================================
 # Continuous integration

@@ -76,7 +76,8 @@ package `rumur`.
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make model` | builds and runs both Murphi models |
 | `make place-lane`, `make place-top` | flow of each level through placement |
-| `make check-floorplan` | floorplan and scan targets of the placed partition |
+| `make early-lane`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
+| `make check-floorplan` | floorplan and scan targets of both placed levels |
 
 Builds go to `build/`, which is not committed. Each flow stage is rerun
 when the content of its inputs changes.
