@@ -13,7 +13,6 @@ module atu_east (
 
     // Slot being issued, from the issue registers
     output logic [1:0]   next_select,
-    output logic [1:0]   select_ahead,
     input  logic [2:0]   slot_op,
     input  logic         slot_used,
     input  logic [7:0]   slot_key,
@@ -53,7 +52,6 @@ module atu_east (
     input  logic [2:0]   miss_entry,
     input  logic         head_arrived,
     input  logic         head_fault,
-    input  logic         head_write,
     input  logic [63:0]  head_translation,
     output logic         head_release,
 
@@ -111,9 +109,6 @@ module atu_east (
     // The slot of the next cycle is copied into the issue registers
     assign issuing     = |issue_phase;
     assign next_select = issue_phase[1] ? 2'd2 : (issue_phase[0] ? 2'd1 : 2'd0);
-
-    // Selection of the following cycle, for registers that load a cycle early
-    assign select_ahead = issue_phase[0] ? 2'd2 : (flit_accept ? 2'd1 : 2'd0);
 
     // ========================================================================
     // Slot decode
@@ -224,7 +219,7 @@ module atu_east (
     logic [95:0] drain_header;
 
     assign head_walked = !queue_empty && head_miss && !head_waiting && head_arrived;
-    assign head_drop   = head_walked && (head_fault || !head_write);
+    assign head_drop   = head_walked && (head_fault || !head_translation[63]);
     assign head_ready  = !queue_empty && head_data_ok && (!head_miss || (head_walked && !head_drop));
     assign drain       = head_ready && credit_free && !fresh_east;
     assign head_leave  = drain || head_drop;

@@ -50,9 +50,7 @@ module atu_lookup (
 
     // Slot results
     input  logic [1:0]   next_select,
-    input  logic [1:0]   select_ahead,
     output logic [7:0]   next_key,
-    output logic [7:0]   compare_key,
     output logic [26:0]  next_page,
     output logic [2:0]   result_op,
     output logic         result_used,
@@ -622,24 +620,6 @@ module atu_lookup (
     end
 
     assign next_page = next_data[26:0];
-
-    // Window key for the queue compare
-    // The key that next_key will show is registered a cycle early, so the
-    // queue's window compares start from a flop. A slot loaded on that edge
-    // is read from its load value.
-    logic [7:0] key_ahead;
-
-    always_comb begin
-        case (select_ahead)
-            2'd1:    key_ahead = result_load[1] ? s2_key : slot_key[1];
-            2'd2:    key_ahead = result_load[2] ? s2_key : slot_key[2];
-            default: key_ahead = result_load[0] ? s2_key : slot_key[0];
-        endcase
-    end
-
-    always_ff @(posedge clk) begin
-        compare_key <= key_ahead;
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

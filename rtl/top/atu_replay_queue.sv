@@ -33,20 +33,6 @@ module atu_replay_queue (
     output logic [511:0] head_line,
     input  logic         head_leave,
 
-    // Walk entry state for the head
-    output logic         head_arrived,
-    output logic         head_fault,
-    output logic         head_write,
-    output logic [63:0]  head_translation,
-    input  logic         join_taken,
-    input  logic [2:0]   join_entry,
-    input  logic [7:0]   entry_arrived,
-    input  logic [7:0]   entry_fault,
-    input  logic [7:0][63:0] entry_translation,
-    input  logic         response_take,
-    input  logic [2:0]   response_entry,
-    input  logic [63:0]  response_translation,
-
     // Walk entry for the oldest store without one
     output logic         grant_request,
     output logic [7:0]   grant_window,
@@ -170,33 +156,19 @@ module atu_replay_queue (
     end
 
     // Head fields
-    // The head's kind, wait flag, walk entry and the state of that walk
-    // entry are registered. Each cycle the next values of the head entry
-    // and of the entry after it are formed, with this cycle's write, grant
-    // and walk response, and the leave picks one.
-    logic        stay_write;
-    logic        stay_grant;
-    logic        after_write;
-    logic        after_grant;
-    logic        stay_miss;
-    logic        stay_waiting;
-    logic [2:0]  stay_entry;
-    logic        after_miss;
-    logic        after_waiting;
-    logic [2:0]  after_entry;
-    logic        stay_arrived;
-    logic        stay_fault;
-    logic [63:0] stay_translation;
-    logic        after_arrived;
-    logic        after_fault;
-    logic [63:0] after_translation;
-    logic [2:0]  walk_after;
-    logic        join_arrived;
-    logic        join_fault;
-    logic [63:0] join_translation;
-    logic        held_arrived;
-    logic        held_fault;
-    logic [63:0] held_translation;
+    // The head's kind, wait flag and walk entry are registered. Each cycle
+    // the next values of the head entry and of the entry after it are
+    // formed, with this cycle's write and grant, and the leave picks one.
+    logic       stay_write;
+    logic       stay_grant;
+    logic       after_write;
+    logic       after_grant;
+    logic       stay_miss;
+    logic       stay_waiting;
+    logic [2:0] stay_entry;
+    logic       after_miss;
+    logic       after_waiting;
+    logic [2:0] after_entry;
 
     assign stay_write  = write_valid && (tail_index == head_index);
     assign stay_grant  = grant_done && (wait_index == head_index);
@@ -206,36 +178,10 @@ module atu_replay_queue (
     always_comb begin
         stay_miss     = stay_write ? write_miss : is_miss[head_index];
         stay_waiting  = stay_write ? write_waiting : (waiting[head_index] && !stay_grant);
-        stay_entry    = stay_write ? write_entry : (stay_grant ? grant_entry : head_entry);
+        stay_entry    = stay_write ? write_entry : (stay_grant ? grant_entry : walk_entry[head_index]);
         after_miss    = after_write ? write_miss : is_miss[after_index];
         after_waiting = after_write ? write_waiting : (waiting[after_index] && !after_grant);
-        after_entry   = after_write ? write_entry : (after_grant ? grant_entry : walk_after);
-    end
-
-    // Walk state of the head and of the entry after it
-    // A write or grant without a join takes a freshly loaded walk entry, so
-    // only the joined entry is read before the late selects. A response
-    // written on this edge is taken from the response register, so a head
-    // never drains with the translation from before its walk.
-    assign walk_after = walk_entry[after_index];
-
-    always_comb begin
-        join_arrived      = join_taken && entry_arrived[join_entry];
-        join_fault        = entry_fault[join_entry];
-        join_translation  = (response_take && (response_entry == join_entry))
-                          ? response_translation : entry_translation[join_entry];
-        held_arrived      = entry_arrived[head_entry];
-        held_fault        = entry_fault[head_entry];
-        held_translation  = (response_take && (response_entry == head_entry))
-                          ? response_translation : entry_translation[head_entry];
-        stay_arrived      = (stay_write || stay_grant) ? join_arrived : held_arrived;
-        stay_fault        = (stay_write || stay_grant) ? join_fault : held_fault;
-        stay_translation  = (stay_write || stay_grant) ? join_translation : held_translation;
-        after_arrived     = (after_write || after_grant) ? join_arrived : entry_arrived[walk_after];
-        after_fault       = (after_write || after_grant) ? join_fault : entry_fault[walk_after];
-        after_translation = (after_write || after_grant) ? join_translation
-                          : ((response_take && (response_entry == walk_after))
-                            ? response_translation : entry_translation[walk_after]);
+        after_entry   = after_write ? write_entry : (after_grant ? grant_entry : walk_entry[after_index]);
     end
 
     always_ff @(posedge clk) begin
@@ -243,21 +189,11 @@ module atu_replay_queue (
             head_miss    <= 1'b0;
             head_waiting <= 1'b0;
             head_entry   <= 3'd0;
-            head_arrived <= 1'b0;
-            head_fault   <= 1'b0;
-            head_write   <= 1'b0;
         end else begin
             head_miss    <= head_leave ? after_miss : stay_miss;
             head_waiting <= head_leave ? after_waiting : stay_waiting;
             head_entry   <= head_leave ? after_entry : stay_entry;
-            head_arrived <= head_leave ? after_arrived : stay_arrived;
-            head_fault   <= head_leave ? after_fault : stay_fault;
-            head_write   <= head_leave ? after_translation[63] : stay_translation[63];
         end
-    end
-
-    always_ff @(posedge clk) begin
-        head_translation <= head_leave ? after_translation : stay_translation;
     end
 
     // Window compare

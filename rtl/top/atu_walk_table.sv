@@ -29,13 +29,9 @@ module atu_walk_table (
     // Queue head
     input  logic [2:0]   head_entry,
     input  logic         head_release,
-    output logic         join_taken,
-    output logic [2:0]   join_entry,
-    output logic [7:0]   entry_arrived,
-    output logic [7:0]   entry_fault,
-    output logic         response_take,
-    output logic [2:0]   response_entry,
-    output logic [63:0]  response_translation,
+    output logic         head_arrived,
+    output logic         head_fault,
+    output logic [63:0]  head_translation,
 
     // Invalidation and configuration
     input  logic         event_flush,
@@ -82,6 +78,7 @@ module atu_walk_table (
     logic [6:0]  join_match;
     logic        join_blocked;
     logic        join_found;
+    logic [2:0]  join_entry;
     logic        free_found;
     logic [2:0]  free_entry;
     logic        allocate;
@@ -136,13 +133,12 @@ module atu_walk_table (
         end
     end
 
-    assign join_taken     = join_found && !join_blocked;
-    assign allocate       = miss_valid && !join_taken && !waiting_any && free_found;
-    assign miss_has_entry = join_taken || (!waiting_any && free_found);
-    assign miss_entry     = join_taken ? join_entry : free_entry;
+    assign allocate       = miss_valid && !(join_found && !join_blocked) && !waiting_any && free_found;
+    assign miss_has_entry = (join_found && !join_blocked) || (!waiting_any && free_found);
+    assign miss_entry     = (join_found && !join_blocked) ? join_entry : free_entry;
 
     // Entry 7 only serves the queue head, so the head can always walk
-    assign grant_join = grant_request && !issue_store && join_taken;
+    assign grant_join = grant_request && !issue_store && join_found && !join_blocked;
 
     always_comb begin
         grant_done  = 1'b0;
@@ -180,10 +176,13 @@ module atu_walk_table (
 
     logic        response_valid;
     logic        response_fence;
+    logic [2:0]  response_entry;
     logic        response_fault;
+    logic [63:0] response_translation;
     logic        response_clock;
     logic        fence_send;
     logic        fence_wait;
+    logic        response_take;
     logic        response_stale;
 
     always_ff @(posedge clk) begin
@@ -306,14 +305,9 @@ module atu_walk_table (
 
     assign entry_stale = stale;
 
-    // Entry state after this edge, for the queue head
-    // An entry that is not busy can only be loaded, so it reads as not arrived.
-    always_comb begin
-        for (int e = 0; e < 8; e++) begin
-            entry_arrived[e] = busy[e] && (arrived[e] || (response_take && (response_entry == 3'(e))));
-            entry_fault[e]   = (response_take && (response_entry == 3'(e))) ? response_fault : fault[e];
-        end
-    end
+    assign head_arrived     = arrived[head_entry];
+    assign head_fault       = fault[head_entry];
+    assign head_translation = translation[head_entry];
 
     always_comb begin
         for (int e = 0; e < 8; e++) begin

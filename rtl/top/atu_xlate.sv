@@ -43,9 +43,7 @@ module atu_xlate (
 
     // Slot results
     logic [1:0]   next_select;
-    logic [1:0]   select_ahead;
     logic [7:0]   next_key;
-    logic [7:0]   compare_key;
     logic [26:0]  next_page;
     logic [2:0]   slot_op;
     logic         slot_used;
@@ -94,14 +92,10 @@ module atu_xlate (
     logic         grant_head;
     logic         grant_done;
     logic [2:0]   grant_entry;
+    logic         head_arrived;
+    logic         head_fault;
+    logic [63:0]  head_translation;
     logic         head_release;
-    logic         join_taken;
-    logic [2:0]   join_entry;
-    logic [7:0]   entry_arrived;
-    logic [7:0]   entry_fault;
-    logic         response_take;
-    logic [2:0]   response_entry;
-    logic [63:0]  response_translation;
     logic [7:0]   install_pending;
     logic [7:0]   entry_stale;
     logic [2:0]   install_select;
@@ -130,10 +124,6 @@ module atu_xlate (
     logic [127:0] head_header;
     logic [511:0] head_line;
     logic         head_leave;
-    logic         head_arrived;
-    logic         head_fault;
-    logic         head_write;
-    logic [63:0]  head_translation;
 
     // Configuration and status
     logic         config_write;
@@ -194,9 +184,7 @@ module atu_xlate (
         .touch_set             (touch_set),
         .touch_way             (touch_way),
         .next_select           (next_select),
-        .select_ahead          (select_ahead),
         .next_key              (next_key),
-        .compare_key           (compare_key),
         .next_page             (next_page),
         .result_op             (slot_op),
         .result_used           (slot_used),
@@ -265,94 +253,78 @@ module atu_xlate (
     // ========================================================================
 
     atu_walk_table u_walk_table (
-        .clk                  (clk),
-        .rst_n                (rst_n),
-        .scan_en              (scan_en),
-        .miss_valid           (miss_valid),
-        .miss_window          (miss_window),
-        .miss_page            (miss_page),
-        .next_window          (next_key),
-        .next_page            (next_page),
-        .issue_store          (issue_store),
-        .waiting_any          (waiting_any),
-        .miss_has_entry       (miss_has_entry),
-        .miss_entry           (miss_entry),
-        .grant_request        (grant_request),
-        .grant_window         (grant_window),
-        .grant_page           (grant_page),
-        .grant_head           (grant_head),
-        .grant_done           (grant_done),
-        .grant_entry          (grant_entry),
-        .head_entry           (head_entry),
-        .head_release         (head_release),
-        .join_taken           (join_taken),
-        .join_entry           (join_entry),
-        .entry_arrived        (entry_arrived),
-        .entry_fault          (entry_fault),
-        .response_take        (response_take),
-        .response_entry       (response_entry),
-        .response_translation (response_translation),
-        .event_flush          (event_flush),
-        .event_invalidate     (event_invalidate),
-        .event_window         (event_window),
-        .cache_enable         (cache_enable),
-        .install_pending      (install_pending),
-        .entry_stale          (entry_stale),
-        .install_select       (install_select),
-        .window_table         (window_table),
-        .page_table           (page_table),
-        .translation_table    (translation_table),
-        .install_done         (install_done),
-        .walk_req_valid       (walk_req_valid),
-        .walk_req             (walk_req),
-        .walk_req_ready       (walk_req_ready),
-        .walk_rsp_valid       (walk_rsp_valid),
-        .walk_rsp             (walk_rsp),
-        .walk_rsp_ready       (walk_rsp_ready)
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .scan_en             (scan_en),
+        .miss_valid          (miss_valid),
+        .miss_window         (miss_window),
+        .miss_page           (miss_page),
+        .next_window         (next_key),
+        .next_page           (next_page),
+        .issue_store         (issue_store),
+        .waiting_any         (waiting_any),
+        .miss_has_entry      (miss_has_entry),
+        .miss_entry          (miss_entry),
+        .grant_request       (grant_request),
+        .grant_window        (grant_window),
+        .grant_page          (grant_page),
+        .grant_head          (grant_head),
+        .grant_done          (grant_done),
+        .grant_entry         (grant_entry),
+        .head_entry          (head_entry),
+        .head_release        (head_release),
+        .head_arrived        (head_arrived),
+        .head_fault          (head_fault),
+        .head_translation    (head_translation),
+        .event_flush         (event_flush),
+        .event_invalidate    (event_invalidate),
+        .event_window        (event_window),
+        .cache_enable        (cache_enable),
+        .install_pending     (install_pending),
+        .entry_stale         (entry_stale),
+        .install_select      (install_select),
+        .window_table        (window_table),
+        .page_table          (page_table),
+        .translation_table   (translation_table),
+        .install_done        (install_done),
+        .walk_req_valid      (walk_req_valid),
+        .walk_req            (walk_req),
+        .walk_req_ready      (walk_req_ready),
+        .walk_rsp_valid      (walk_rsp_valid),
+        .walk_rsp            (walk_rsp),
+        .walk_rsp_ready      (walk_rsp_ready)
     );
 
     atu_replay_queue u_replay_queue (
-        .clk                  (clk),
-        .rst_n                (rst_n),
-        .scan_en              (scan_en),
-        .write_valid          (queue_write),
-        .write_store          (write_store),
-        .write_miss           (write_miss),
-        .write_waiting        (write_waiting),
-        .write_entry          (write_entry),
-        .write_window         (write_window),
-        .write_header         (write_header),
-        .write_line           (write_line),
-        .next_window          (compare_key),
-        .window_queued        (window_queued),
-        .full                 (queue_full),
-        .empty                (queue_empty),
-        .waiting_any          (waiting_any),
-        .head_miss            (head_miss),
-        .head_waiting         (head_waiting),
-        .head_entry           (head_entry),
-        .head_data_ok         (head_data_ok),
-        .head_header          (head_header),
-        .head_line            (head_line),
-        .head_leave           (head_leave),
-        .head_arrived         (head_arrived),
-        .head_fault           (head_fault),
-        .head_write           (head_write),
-        .head_translation     (head_translation),
-        .join_taken           (join_taken),
-        .join_entry           (join_entry),
-        .entry_arrived        (entry_arrived),
-        .entry_fault          (entry_fault),
-        .entry_translation    (translation_table),
-        .response_take        (response_take),
-        .response_entry       (response_entry),
-        .response_translation (response_translation),
-        .grant_request        (grant_request),
-        .grant_window         (grant_window),
-        .grant_page           (grant_page),
-        .grant_head           (grant_head),
-        .grant_done           (grant_done),
-        .grant_entry          (grant_entry)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .write_valid   (queue_write),
+        .write_store   (write_store),
+        .write_miss    (write_miss),
+        .write_waiting (write_waiting),
+        .write_entry   (write_entry),
+        .write_window  (write_window),
+        .write_header  (write_header),
+        .write_line    (write_line),
+        .next_window   (next_key),
+        .window_queued (window_queued),
+        .full          (queue_full),
+        .empty         (queue_empty),
+        .waiting_any   (waiting_any),
+        .head_miss     (head_miss),
+        .head_waiting  (head_waiting),
+        .head_entry    (head_entry),
+        .head_data_ok  (head_data_ok),
+        .head_header   (head_header),
+        .head_line     (head_line),
+        .head_leave    (head_leave),
+        .grant_request (grant_request),
+        .grant_window  (grant_window),
+        .grant_page    (grant_page),
+        .grant_head    (grant_head),
+        .grant_done    (grant_done),
+        .grant_entry   (grant_entry)
     );
 
     // ========================================================================
@@ -377,7 +349,6 @@ module atu_xlate (
         .flit_accept      (flit_accept),
         .lost_flush       (lost_flush),
         .next_select      (next_select),
-        .select_ahead     (select_ahead),
         .slot_op          (slot_op),
         .slot_used        (slot_used),
         .slot_key         (slot_key),
@@ -409,7 +380,6 @@ module atu_xlate (
         .miss_entry       (miss_entry),
         .head_arrived     (head_arrived),
         .head_fault       (head_fault),
-        .head_write       (head_write),
         .head_translation (head_translation),
         .head_release     (head_release),
         .queue_write      (queue_write),
