@@ -84,6 +84,16 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - 51,602 with macros and partitions
+   * - top-place-3
+     - d3a000e
+     - atu
+     - detailed placement
+     - -583.9
+     - -181,403
+     - not read
+     - not routed
+     - not routed
+     - 51,918 with macros and partitions
 
 lane-place-1
 ============
@@ -220,3 +230,30 @@ to learn its routing load. Global routing finished with no overflow (M2 at
 violations at 90% of its first pass after 30 minutes, and was stopped to
 free the machine for the landing checks. It is not a result; routing is the
 next stage's work.
+
+top-place-3
+===========
+
+The queue head's translation and its arrived, fault and permission bits
+were made head registers loaded a cycle ahead, and the queue's window
+compares were given a registered copy of the next slot's key (commit
+d3a000e). The bench passed. Placed again from synthesis, the top came out
+worse on every count:
+
+=============================  ===============  ===============
+Figure                         top-place-2      top-place-3
+=============================  ===============  ===============
+core_clk WNS                   -258.8 ps        -583.9 ps
+core_clk TNS                   -53.5 ns         -181.4 ns
+failing core_clk endpoints     1,355            3,161
+=============================  ===============  ===============
+
+The worst endpoints were the host credit sum in the front (-583.9 ps),
+which this change did not touch but which the placer moved far from its
+slot-return sources, and the new head translation register (-294.6 ps),
+which now hangs on the join entry through a 64-bit, 8-way mux. The
+transport header itself improved from -258.8 to -168.6 ps. The change was
+reverted (d70b74f), so the RTL is again that of top-place-2. Before it is
+tried again, the head translation should be selected by the one-hot join
+match, and the host credit sum needs a placement bound near its sources or
+a register stage, since it swings by 500 ps between placements.

@@ -88,7 +88,7 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top placed slack | -258.8 ps on core_clk, led by the replay head's walk entry into the transport header; next RTL changes are in `runs/runs.rst` |
+| Top placed slack | -258.8 ps on core_clk, led by the replay head's walk entry into the transport header; a first attempt at registering the head state placed worse and was reverted (top-place-3 in `runs/runs.rst`) |
 | Partition clock trees | lane_rclk insertion 428 ps and skew 98 ps at SS; core skew 87 ps against the 30 ps planned; the tree root is a weak mux cell and gated branches are not balanced |
 | Lane input budget from the mean clock arrival | setup misses by 25.5 ps at SS after the partition's tree, because the capture flops sit 80 ps before the mean |
 | Routing, GDS, views, full sign-off | not run at either level; a first detailed route of the partition was stopped at 4,067 violations in its first pass |
