@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-BUILD_FLOW := $(FLOW_ROOT)/build/flow
+BUILD_FLOW ?= $(FLOW_ROOT)/build/flow
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 4
 
@@ -14,7 +14,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
        WORK_HOME=$(BUILD_FLOW)/$(1) NUM_CORES=$(NUM_CORES) \
-       DONT_USE_CELLS='$(DONT_USE)'
+       DONT_USE_CELLS='$(DONT_USE)' \
+       LANE_VIEWS=$(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
 
 # ============================================================================
 # Content stamps
@@ -68,64 +69,5 @@ VIEW_INPUTS   = $(LIB_INPUTS) flow/lib/views.tcl constraints/$(1)_func.sdc
 PLACE_STEPS  := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 LEGAL_STEPS  := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# ============================================================================
-# Lane partition
-# ============================================================================
-
-LANE_RTL := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
-
-.PHONY: synth-lane floorplan-lane place-lane cts-lane views-lane image-lane
-
-synth-lane:
-	$(call stage,atu_lane,synth,$(LANE_RTL) $(call SYNTH_INPUTS,atu_lane),,do-yosys-canonicalize do-yosys do-1_synth,\
-	    $(call check,atu_lane,scan_replace,1_3_scan))
-
-floorplan-lane: synth-lane
-	$(call stage,atu_lane,floorplan,$(call PLAN_INPUTS,atu_lane),atu_lane/synth,do-floorplan)
-
-place-lane: floorplan-lane
-	$(call stage,atu_lane,place,$(call PLACE_INPUTS,atu_lane),atu_lane/floorplan,$(PLACE_STEPS),\
-	    $(call check,atu_lane,check_place,3_3_check) && \
-	    $(call orfs,atu_lane) $(LEGAL_STEPS) && \
-	    $(call check,atu_lane,check_legal,3_5_check))
-
-cts-lane: place-lane
-	$(call stage,atu_lane,cts,$(call CLOCK_INPUTS,atu_lane),atu_lane/place,do-cts)
-
-views-lane: place-lane
-	$(call stage,atu_lane,views,$(call VIEW_INPUTS,atu_lane),atu_lane/place,\
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow,\
-	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast && \
-	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
-	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)')
-
-image-lane: place-lane
-	$(call image,atu_lane,160)
-
-# ============================================================================
-# Top level
-# ============================================================================
-
-TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
-
-.PHONY: synth-top floorplan-top place-top cts-top image-top
-
-synth-top: views-lane
-	$(call stage,atu,synth,$(TOP_RTL) $(call SYNTH_INPUTS,atu),atu_lane/views,do-yosys-canonicalize do-yosys do-1_synth,\
-	    $(call check,atu,scan_replace,1_3_scan))
-
-floorplan-top: synth-top
-	$(call stage,atu,floorplan,$(call PLAN_INPUTS,atu),atu/synth,do-floorplan)
-
-place-top: floorplan-top
-	$(call stage,atu,place,$(call PLACE_INPUTS,atu),atu/floorplan,$(PLACE_STEPS),\
-	    $(call check,atu,check_place,3_3_check) && \
-	    $(call orfs,atu) $(LEGAL_STEPS) && \
-	    $(call check,atu,check_legal,3_5_check))
-
-cts-top: place-top
-	$(call stage,atu,cts,$(call CLOCK_INPUTS,atu),atu/place,do-cts)
-
-image-top: place-top
-	$(call image,atu,620,$(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef \
-	    $(KIT_LEF)/fakeregfile_64x64.lef $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base/atu_lane.lef)
+include $(FLOW_ROOT)/flow/atu_lane/targets.mk
+include $(FLOW_ROOT)/flow/atu/targets.mk

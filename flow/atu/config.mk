@@ -9,7 +9,7 @@ include $(dir $(DESIGN_CONFIG))../lib/orfs.mk
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 
-LANE_VIEWS = $(PROJECT_ROOT)/build/flow/atu_lane/results/asap7/atu_lane/base
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow/atu_lane/results/asap7/atu_lane/base
 RAMS       = fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
 RAM_LIBS   = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
