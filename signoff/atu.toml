@@ -5,10 +5,14 @@
 include = "signoff/atu.limits.toml"
 design  = "designs/atu.json"
 
+# Build folder, so that a second build can be judged beside the main one
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/atu/results/asap7/atu/base/1_synth.v"
-odb   = "build/flow/atu/results/asap7/atu/base/6_final.odb"
-gds   = "build/flow/atu/results/asap7/atu/base/6_final.gds"
+synth = "$build/atu/results/asap7/atu/base/1_synth.v"
+odb   = "$build/atu/results/asap7/atu/base/6_final.odb"
+gds   = "$build/atu/results/asap7/atu/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,8 +25,8 @@ sdc  = ["constraints/atu_shift.sdc"]
 # Hardened lane partition, from its own flow
 [[macro]]
 name = "atu_lane"
-lef  = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane.lef"
-lib  = { slow = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_slow.lib", typical = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_typical.lib", fast = "build/flow/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_fast.lib" }
+lef  = "$build/atu_lane/results/asap7/atu_lane/base/atu_lane.lef"
+lib  = { slow = "$build/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_slow.lib", typical = "$build/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_typical.lib", fast = "$build/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_fast.lib" }
 
 # Macro models
 [[macro]]

@@ -5,10 +5,14 @@
 include = "signoff/atu_lane.limits.toml"
 design  = "designs/atu_lane.json"
 
+# Build folder, so that a second build can be judged beside the main one
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/atu_lane/results/asap7/atu_lane/base/1_synth.v"
-odb   = "build/flow/atu_lane/results/asap7/atu_lane/base/6_final.odb"
-gds   = "build/flow/atu_lane/results/asap7/atu_lane/base/6_final.gds"
+synth = "$build/atu_lane/results/asap7/atu_lane/base/1_synth.v"
+odb   = "$build/atu_lane/results/asap7/atu_lane/base/6_final.odb"
+gds   = "$build/atu_lane/results/asap7/atu_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
