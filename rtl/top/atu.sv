@@ -34,6 +34,7 @@ module atu (
     logic [7:0]   partition_reset_n;
     logic         front_reset_n;
     logic         xlate_reset_n;
+    logic         lookup_reset_n;
 
     logic [7:0]   deskew_pop;
     logic [7:0]   deskew_valid;
@@ -74,16 +75,21 @@ module atu (
     );
 
     // One registered copy per partition and per top block, so every part of
-    // the core domain leaves reset on the same edge
+    // the core domain leaves reset on the same edge. The copies are kept
+    // apart in synthesis, because one merged flop would drive every reset
+    // of the core domain. The cache state has a copy of its own.
+    (* keep *)
     always_ff @(posedge core_clock) begin
         if (!core_reset_n) begin
             partition_reset_n <= '0;
             front_reset_n     <= 1'b0;
             xlate_reset_n     <= 1'b0;
+            lookup_reset_n    <= 1'b0;
         end else begin
             partition_reset_n <= '1;
             front_reset_n     <= 1'b1;
             xlate_reset_n     <= 1'b1;
+            lookup_reset_n    <= 1'b1;
         end
     end
 
@@ -317,6 +323,7 @@ module atu (
     atu_xlate u_xlate (
         .clk             (core_clock),
         .rst_n           (xlate_reset_n),
+        .lookup_rst_n    (lookup_reset_n),
         .scan_en         (scan_en),
         .flit_row0_valid (flit_row0_valid),
         .flit_row0       (flit_row0),

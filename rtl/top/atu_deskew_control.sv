@@ -31,6 +31,8 @@ module atu_deskew_control #(
     logic [7:0]             known;
     logic [7:0]             older;
     logic [7:0][10:0]       count;
+    logic [7:0]             count_end;
+    logic [7:0]             count_last;
     logic [TIMER_WIDTH-1:0] timer;
     logic [10:0]            position;
 
@@ -127,6 +129,9 @@ module atu_deskew_control #(
         end
     end
 
+    // The count's last two values are kept as flags, so the stop at a block
+    // end does not wait for the count's increment.
+    //
     // A searching lane pops blindly whenever its next head is sure to be
     // valid, because the registered pop cannot wait to inspect each word.
     // A marker popped this way gives the lane its block position, and the
@@ -140,12 +145,12 @@ module atu_deskew_control #(
                 if (deskew_marker[i]) begin
                     known_next[i] = 1'b1;
                     count_next[i] = '0;
-                end else if (count[i] == BLOCK_END) begin
+                end else if (count_end[i]) begin
                     known_next[i] = 1'b0;
                 end else begin
                     count_next[i] = count[i] + 11'd1;
                 end
-            end else if (deskew_valid[i] && count[i] == BLOCK_END && !deskew_marker[i]) begin
+            end else if (deskew_valid[i] && count_end[i] && !deskew_marker[i]) begin
                 known_next[i] = 1'b0;
             end
             if (deskew_flush[i] || !lane_up[i]) begin
@@ -167,7 +172,7 @@ module atu_deskew_control #(
             end else if (held_next[i]) begin
                 pop_next[i] = 1'b0;
             end else if (popping[i]) begin
-                pop_next[i] = deskew_more[i] && !(known_next[i] && count_next[i] == BLOCK_END);
+                pop_next[i] = deskew_more[i] && !(known_next[i] && !deskew_marker[i] && count_last[i]);
             end else begin
                 pop_next[i] = deskew_valid[i] && !hold[i];
             end
@@ -187,6 +192,8 @@ module atu_deskew_control #(
             known         <= '0;
             older         <= '0;
             count         <= '0;
+            count_end     <= '0;
+            count_last    <= '0;
             held_sequence <= '0;
             timer         <= '0;
             position      <= '0;
@@ -199,6 +206,10 @@ module atu_deskew_control #(
             older         <= older_next;
             count         <= count_next;
             held_sequence <= head_sequence;
+            for (int i = 0; i < 8; i++) begin
+                count_end[i]  <= (count_next[i] == BLOCK_END);
+                count_last[i] <= (count_next[i] == BLOCK_END - 11'd1);
+            end
 
             if (aligned || restart || lock || !(|held)) begin
                 timer <= '0;
@@ -218,11 +229,18 @@ module atu_deskew_control #(
     // Loss counter
     // ------------------------------------------------------------------------
 
+    // Counted a cycle late, off the loss decision
+    logic loss_seen;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            loss_seen  <= 1'b0;
             loss_count <= '0;
-        end else if (alignment_lost && loss_count != 8'hFF) begin
-            loss_count <= loss_count + 8'd1;
+        end else begin
+            loss_seen <= alignment_lost;
+            if (loss_seen && loss_count != 8'hFF) begin
+                loss_count <= loss_count + 8'd1;
+            end
         end
     end
 

@@ -13,13 +13,16 @@ module atu_east (
 
     // Slot being issued, from the issue registers
     output logic [1:0]   next_select,
-    input  logic [2:0]   slot_op,
-    input  logic         slot_used,
+    output logic [1:0]   ahead_select,
+    input  logic [2:0]   next_op,
+    input  logic         next_used,
+    input  logic         next_flag,
     input  logic [7:0]   slot_key,
     input  logic [47:0]  slot_data,
     input  logic         slot_hit,
     input  logic         slot_kill,
     input  logic [63:0]  slot_translation,
+    input  logic [9:0]   slot_status,
     input  logic [511:0] slot_line,
 
     // Configuration
@@ -69,6 +72,7 @@ module atu_east (
     input  logic         queue_empty,
     input  logic         head_miss,
     input  logic         head_waiting,
+    input  logic         head_steady,
     input  logic         head_data_ok,
     input  logic [127:0] head_header,
     input  logic [511:0] head_line,
@@ -91,24 +95,25 @@ module atu_east (
     // Issue sequence
     // ========================================================================
 
-    logic [2:0] issue_phase;
+    logic [1:0] issue_phase;
     logic       flush_pending;
-    logic       issuing;
+    logic       issue_next;
 
     // Slot k of an accepted flit issues k+1 cycles after the verdict
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            issue_phase   <= 3'b000;
+            issue_phase   <= 2'b00;
             flush_pending <= 1'b0;
         end else begin
-            issue_phase   <= {issue_phase[1:0], flit_accept};
+            issue_phase   <= {issue_phase[0], flit_accept};
             flush_pending <= lost_flush;
         end
     end
 
     // The slot of the next cycle is copied into the issue registers
-    assign issuing     = |issue_phase;
-    assign next_select = issue_phase[1] ? 2'd2 : (issue_phase[0] ? 2'd1 : 2'd0);
+    assign issue_next   = issue_phase[0] || issue_phase[1] || flit_accept;
+    assign next_select  = issue_phase[1] ? 2'd2 : (issue_phase[0] ? 2'd1 : 2'd0);
+    assign ahead_select = issue_phase[0] ? 2'd2 : (flit_accept ? 2'd1 : 2'd0);
 
     // ========================================================================
     // Slot decode
@@ -118,6 +123,7 @@ module atu_east (
     logic        status_slot;
     logic        config_slot;
     logic        invalidate_slot;
+    logic        flush_slot;
     logic        reserved_slot;
     logic [7:0]  store_window;
     logic [26:0] store_page;
@@ -131,11 +137,26 @@ module atu_east (
     logic        status_queue;
     logic        fresh_east;
 
-    assign store_slot      = issuing && slot_used && (slot_op == TYPE_STORE);
-    assign status_slot     = issuing && slot_used && (slot_op == TYPE_STATUS);
-    assign config_slot     = issuing && slot_used && (slot_op == TYPE_CONFIG);
-    assign invalidate_slot = issuing && slot_used && (slot_op == TYPE_INVALIDATE);
-    assign reserved_slot   = issuing && slot_used && (slot_op[2:1] == 2'b11);
+    // The kind of the issuing slot is decoded a cycle ahead, from the slot
+    // being copied into the issue registers, because every issue decision
+    // and event starts from it.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            store_slot      <= 1'b0;
+            status_slot     <= 1'b0;
+            config_slot     <= 1'b0;
+            invalidate_slot <= 1'b0;
+            flush_slot      <= 1'b0;
+            reserved_slot   <= 1'b0;
+        end else begin
+            store_slot      <= issue_next && next_used && (next_op == TYPE_STORE);
+            status_slot     <= issue_next && next_used && (next_op == TYPE_STATUS);
+            config_slot     <= issue_next && next_used && (next_op == TYPE_CONFIG);
+            invalidate_slot <= issue_next && next_used && (next_op == TYPE_INVALIDATE) && !next_flag;
+            flush_slot      <= issue_next && next_used && (next_op == TYPE_INVALIDATE) && next_flag;
+            reserved_slot   <= issue_next && next_used && (next_op[2:1] == 2'b11);
+        end
+    end
 
     assign store_window = slot_key;
     assign store_page   = slot_data[26:0];
@@ -152,8 +173,8 @@ module atu_east (
     assign fresh_east      = store_east || status_east;
 
     // Events
-    assign event_flush      = flush_pending || (invalidate_slot && slot_data[0]);
-    assign event_invalidate = invalidate_slot && !slot_data[0];
+    assign event_flush      = flush_pending || flush_slot;
+    assign event_invalidate = invalidate_slot;
     assign event_window     = slot_key;
 
     // Configuration writes
@@ -195,16 +216,19 @@ module atu_east (
     assign write_entry   = miss_entry;
     assign write_window  = store_window;
 
+    // The line and header muxes take their status selects from registered
+    // copies of the op decode, one per 64-bit slice and one per header.
+    for (genvar b = 0; b < 8; b++) begin : g_write_line
+        assign write_line[64 * b +: 64] = slot_status[b] ? status_line[64 * b +: 64] : slot_line[64 * b +: 64];
+    end
+
     always_comb begin
-        if (status_slot) begin
+        if (slot_status[8]) begin
             write_header = {32'd0, status_header};
-            write_line   = status_line;
         end else if (hit_use) begin
             write_header = {32'd0, store_header};
-            write_line   = slot_line;
         end else begin
             write_header = miss_header;
-            write_line   = slot_line;
         end
     end
 
@@ -218,7 +242,7 @@ module atu_east (
     logic        drain;
     logic [95:0] drain_header;
 
-    assign head_walked = !queue_empty && head_miss && !head_waiting && head_arrived;
+    assign head_walked = !queue_empty && head_miss && !head_waiting && head_steady && head_arrived;
     assign head_drop   = head_walked && (head_fault || !head_translation[63]);
     assign head_ready  = !queue_empty && head_data_ok && (!head_miss || (head_walked && !head_drop));
     assign drain       = head_ready && credit_free && !fresh_east;
@@ -240,28 +264,42 @@ module atu_east (
     // ========================================================================
 
     logic       credit_input;
+    logic       credit_used;
     logic [6:0] credit_count;
 
+    assign credit_used = fresh_east || drain;
+
+    // The free flag is kept as a register beside the count
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credit_input <= 1'b0;
             credit_count <= 7'd0;
+            credit_free  <= 1'b0;
         end else begin
             credit_input <= put_credit;
-            credit_count <= credit_count + 7'(credit_input) - 7'(fresh_east || drain);
+            credit_count <= credit_count + 7'(credit_input) - 7'(credit_used);
+            if (credit_input && !credit_used) begin
+                credit_free <= 1'b1;
+            end else if (credit_used && !credit_input) begin
+                credit_free <= (credit_count != 7'd1);
+            end
         end
     end
-
-    assign credit_free = (credit_count != 7'd0);
 
     // ========================================================================
     // Transport and output registers
     // ========================================================================
 
+    // A fresh put and a drain load separate transport registers, so the late
+    // choice between them is made from a register at the output stage.
     logic         transport_valid;
-    logic         transport_clock;
-    logic [95:0]  transport_header;
-    logic [511:0] transport_line;
+    logic [8:0]   transport_fresh;
+    logic         fresh_clock;
+    logic [95:0]  fresh_header;
+    logic [511:0] fresh_line;
+    logic         drain_clock;
+    logic [95:0]  drained_header;
+    logic [511:0] drained_line;
     logic         output_clock;
 
     always_ff @(posedge clk) begin
@@ -270,32 +308,50 @@ module atu_east (
             put_valid       <= 1'b0;
             slot_return     <= 2'd0;
         end else begin
-            transport_valid <= fresh_east || drain;
+            transport_valid <= credit_used;
             put_valid       <= transport_valid;
             slot_return     <= 2'(transport_valid) + 2'(permission_drop) + 2'(overflow_drop) + 2'(head_drop);
         end
     end
 
-    atu_clock_gate u_transport_gate (
+    // One select copy per 64-bit slice and one for the header, kept apart
+    for (genvar c = 0; c < 9; c++) begin : g_fresh
+        logic fresh_q;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                fresh_q <= 1'b0;
+            end else begin
+                fresh_q <= fresh_east;
+            end
+        end
+
+        assign transport_fresh[c] = fresh_q;
+    end
+
+    atu_clock_gate u_fresh_gate (
         .clk         (clk),
-        .enable      (fresh_east || drain),
+        .enable      (fresh_east),
         .test_enable (scan_en),
-        .gclk        (transport_clock)
+        .gclk        (fresh_clock)
     );
 
-    // The register loads for a fresh put or a drain, so the late choice
-    // between them is the last select of each bit
-    always_ff @(posedge transport_clock) begin
-        if (!fresh_east) begin
-            transport_header <= drain_header;
-            transport_line   <= head_line;
-        end else if (status_slot) begin
-            transport_header <= status_header;
-            transport_line   <= status_line;
-        end else begin
-            transport_header <= store_header;
-            transport_line   <= slot_line;
-        end
+    always_ff @(posedge fresh_clock) begin
+        fresh_header <= slot_status[9] ? status_header : store_header;
+        fresh_line   <= write_line;
+    end
+
+    atu_clock_gate u_drain_gate (
+        .clk         (clk),
+        .enable      (drain),
+        .test_enable (scan_en),
+        .gclk        (drain_clock)
+    );
+
+    always_ff @(posedge drain_clock) begin
+        drained_header <= drain_header;
+        drained_line   <= head_line;
     end
 
     atu_clock_gate u_output_gate (
@@ -306,8 +362,13 @@ module atu_east (
     );
 
     always_ff @(posedge output_clock) begin
-        put_header <= transport_header;
-        put_line   <= transport_line;
+        put_header <= transport_fresh[8] ? fresh_header : drained_header;
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_output
+        always_ff @(posedge output_clock) begin
+            put_line[64 * b +: 64] <= transport_fresh[b] ? fresh_line[64 * b +: 64] : drained_line[64 * b +: 64];
+        end
     end
 
 endmodule

@@ -72,7 +72,10 @@ module atu_flit_crc (
     localparam logic [31:0]        ROW1_START  = advance_row(ROW0_START);
 
     logic [511:0] crc_row;
-    logic [31:0]  partial_next;
+    logic [31:0]  low_next;
+    logic [31:0]  high_next;
+    logic [31:0]  partial_low;
+    logic [31:0]  partial_high;
     logic [31:0]  partial;
     logic         partial_valid;
     logic [1:0]   partial_index;
@@ -88,26 +91,35 @@ module atu_flit_crc (
     // Row contribution, one row per cycle
     // ------------------------------------------------------------------------
 
-    // The CRC field of row 0 counts as zero
+    // The CRC field of row 0 counts as zero. Each half of the row is summed
+    // into a register of its own, and the halves are added on the next edge
+    // where the state update has room for one more level.
     always_comb begin
         crc_row = merge_row;
         if (merge_index == 2'd0) begin
             crc_row[95:64] = '0;
         end
         for (int j = 0; j < 32; j++) begin
-            partial_next[j] = ^(crc_row & ROW_MASK[j]);
+            low_next[j]  = ^(crc_row[255:0] & ROW_MASK[j][255:0]);
+            high_next[j] = ^(crc_row[511:256] & ROW_MASK[j][511:256]);
         end
     end
 
+    // The row's contribution needs no reset, since its valid flag qualifies it
+    always_ff @(posedge clk) begin
+        partial_low  <= low_next;
+        partial_high <= high_next;
+    end
+
+    assign partial = partial_low ^ partial_high;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            partial       <= '0;
             partial_valid <= 1'b0;
             partial_index <= '0;
             partial_abort <= 1'b0;
             expected      <= '0;
         end else begin
-            partial       <= partial_next;
             partial_valid <= merge_valid;
             partial_index <= merge_index;
             partial_abort <= merge_abort;

@@ -11,30 +11,40 @@ module atu_host_credit (
 );
 
     logic        ready;
+    logic [10:0] increment;
     logic [14:0] returned;
-    logic [14:0] front_sum;
-    logic [14:0] returned_next;
+    logic [8:0]  low_sum;
+    logic [6:0]  high_sum;
+    logic [6:0]  high_sum_carry;
 
-    // Slot returns come from the far side of the block, so the count is
-    // formed for each of their four values and picked last. The pick is an
-    // AND-OR so that synthesis does not fold it back into the adder.
-    assign front_sum = returned + 15'(front_return);
-
-    always_comb begin
-        returned_next = '0;
-        for (int s = 0; s < 4; s++) begin
-            returned_next = returned_next | ((front_sum + 15'(s)) & {15{slot_return == 2'(s)}});
+    // Ready bit
+    // Kept apart from the other flops that leave reset high, so that it
+    // stays by the host_credit pins.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= 1'b1;
         end
     end
 
-    // The count wraps at 32,768 by design
+    // Returned slots
+    // Front returns and put returns come from opposite ends of the block, so
+    // they are summed into a register first and reach the count one cycle
+    // later. The count's upper bits are formed for both carries from the
+    // lower byte. The count wraps at 32,768 by design.
+    assign low_sum        = {1'b0, returned[7:0]} + {1'b0, increment[7:0]};
+    assign high_sum       = returned[14:8] + 7'(increment[10:8]);
+    assign high_sum_carry = returned[14:8] + 7'(increment[10:8]) + 7'd1;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ready    <= 1'b0;
-            returned <= '0;
+            increment <= '0;
+            returned  <= '0;
         end else begin
-            ready    <= 1'b1;
-            returned <= returned_next;
+            increment <= 11'(front_return) + 11'(slot_return);
+            returned  <= {low_sum[8] ? high_sum_carry : high_sum, low_sum[7:0]};
         end
     end
 

@@ -50,15 +50,18 @@ module atu_lookup (
 
     // Slot results
     input  logic [1:0]   next_select,
-    output logic [7:0]   next_key,
-    output logic [26:0]  next_page,
-    output logic [2:0]   result_op,
-    output logic         result_used,
+    input  logic [1:0]   ahead_select,
+    output logic [2:0]   next_op,
+    output logic         next_used,
+    output logic         next_flag,
+    output logic [7:0]   compare_key,
+    output logic [26:0]  compare_page,
     output logic [7:0]   result_key,
     output logic [47:0]  result_data,
     output logic         result_hit,
     output logic         result_kill,
-    output logic [63:0]  result_translation
+    output logic [63:0]  result_translation,
+    output logic [9:0]   result_status
 );
 
     localparam logic [2:0] TYPE_STORE      = 3'd1;
@@ -310,8 +313,8 @@ module atu_lookup (
     logic        m1_install;
     logic        m1_sweep;
     logic [7:0]  m1_set;
-    logic [7:0]  m1_valid_set;
-    logic [7:0]  m1_lru_set;
+    logic [3:0][3:0] valid_quarter;
+    logic [3:0][5:0] lru_quarter;
     logic        m2_install;
     logic        m2_sweep;
     logic [7:0]  m2_set;
@@ -363,23 +366,32 @@ module atu_lookup (
 
     // Valid bits and LRU state are sampled in the cycle after the macro
     // address, from own copies of the set register that synthesis must not
-    // merge. No write to the arrays falls between the macro cycle and this
-    // one, so the sample is the same.
+    // merge, one for each quarter of the sets and each array. No write to
+    // the arrays falls between the macro cycle and this one, so the sample
+    // is the same.
+    for (genvar q = 0; q < 4; q++) begin : g_read_quarter
+        logic [5:0] valid_set_q;
+        logic [5:0] lru_set_q;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            valid_set_q <= macro_address[5:0];
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            lru_set_q <= macro_address[5:0];
+        end
+
+        assign valid_quarter[q] = valid_bits[{2'(q), valid_set_q}];
+        assign lru_quarter[q]   = lru_bits[{2'(q), lru_set_q}];
+    end
+
     always_ff @(posedge clk) begin
         m1_set   <= macro_address;
         m2_set   <= m1_set;
-        m2_valid <= valid_update(valid_bits[m1_valid_set], m1_set);
-        m2_lru   <= lru_update(lru_bits[m1_lru_set], m1_set);
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-        m1_valid_set <= macro_address;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-        m1_lru_set <= macro_address;
+        m2_valid <= valid_update(valid_quarter[m1_set[7:6]], m1_set);
+        m2_lru   <= lru_update(lru_quarter[m1_set[7:6]], m1_set);
     end
 
     // Read flops beside the macros
@@ -580,8 +592,7 @@ module atu_lookup (
     // The slot that issues next is copied out one cycle ahead, so the issue
     // logic starts from flops. Its kill bit takes the events of the copy
     // cycle, as the slot's own kill bit does.
-    logic [2:0]  next_op;
-    logic        next_used;
+    logic [7:0]  next_key;
     logic [47:0] next_data;
     logic        next_hit;
     logic        next_kill;
@@ -619,24 +630,76 @@ module atu_lookup (
         endcase
     end
 
-    assign next_page = next_data[26:0];
+    assign next_flag = next_data[0];
+
+    // Compare keys
+    // The window and page of the slot that issues next are also registered
+    // a cycle early, from the issue select of the next cycle and the result
+    // being written, so the queue and walk compares start from flops.
+    logic [7:0]  ahead_key;
+    logic [26:0] ahead_page;
+
+    always_comb begin
+        if (s2_valid && (s2_slot == ahead_select)) begin
+            ahead_key  = s2_key;
+            ahead_page = s2_data[26:0];
+        end else begin
+            case (ahead_select)
+                2'd1: begin
+                    ahead_key  = slot_key[1];
+                    ahead_page = slot_data[1][26:0];
+                end
+                2'd2: begin
+                    ahead_key  = slot_key[2];
+                    ahead_page = slot_data[2][26:0];
+                end
+                default: begin
+                    ahead_key  = slot_key[0];
+                    ahead_page = slot_data[0][26:0];
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        compare_key  <= ahead_key;
+        compare_page <= ahead_page;
+    end
+
+    // Early keys match the issue registers
+    always_ff @(posedge clk) begin
+        if (rst_n && next_used) begin
+            assert ((compare_key == next_key) && (compare_page == next_data[26:0]));
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            result_used <= 1'b0;
             result_kill <= 1'b0;
         end else begin
-            result_used <= next_used;
             result_kill <= next_kill || kill_match(next_op, next_key);
         end
     end
 
     always_ff @(posedge clk) begin
-        result_op          <= next_op;
         result_key         <= next_key;
         result_data        <= next_data;
         result_hit         <= next_hit;
         result_translation <= next_translation;
+    end
+
+    // Status selects of the wide line and header muxes
+    // Each 64-bit line slice and each header takes its own copy, kept from
+    // merging, so the select leaves a flop instead of the op decode.
+    for (genvar c = 0; c < 10; c++) begin : g_status
+        logic status_q;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            status_q <= (next_op == TYPE_STATUS);
+        end
+
+        assign result_status[c] = status_q;
     end
 
 endmodule

@@ -28,6 +28,7 @@ module atu_replay_queue (
     output logic         head_miss,
     output logic         head_waiting,
     output logic [2:0]   head_entry,
+    output logic         head_steady,
     output logic         head_data_ok,
     output logic [127:0] head_header,
     output logic [511:0] head_line,
@@ -49,6 +50,8 @@ module atu_replay_queue (
     logic [6:0]  head_next;
     logic [6:0]  tail_next;
     logic [6:0]  count;
+    logic        count_up;
+    logic        count_down;
     logic [5:0]  head_index;
     logic [5:0]  after_index;
     logic [5:0]  tail_index;
@@ -72,9 +75,6 @@ module atu_replay_queue (
     assign tail_index  = tail_pointer[5:0];
     assign wait_index  = wait_pointer[5:0];
 
-    assign count     = tail_pointer - head_pointer;
-    assign full      = count[6];
-    assign empty     = (count == 7'd0);
     assign head_next = head_leave ? head_after : head_pointer;
     assign tail_next = tail_pointer + 7'(write_valid);
 
@@ -87,6 +87,31 @@ module atu_replay_queue (
             head_pointer <= head_next;
             head_after   <= head_leave ? (head_pointer + 7'd2) : head_after;
             tail_pointer <= tail_next;
+        end
+    end
+
+    // Occupancy
+    // The count and its full and empty flags are registers, because the
+    // flags gate the issue and the head, and a pointer difference would
+    // put a subtraction in front of both.
+    assign count_up   = write_valid && !head_leave;
+    assign count_down = head_leave && !write_valid;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            count <= 7'd0;
+            full  <= 1'b0;
+            empty <= 1'b1;
+        end else begin
+            if (count_up) begin
+                count <= count + 7'd1;
+                full  <= (count == 7'd63);
+                empty <= 1'b0;
+            end else if (count_down) begin
+                count <= count - 7'd1;
+                full  <= 1'b0;
+                empty <= (count == 7'd1);
+            end
         end
     end
 
@@ -193,6 +218,25 @@ module atu_replay_queue (
             head_miss    <= head_leave ? after_miss : stay_miss;
             head_waiting <= head_leave ? after_waiting : stay_waiting;
             head_entry   <= head_leave ? after_entry : stay_entry;
+        end
+    end
+
+    // Steady head entry
+    // The walk table reads the head's entry one cycle late, so its view is
+    // good only when the head's walk entry is the one of the cycle before.
+    // A head that takes a new entry waits a cycle, unless the store after
+    // it uses the same entry, as a streaming window does.
+    logic after_same;
+
+    assign after_same = !after_write && !after_grant && (walk_entry[after_index] == head_entry);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_steady <= 1'b0;
+        end else if (head_leave) begin
+            head_steady <= after_same;
+        end else begin
+            head_steady <= !stay_write && !stay_grant;
         end
     end
 

@@ -176,14 +176,16 @@ module atu_walk_table (
 
     logic        response_valid;
     logic        response_fence;
-    logic [2:0]  response_entry;
+    logic [7:0]  response_select;
     logic        response_fault;
     logic [63:0] response_translation;
     logic        response_clock;
     logic        fence_send;
     logic        fence_wait;
-    logic        response_take;
+    logic        response_open;
+    logic [7:0]  response_take;
     logic        response_stale;
+    logic [7:0]  window_event;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -204,17 +206,23 @@ module atu_walk_table (
 
     always_ff @(posedge response_clock) begin
         response_fence       <= walk_rsp[127];
-        response_entry       <= walk_rsp[2:0];
+        response_select      <= 8'd1 << walk_rsp[2:0];
         response_fault       <= walk_rsp[3];
         response_translation <= {walk_rsp[4], walk_rsp[67:41], walk_rsp[40:17], walk_rsp[16:5]};
     end
 
-    // Responses before the answer to the fence belong to an older reset
-    assign response_take = response_valid && !fence_wait && !response_fence
-                        && busy[response_entry] && requested[response_entry] && !arrived[response_entry];
+    // The entry is held one-hot, so each entry's update takes its own bit.
+    // Responses before the answer to the fence belong to an older reset.
+    assign response_open = response_valid && !fence_wait && !response_fence;
 
-    assign response_stale = stale[response_entry] || event_flush
-                         || (event_invalidate && (event_window == window[response_entry]));
+    always_comb begin
+        for (int e = 0; e < 8; e++) begin
+            window_event[e]  = event_invalidate && (event_window == window[e]);
+            response_take[e] = response_open && response_select[e] && busy[e] && requested[e] && !arrived[e];
+        end
+    end
+
+    assign response_stale = |(response_select & (stale | window_event)) || event_flush;
 
     // ========================================================================
     // Entry state
@@ -251,13 +259,13 @@ module atu_walk_table (
                     if (retire[e]) begin
                         busy[e] <= 1'b0;
                     end
-                    if (busy[e] && (event_flush || (event_invalidate && (event_window == window[e])))) begin
+                    if (busy[e] && (event_flush || window_event[e])) begin
                         stale[e] <= 1'b1;
                     end
                     if (request_pick[e]) begin
                         requested[e] <= 1'b1;
                     end
-                    if (response_take && (response_entry == 3'(e))) begin
+                    if (response_take[e]) begin
                         arrived[e]         <= 1'b1;
                         fault[e]           <= response_fault;
                         install_pending[e] <= !response_stale && !response_fault && cache_enable;
@@ -266,7 +274,11 @@ module atu_walk_table (
                     end
                 end
 
-                waiters[e] <= waiters[e] + 7'(increment[e]) - 7'(release_hit[e]);
+                if (increment[e] && !release_hit[e]) begin
+                    waiters[e] <= waiters[e] + 7'd1;
+                end else if (release_hit[e] && !increment[e]) begin
+                    waiters[e] <= waiters[e] - 7'd1;
+                end
             end
         end
 
@@ -291,7 +303,7 @@ module atu_walk_table (
 
         atu_clock_gate u_translation_gate (
             .clk         (clk),
-            .enable      (response_take && (response_entry == 3'(e))),
+            .enable      (response_take[e]),
             .test_enable (scan_en),
             .gclk        (translation_clock[e])
         );
@@ -305,9 +317,23 @@ module atu_walk_table (
 
     assign entry_stale = stale;
 
-    assign head_arrived     = arrived[head_entry];
-    assign head_fault       = fault[head_entry];
-    assign head_translation = translation[head_entry];
+    // Queue head
+    // The head's entry is read into registers, so the drain decision and the
+    // put header start from flops. The queue holds a head back for the
+    // cycle after its entry changes.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_arrived <= 1'b0;
+            head_fault   <= 1'b0;
+        end else begin
+            head_arrived <= arrived[head_entry];
+            head_fault   <= fault[head_entry];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        head_translation <= translation[head_entry];
+    end
 
     always_comb begin
         for (int e = 0; e < 8; e++) begin
@@ -322,21 +348,39 @@ module atu_walk_table (
     // ========================================================================
 
     logic       request_free;
+    logic [7:0] request_ready;
     logic       request_found;
     logic [2:0] request_entry;
 
+    // The lowest entry that still needs its request is chosen a cycle ahead,
+    // so the request word is selected by a register. An entry stays busy and
+    // unrequested until it is picked, so the choice holds.
     always_comb begin
-        request_found = 1'b0;
-        request_entry = 3'd0;
-        for (int e = 7; e >= 0; e--) begin
-            if (busy[e] && !requested[e]) begin
-                request_found = 1'b1;
-                request_entry = 3'(e);
+        for (int e = 0; e < 8; e++) begin
+            request_ready[e] = busy[e] && !requested[e] && !request_pick[e];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            request_found <= 1'b0;
+            request_entry <= 3'd0;
+        end else begin
+            request_found <= 1'b0;
+            request_entry <= 3'd0;
+            for (int e = 7; e >= 0; e--) begin
+                if (request_ready[e]) begin
+                    request_found <= 1'b1;
+                    request_entry <= 3'(e);
+                end
             end
         end
     end
 
-    assign request_free = !walk_req_valid || walk_req_ready;
+    // A new request loads only into an empty request register, so the late
+    // ready input reaches the valid flag alone. Requests can then leave
+    // every other cycle, which is far above the rate of misses.
+    assign request_free = !walk_req_valid;
 
     always_comb begin
         for (int e = 0; e < 8; e++) begin
@@ -351,7 +395,9 @@ module atu_walk_table (
             fence_send     <= 1'b1;
             fence_wait     <= 1'b1;
         end else begin
-            if (request_free) begin
+            if (walk_req_valid && walk_req_ready) begin
+                walk_req_valid <= 1'b0;
+            end else if (request_free) begin
                 if (fence_send) begin
                     walk_req_valid <= 1'b1;
                     fence_send     <= 1'b0;
@@ -366,8 +412,7 @@ module atu_walk_table (
         end
     end
 
-    // The request word sits behind a clock gate, so the late ready input
-    // reaches one enable pin instead of the select of every bit
+    // Request word
     logic request_load;
     logic request_clock;
 

@@ -5,6 +5,7 @@
 module atu_xlate (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         lookup_rst_n,
     input  logic         scan_en,
 
     // Flits from the front
@@ -43,15 +44,18 @@ module atu_xlate (
 
     // Slot results
     logic [1:0]   next_select;
-    logic [7:0]   next_key;
-    logic [26:0]  next_page;
-    logic [2:0]   slot_op;
-    logic         slot_used;
+    logic [1:0]   ahead_select;
+    logic [2:0]   next_op;
+    logic         next_used;
+    logic         next_flag;
+    logic [7:0]   compare_key;
+    logic [26:0]  compare_page;
     logic [7:0]   slot_key;
     logic [47:0]  slot_data;
     logic         slot_hit;
     logic         slot_kill;
     logic [63:0]  slot_translation;
+    logic [9:0]   slot_status;
     logic [511:0] slot_line;
 
     // Macro sharing
@@ -120,6 +124,7 @@ module atu_xlate (
     logic         head_miss;
     logic         head_waiting;
     logic [2:0]   head_entry;
+    logic         head_steady;
     logic         head_data_ok;
     logic [127:0] head_header;
     logic [511:0] head_line;
@@ -146,13 +151,20 @@ module atu_xlate (
         end
     end
 
+    // A steady head's registered translation is that of its walk entry
+    always_ff @(posedge clk) begin
+        if (rst_n && !queue_empty && head_miss && !head_waiting && head_steady && head_arrived) begin
+            assert (head_translation == translation_table[head_entry]);
+        end
+    end
+
     // ========================================================================
     // Lookup and cache
     // ========================================================================
 
     atu_lookup u_lookup (
         .clk                   (clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (lookup_rst_n),
         .scan_en               (scan_en),
         .row0_valid            (flit_row0_valid),
         .row0                  (flit_row0),
@@ -184,15 +196,18 @@ module atu_xlate (
         .touch_set             (touch_set),
         .touch_way             (touch_way),
         .next_select           (next_select),
-        .next_key              (next_key),
-        .next_page             (next_page),
-        .result_op             (slot_op),
-        .result_used           (slot_used),
+        .ahead_select          (ahead_select),
+        .next_op               (next_op),
+        .next_used             (next_used),
+        .next_flag             (next_flag),
+        .compare_key           (compare_key),
+        .compare_page          (compare_page),
         .result_key            (slot_key),
         .result_data           (slot_data),
         .result_hit            (slot_hit),
         .result_kill           (slot_kill),
-        .result_translation    (slot_translation)
+        .result_translation    (slot_translation),
+        .result_status         (slot_status)
     );
 
     atu_install u_install (
@@ -259,8 +274,8 @@ module atu_xlate (
         .miss_valid          (miss_valid),
         .miss_window         (miss_window),
         .miss_page           (miss_page),
-        .next_window         (next_key),
-        .next_page           (next_page),
+        .next_window         (compare_key),
+        .next_page           (compare_page),
         .issue_store         (issue_store),
         .waiting_any         (waiting_any),
         .miss_has_entry      (miss_has_entry),
@@ -307,7 +322,7 @@ module atu_xlate (
         .write_window  (write_window),
         .write_header  (write_header),
         .write_line    (write_line),
-        .next_window   (next_key),
+        .next_window   (compare_key),
         .window_queued (window_queued),
         .full          (queue_full),
         .empty         (queue_empty),
@@ -315,6 +330,7 @@ module atu_xlate (
         .head_miss     (head_miss),
         .head_waiting  (head_waiting),
         .head_entry    (head_entry),
+        .head_steady   (head_steady),
         .head_data_ok  (head_data_ok),
         .head_header   (head_header),
         .head_line     (head_line),
@@ -349,13 +365,16 @@ module atu_xlate (
         .flit_accept      (flit_accept),
         .lost_flush       (lost_flush),
         .next_select      (next_select),
-        .slot_op          (slot_op),
-        .slot_used        (slot_used),
+        .ahead_select     (ahead_select),
+        .next_op          (next_op),
+        .next_used        (next_used),
+        .next_flag        (next_flag),
         .slot_key         (slot_key),
         .slot_data        (slot_data),
         .slot_hit         (slot_hit),
         .slot_kill        (slot_kill),
         .slot_translation (slot_translation),
+        .slot_status      (slot_status),
         .slot_line        (slot_line),
         .cache_enable     (cache_enable),
         .status_target    (status_target),
@@ -395,6 +414,7 @@ module atu_xlate (
         .queue_empty      (queue_empty),
         .head_miss        (head_miss),
         .head_waiting     (head_waiting),
+        .head_steady      (head_steady),
         .head_data_ok     (head_data_ok),
         .head_header      (head_header),
         .head_line        (head_line),
