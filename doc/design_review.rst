@@ -210,3 +210,58 @@ column.
      - An install reads the set first and overwrites a way that already
        holds the same tag.
      - ``invalidate``: one page installed twice during a sweep.
+
+3 Review of the timing changes
+==============================
+
+Placed timing of the top was closed by registering several decisions a
+cycle earlier (section 5 of the specification). Each change that moves
+a decision away from the state it reads was reviewed for the case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - The replay head's translation is registered from its walk entry. If
+       the head changes to a store with another entry, the register still
+       holds the old entry's translation for one cycle, and the head would
+       leave with a wrong translation.
+     - high
+     - A steady flag is set only when the head keeps the entry of the cycle
+       before, and a miss head leaves only while it is set.
+     - Bench assertion that a steady head's registered translation equals
+       its walk entry's, seen to fail on a copy without the flag;
+       ``miss_replay`` and ``rotation``.
+   * - T2
+     - The window and page for the queue and walk compares are registered a
+       cycle before the issue. A slot that changes between the two cycles
+       would be compared with the wrong key and pass a store of its own
+       window.
+     - high
+     - The early key is loaded from the same source as the issue registers
+       one cycle later.
+     - Bench assertion that the early key equals the issue registers' key,
+       seen to fail on a broken copy.
+   * - T3
+     - A walk request is chosen a cycle ahead. If the chosen entry changed
+       in between, the request would carry another walk's page.
+     - medium
+     - An entry stays busy and unrequested until it is picked, so the
+       choice holds. A walk that turns stale meanwhile is still requested
+       and its response discarded, as before.
+     - ``invalidate`` and ``miss_replay``; the message model's stale-walk
+       rule.
+   * - T4
+     - Host credits return one cycle later. A host that sends as soon as a
+       slot returns sees the slot a cycle later, which costs rate only if
+       the host runs with few slots in hand.
+     - low
+     - None needed: the host owns 64 slots and the rate figure is measured
+       with the change.
+     - ``workload`` store rate.

@@ -55,7 +55,9 @@ Port                   Dir    Width   Clock         Function
 
 A walk request moves on a rising edge of ``core_clk`` at which both
 ``walk_req_valid`` and ``walk_req_ready`` are high. Once raised,
-``walk_req_valid`` and ``walk_req`` hold until that edge. A walk response
+``walk_req_valid`` and ``walk_req`` hold until that edge, and
+``walk_req_valid`` is low for at least one cycle after it, so at most one
+request moves every two cycles. A walk response
 moves on an edge at which ``walk_rsp_valid`` and ``walk_rsp_ready`` are
 both high. ``walk_rsp_ready`` is low during a core reset and high otherwise,
 so the host interface never waits on the block outside reset.
@@ -374,8 +376,10 @@ The replay queue holds 64 entries and drains in order. A queued hit keeps
 its finished put header. A queued miss keeps the fields that its put header
 needs and the number of its walk entry. The head leaves on any cycle with a
 free east credit in which no fresh store is sent east: a hit or status put
-as it is, a miss once its walk response has arrived. A head whose response faults, or
-lacks write permission, is dropped and counted, and returns its slot.
+as it is, a miss from the second cycle after its walk response has arrived.
+A miss head whose walk entry differs from that of the head before it waits
+one cycle more. A head whose response faults, or lacks write permission,
+is dropped and counted, and returns its slot.
 
 The three stores of a flit are issued at fixed cycles, one per cycle, each
 to the east port or into the queue, so the flit buffer never stalls. A

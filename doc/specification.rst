@@ -270,17 +270,19 @@ load.
 5.2 Flit check
 --------------
 
-The CRC is computed one row at a time: the contribution of each row is
-registered one edge after the row loads, and added into the flit's state on
-the next edge. The state after row 2 is stored advanced by one row and
+The CRC is computed one row at a time. The contribution of each row is
+registered as two half-row sums one edge after the row loads, and the
+halves are added into the flit's state on the next edge. The state after row 2 is stored advanced by one row and
 combined with the expected CRC at edge 1, so row 3 is only compared in
 cycle 1, and the verdict is registered at edge 2. Each output bit of a row's
 contribution is a balanced exclusive-OR tree of the row's bits under a
 constant mask, computed at elaboration.
 
 The verdict, the lost flush and the number of slots returned by the flit
-are registered together at edge 2, and ``host_credit`` includes them from
-edge 3.
+are registered together at edge 2. The front's returns and the east port's
+returns are summed into a register at edge 3, because they come from
+opposite ends of the top region, and ``host_credit`` includes them from
+edge 4.
 
 5.3 Lookup pipeline
 -------------------
@@ -338,6 +340,21 @@ and the grant scan need no register-file read. The head is read ahead of
 its turn. A store queued at edge 4+k can leave in cycle 5+k at the
 earliest, so a streaming window whose first store missed keeps a latency
 of 7 cycles until its stream pauses for a cycle, at the full rate.
+
+The head's arrival, fault and translation are registered from its walk
+entry, so a miss head leaves two cycles after its walk response at the
+earliest. The registered copy is good only while the head keeps the walk
+entry of the cycle before, so a head that takes a new entry waits one
+cycle. The stores of a streaming window share one entry and still leave at
+full rate. The walk table chooses the entry to request a cycle ahead and
+loads the request register only when it is empty, so ``walk_req_ready``
+reaches only the valid flag and a request leaves at most every second
+cycle.
+
+The east port keeps two transport registers, one for fresh stores and one
+for the queue's drain, each behind its own clock gate. The kind of the
+issuing slot is decoded into flops a cycle ahead, and the output register
+selects between the two transport registers.
 
 East credits are counted in a register, so a ``put_credit`` pulse can be
 used two cycles after it arrives.
