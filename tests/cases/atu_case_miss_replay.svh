@@ -15,6 +15,11 @@ task automatic test_miss_replay();
     int     probe_base [6];
     longint fresh_pages [6];
     int     walks_before;
+    longint queued_pages [6];
+    longint probe_pages [6];
+    longint later_pages [6];
+    int     queued_base [6];
+    int     probe_page_base [6];
     int     count;
     real    lane_cycles;
     real    rate;
@@ -136,6 +141,48 @@ task automatic test_miss_replay();
     expect_walks(24, reuse_page, 1, 1, reuse_base, "entry reuse, first page read back");
     for (int k = 0; k < 6; k++) begin
         expect_walks(24, page_in_set(150, 2 + k), 1, 1, probe_base[k], "entry reuse, probe of a mixed tag");
+    end
+
+    // ========================================================================
+    // Entry reuse while installs wait their turn
+    // ========================================================================
+    // Six misses answered at once leave six installs in a row, and they
+    // share the free macro cycles with a sweep, so the last is written many
+    // flits after its store has left. Misses to held walks follow one a
+    // flit. An entry freed at its response would go to one of them, which
+    // cancels an install not yet begun and mixes its own tag bits into one
+    // still reading the set. Each first page must then hit, and a probe with
+    // the later pages' tag bits in its set must walk.
+    walk_delays(1, 1);
+    for (int k = 0; k < 6; k++) begin
+        queued_pages[k]    = page_in_set(170 + k, 3);
+        probe_pages[k]     = page_in_set(170 + k, 9);
+        later_pages[k]     = page_in_set(180 + k, 9);
+        queued_base[k]     = model.walks_of(27, 27'(queued_pages[k]));
+        probe_page_base[k] = model.walks_of(27, 27'(probe_pages[k]));
+        hold_walk(28, later_pages[k]);
+    end
+    invalidate(26);
+    keep_busy(20, background_pages, 20);
+    flit_break();
+    for (int k = 0; k < 6; k++) store(27, queued_pages[k]);
+    for (int n = 0; n < 12; n++) store(20, background[n % 8]);
+    for (int k = 0; k < 6; k++) begin
+        store(28, later_pages[k]);
+        store(20, background[(2 * k) % 8]);
+        store(20, background[(2 * k + 1) % 8]);
+    end
+    keep_busy(20, background_pages, 150);
+    for (int k = 0; k < 6; k++) release_walk(28, later_pages[k]);
+    drain();
+    for (int k = 0; k < 6; k++) begin
+        store(27, queued_pages[k]);
+        store(27, probe_pages[k]);
+    end
+    drain();
+    for (int k = 0; k < 6; k++) begin
+        expect_walks(27, queued_pages[k], 1, 1, queued_base[k], "installs in a row, first page read back");
+        expect_walks(27, probe_pages[k], 1, 1, probe_page_base[k], "installs in a row, probe of a mixed tag");
     end
 
     // ========================================================================
