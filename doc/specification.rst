@@ -603,7 +603,8 @@ Run                        Content
 workload                   sustained all-hit stores after a warm-up, at full skew
                            tolerance; prints ``store_rate_pct`` and ``hit_latency_cycles``
 miss_replay                one streaming window started by a miss; twelve windows in
-                           rotation from a cold cache; entry reuse against busy macros
+                           rotation from a cold cache; entry reuse against busy macros;
+                           walk entries reused while six installs wait for macro cycles
 invalidate                 invalidates racing walks, queued hits and back-to-back lookups;
                            a response held across 300 invalidates; two windows invalidated
                            during a sweep; one page installed twice during a sweep
