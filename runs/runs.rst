@@ -94,6 +94,16 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - 51,918 with macros and partitions
+   * - top-place-4
+     - e765f56
+     - atu
+     - detailed placement
+     - -3.5
+     - -6.5
+     - not read
+     - not routed
+     - not routed
+     - 60,143 own cells at synthesis
 
 lane-place-1
 ============
@@ -257,3 +267,47 @@ reverted (d70b74f), so the RTL is again that of top-place-2. Before it is
 tried again, the head translation should be selected by the one-hot join
 match, and the host credit sum needs a placement bound near its sources or
 a register stage, since it swings by 500 ps between placements.
+
+top-place-4
+===========
+
+Three rounds of RTL changes, each placed from synthesis, took the top from
+the state of top-place-2 to within the placement target (commit e765f56).
+Each round was judged by the failing population as well as the worst path,
+since top-place-3 had fixed its worst path and placed worse.
+
+=============================  ===========  ========  ========  ===========
+Figure                         top-place-2  round 1   round 2   top-place-4
+=============================  ===========  ========  ========  ===========
+core_clk WNS (ps)              -258.8       -84.1     -133.1    -3.5
+core_clk TNS (ps)              -53,463      -13,834   -2,069    -6.5
+failing core_clk endpoints     1,355        433       99        4
+worst lane clock (ps)          +16.0        +16.2     +16.0     +15.9
+top cells at synthesis         61,334       60,888    60,464    60,143
+=============================  ===========  ========  ========  ===========
+
+The path groups that failed in top-place-2 and what removed them:
+
+================================  ========  ===============================================
+Start point                       WNS (ps)  Change
+================================  ========  ===============================================
+replay head entry to transport    -258.8    head arrival, fault and translation registered
+header                                      from the walk entry, with a steady-entry flag
+register-file read address        -158.8    queue count, full and empty flags registered
+walk waiters, queue walk entry    -110.4    early compare key, one-hot response capture
+east transport line               -71.0     issue kind decoded a cycle ahead; fresh and
+                                            drain transport registers
+host credit count                 swings    returns summed into a register first
+CRC partial sums, LRU bits        under 0   half-row sums registered; quarter LRU reads
+================================  ========  ===============================================
+
+Round 2 regressed because the late ``walk_req_ready`` input reached a
+register through a priority encoder; in round 3 the request register loads
+only when empty, so the input reaches the valid flag alone. The four
+failing endpoints left run from the grant page through the grant match and
+join into the queue's walk entry (-3.5 ps); next are the walk waiters at
++6 ps and the lookup macro address and result registers at +10 ps. The
+bench passed on each round (12 of 12, store rate 99.9%, hit latency 8), and
+the mutants scored 29 of 30 and 18 of 20. Clock tree, routing, hold and the
+fast corner were not run here.
+
