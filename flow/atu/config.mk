@@ -37,3 +37,33 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 export PLACE_DENSITY     = 0.55
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Repair after the tree works on the worst tenth of the failing endpoints,
+# as at the floorplan. The snapshot before repair keeps a tree to restart
+# the repair from.
+export TNS_END_PERCENT = 10
+export CTS_SNAPSHOTS   = 1
+
+# The tree builder picked RVT BUFx24 alone, which put 370 ps into the
+# register tree at the slow corner. With LVT buffers it took about 240 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -root_buf BUFx12_ASAP7_75t_L \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 60
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+
+# ============================================================================
+# Final
+# ============================================================================
+
+export ADDITIONAL_GDS        = $(LANE_VIEWS)/6_final.gds
+export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

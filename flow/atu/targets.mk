@@ -4,7 +4,7 @@
 
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 
-.PHONY: synth-top floorplan-top place-top cts-top image-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top image-top
 
 synth-top: views-lane
 	$(call stage,atu,synth,$(TOP_RTL) $(call SYNTH_INPUTS,atu),atu_lane/views,do-yosys-canonicalize do-yosys do-1_synth,\
@@ -19,8 +19,31 @@ place-top: floorplan-top
 	    $(call orfs,atu) $(LEGAL_STEPS) && \
 	    $(call check,atu,check_legal,3_5_check))
 
+TOP_CLOCK_INPUTS := $(call CLOCK_INPUTS,atu) flow/atu/config.mk
+
 cts-top: place-top
-	$(call stage,atu,cts,$(call CLOCK_INPUTS,atu),atu/place,do-cts)
+	$(call stage,atu,cts,$(TOP_CLOCK_INPUTS),atu/place,do-cts)
+
+# Global routing with its repair and antenna repair, then detailed routing
+# and fill cells. The final stage merges the partition's layout, so its GDS
+# and abstract are inputs there, and ends with each mode's constraints
+# resolved on the routed tree.
+TOP_LANE     := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
+ROUTE_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/route.tcl
+FINAL_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/final.tcl \
+                flow/lib/handoff.tcl constraints/atu_func.sdc constraints/atu_shift.sdc \
+                $(TOP_LANE)/6_final.gds $(TOP_LANE)/atu_lane.lef
+
+route-top: cts-top
+	$(call stage,atu,grt,$(ROUTE_INPUTS),atu/cts,do-5_1_grt)
+	$(call stage,atu,route,$(ROUTE_INPUTS),atu/grt,\
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final-top: route-top
+	$(call stage,atu,final,$(FINAL_INPUTS),atu/route,\
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
+	    $(call check,atu,handoff,handoff_func) MODE=func && \
+	    $(call check,atu,handoff,handoff_shift) MODE=shift)
 
 image-top: place-top
 	$(call image,atu,620,$(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef \

@@ -21,3 +21,21 @@ export CORE_ASPECT_RATIO = 0.107
 export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree builder picked BUFx24 alone and clusters of ten sinks, which
+# stacked six buffer stages ahead of the flops. Clusters of up to 30 sinks
+# within 60 um and smaller buffers for the leaves take out a stage.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
+                  -root_buf BUFx24_ASAP7_75t_R \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 60
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl

@@ -52,7 +52,7 @@ set west [concat lane_rst_n lane_valid [lrange $lane_data 0 31] lane_rclk [lrang
 set east {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {$name ni $west && $name ni {core_clk}} {
+    if {$name ni $west && $name ne "core_clk" && [$bterm getSigType] ni {POWER GROUND}} {
         lappend east $name
     }
 }
@@ -60,9 +60,29 @@ set east [lsort -dictionary $east]
 set middle [expr {[llength $east] / 2}]
 set east [concat [lrange $east 0 [expr {$middle - 1}]] core_clk [lrange $east $middle end]]
 
-set_io_pin_constraint -pin_names $west -region left:* -group -order
-set_io_pin_constraint -pin_names $east -region right:* -group -order
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.096
+# Each edge's pins are spread evenly over its M4 tracks, a row clear of the
+# corners. Packed at the least distance of two tracks, they had crowded
+# 128 nets into the middle 12 um of the east edge, where the detailed
+# router could not reach the pins past their buffers.
+set layer  [[ord::get_db_tech] findLayer $::env(IO_PLACER_H)]
+set tracks {}
+foreach track [[$block findTrackGrid $layer] getGridY] {
+    if {$track >= $margin_y * $dbu && $track <= ($height - $margin_y) * $dbu} {
+        lappend tracks $track
+    }
+}
+set pin_width [$layer getWidth]
+set pin_depth [expr {round(0.084 * $dbu)}]
+foreach {pins x} [list $west [expr {$pin_depth / 2.0}] $east [expr {$width * $dbu - $pin_depth / 2.0}]] {
+    set count [llength $pins]
+    set step  [expr {([llength $tracks] - 1) / double($count - 1)}]
+    for {set i 0} {$i < $count} {incr i} {
+        set y [lindex $tracks [expr {round($i * $step)}]]
+        place_pin -pin_name [lindex $pins $i] -layer $::env(IO_PLACER_H) \
+            -location [list [expr {$x / $dbu}] [expr {$y / double($dbu)}]] \
+            -pin_size [list [expr {$pin_depth / double($dbu)}] [expr {$pin_width / double($dbu)}]]
+    }
+}
 
 # ============================================================================
 # Taps

@@ -4,7 +4,17 @@
 
 LANE_RTL := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 
-.PHONY: synth-lane floorplan-lane place-lane cts-lane views-lane image-lane
+LANE_CLOCK_INPUTS := $(call CLOCK_INPUTS,atu_lane) flow/atu_lane/config.mk \
+                     flow/lib/port_buffers.tcl flow/lib/fanout_tree.tcl flow/lib/gate_tree.tcl \
+                     flow/lib/scan.tcl flow/lib/chain_ends.tcl
+LANE_ROUTE_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
+                     flow/atu_lane/route.tcl constraints/atu_lane_func.sdc
+LANE_ECO_INPUTS   := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
+                     flow/atu_lane/route_eco.tcl flow/lib/gate_drivers.tcl
+LANE_FINAL_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
+                     flow/lib/handoff.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
+
+.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane final-lane views-lane image-lane
 
 synth-lane:
 	$(call stage,atu_lane,synth,$(LANE_RTL) $(call SYNTH_INPUTS,atu_lane),,do-yosys-canonicalize do-yosys do-1_synth,\
@@ -20,10 +30,28 @@ place-lane: floorplan-lane
 	    $(call check,atu_lane,check_legal,3_5_check))
 
 cts-lane: place-lane
-	$(call stage,atu_lane,cts,$(call CLOCK_INPUTS,atu_lane),atu_lane/place,do-cts)
+	$(call stage,atu_lane,cts,$(LANE_CLOCK_INPUTS),atu_lane/place,do-cts)
 
-views-lane: place-lane
-	$(call stage,atu_lane,views,$(call VIEW_INPUTS,atu_lane),atu_lane/place,\
+# Global routing with its repair and antenna repair, detailed routing, and
+# the clock and timing ECO on the routed layout (5_3_fillcell.odb to
+# 5_route.odb), each stamped so that a change restarts only its own stage
+route-lane: cts-lane
+	$(call stage,atu_lane,grt,$(LANE_ROUTE_INPUTS),atu_lane/cts,do-5_1_grt)
+	$(call stage,atu_lane,route,$(LANE_ROUTE_INPUTS),atu_lane/grt,\
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,atu_lane,eco,$(LANE_ECO_INPUTS),atu_lane/route,\
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+# Fill, extraction and final report (6_final.odb, .v, .spef), the GDS, and
+# each mode's constraints resolved on the routed tree
+final-lane: route-lane
+	$(call stage,atu_lane,final,$(LANE_FINAL_INPUTS),atu_lane/eco,\
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
+	    $(call check,atu_lane,handoff,handoff_func) MODE=func && \
+	    $(call check,atu_lane,handoff,handoff_shift) MODE=shift)
+
+views-lane: final-lane
+	$(call stage,atu_lane,views,$(call VIEW_INPUTS,atu_lane),atu_lane/final,\
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow,\
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast && \
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl: abstract and timing view of a placed partition
+# views.tcl: abstract and timing views of a routed partition
 # ============================================================================
 
 # One corner a session: with several loaded, every view gets the slow
@@ -11,44 +11,30 @@ set corner $::env(CORNERS)
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 
-# The placed partition has no tree yet, so its arcs count from ideal
-# clocks. The clock tree paths that the model derives from the unbuffered
-# clock nets (1.4 to 2.5 ns) would shift every arc at the top, so they are
-# written as zero until the views come from a built tree.
-proc zero_tree_paths {view corner} {
-    set file [open $view]
-    set lines [split [read $file] "\n"]
-    close $file
-    set tree 0
-    set count 0
-    set edited {}
-    foreach line $lines {
-        if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
-            set tree 1
-        } elseif {[regexp {timing\(\)|pin\(} $line]} {
-            set tree 0
-        }
-        if {$tree && [regsub {values\("[^"]*"\)} $line {values("0.0")} line]} {
-            incr count
-        }
-        lappend edited $line
-    }
-    set file [open $view w]
-    puts -nonewline $file [join $edited "\n"]
-    close $file
-    utl::info FLW 920 "View [file tail $view]: $count clock tree path values set to zero."
-}
-
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+load_design 6_final.odb 6_final.sdc
 
 set name $::env(DESIGN_NAME)
 
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The kit has one set of extraction rules, so each corner's SPEF comes from
+# the same extraction of the routed layout.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/${name}_$corner.spef
+write_spef $spef
+read_spef $spef
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Timing views
+# ============================================================================
+
 # Functional view, for the top's flow
-set view $::env(RESULTS_DIR)/${name}_$corner.lib
-write_timing_model -library_name ${name}_$corner $view
-zero_tree_paths $view $corner
+write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
 
 # View of both modes, for sign-off at the top: scan_clk is a clock of its
 # own and the test clock muxes pass both inputs, so the chains' ports also
@@ -56,9 +42,8 @@ zero_tree_paths $view $corner
 # those arcs would stand unclocked.
 unset_case_analysis [get_ports {scan_mode scan_en scan_clk scan_in[*]}]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set view $::env(RESULTS_DIR)/${name}_modes_$corner.lib
-write_timing_model -library_name ${name}_modes_$corner $view
-zero_tree_paths $view $corner
+set_propagated_clock [get_clocks scan_clk]
+write_timing_model -library_name ${name}_modes_$corner $::env(RESULTS_DIR)/${name}_modes_$corner.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
