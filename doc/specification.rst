@@ -75,6 +75,30 @@ reset synchronizers, because no ASAP7 scan flip-flop has an asynchronous
 reset. What each reset clears is given in the interface reference, section
 1.3.
 
+2.4 Scan chains
+---------------
+
+Every flip-flop except those of the reset synchronizers is a scan flop,
+and the chains are stitched by location
+after placement, one clock domain a chain. No chain starts or ends on the
+first stage of a synchronizer. The ASAP7 scan flops have only an inverted
+output, so the data inverts at every stage. The chains are listed below
+with their lengths at the current netlists.
+
+=====================  ==================  ===========  ===========================================
+Chain                  Clock               Flops        Test pins
+=====================  ==================  ===========  ===========================================
+partition i, chain 0   ``lane_rclk``       1,796        ``scan_in[2i]``, ``scan_out[2i]``
+partition i, chain 1   ``core_clk``        2,206        ``scan_in[2i+1]``, ``scan_out[2i+1]``
+top chains 16 to 22    ``core_clk``        1,492 each   ``scan_in[16..22]``, ``scan_out[16..22]``
+top chain 23           ``core_clk``        1,488        ``scan_in[23]``, ``scan_out[23]``
+=====================  ==================  ===========  ===========================================
+
+The partition's lane chain starts with its 65 falling-edge flops (the
+input capture register), so that every later flop captures after them in
+the same scan clock cycle. The top's 11,932 flops are split evenly over
+eight chains, which keeps the longest chain of the block at 2,206 flops.
+
 3 Sizes and margins
 ===================
 
@@ -363,20 +387,20 @@ used two cycles after it arrives.
 ------------------
 
 The top's own cells, counted at synthesis with the partitions and macros as
-black boxes, are listed below by kind (commit 551b026). The first review
+black boxes, are listed below by kind (run top-place-5). The first review
 expected about 28,000 cells and the requirements 20,000.
 
 ===========================  =======
 Kind                         Cells
 ===========================  =======
-flip-flops                   11,081
-clock gates                  94
-buffers                      6,687
-inverters                    7,008
-exclusive-OR and -NOR        6,295
-other logic                  30,141
-ties                         2
-total                        61,334
+flip-flops                   11,934
+clock gates                  95
+buffers                      6,285
+inverters                    6,056
+exclusive-OR and -NOR        6,387
+other logic                  29,362
+ties                         3
+total                        60,122
 ===========================  =======
 
 The flops serve the valid bits and LRU state (2,560), the flit line buffer
