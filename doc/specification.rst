@@ -79,9 +79,8 @@ reset. What each reset clears is given in the interface reference, section
 ---------------
 
 Every flip-flop except those of the reset synchronizers is a scan flop,
-and the chains are stitched by location
-after placement, one clock domain a chain. No chain starts or ends on the
-first stage of a synchronizer. The ASAP7 scan flops have only an inverted
+and the chains are stitched by location after placement, one clock domain
+a chain. No chain starts or ends on the first stage of a synchronizer. The ASAP7 scan flops have only an inverted
 output, so the data inverts at every stage. The chains are listed below
 with their lengths at the current netlists.
 
