@@ -104,6 +104,36 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - 60,143 own cells at synthesis
+   * - lane-route-1
+     - d4fadb1
+     - atu_lane
+     - detailed routing, pass 1 (running at landing)
+     - -1.7 (after global route)
+     - -3.4
+     - +14.6 (FF, after global route)
+     - 0
+     - 6,217 after pass 0; 3,431 at 70% of pass 1
+     - 18,876 cells, 3,024 after the tree
+   * - top-cts-trial
+     - d4fadb1
+     - atu
+     - global routing (older RTL, d3a000e)
+     - -305 (after the tree's repair)
+     - not read
+     - -111 (not repaired)
+     - 0 after 18 extra iterations (976 at first)
+     - not routed
+     - not read
+   * - top-place-5
+     - d4fadb1
+     - atu
+     - detailed placement
+     - -88.8
+     - -19,903
+     - not read
+     - not routed
+     - not routed
+     - 60,122 own cells at synthesis
 
 lane-place-1
 ============
@@ -310,4 +340,101 @@ join into the queue's walk entry (-3.5 ps); next are the walk waiters at
 bench passed on each round (12 of 12, store rate 99.9%, hit latency 8), and
 the mutants scored 29 of 30 and 18 of 20. Clock tree, routing, hold and the
 fast corner were not run here.
+
+lane-route-1
+============
+
+The partition's flow was carried past the clock tree for the first time
+(commit d4fadb1). The tree roots had been the test clock muxes, mapped to
+AO21x1 cells and placed by the tree builder at the far edge from their
+pins (the lane mux at x = 202 um). Each mux is now sized to AO21x2, held
+beside its clock pin and followed by a BUFx24 root buffer. After the tree,
+the clock gates are hung straight on the root and the tree builder's gate
+tree and delay buffers are removed, which was the cause of the 60 ps
+between gated and free branches. Port buffers and a clustered tree on
+``scan_en`` (4,049 pins, unbuffered before) go in ahead of the tree, and
+the pins are spread over each edge's tracks instead of being packed into
+the middle 12 um of the east edge.
+
+Clock figures without derates, with global-route parasitics:
+
+===========  ===================  =============  ===================  ==============
+Corner       core_clk insertion   core_clk skew  lane_rclk insertion  lane_rclk skew
+===========  ===================  =============  ===================  ==============
+SS           334 to 384 ps        50 ps          301 to 342 ps        41 ps
+FF           199 to 246 ps        48 ps          178 to 209 ps        32 ps
+===========  ===================  =============  ===================  ==============
+
+The lane insertion of 342 ps at SS leaves 8 ps for the top's port buffer
+against the 350 ps limit, where 40 ps were planned, and the core skew is
+over the 30 ps planned for the partition. Hold buffers fell from 4,062 to
+3,131, most still on scan links, where the scan input holds for 22 ps at
+FF. After global routing, with no overflow, setup was -1.7 ps (TNS
+-3.4 ps) at SS, +91.7 ps at FF, and hold +14.6 ps at FF.
+
+Detailed routing converges slowly: pass 0 took 55 minutes on 4 threads and
+left 6,217 violations (M2 end-of-line keep-out 1,578, M2 and M3 rechecks
+1,830, M2 shorts 385, M4 and M3 spacing 624), and pass 1 was at 3,431 at
+70%. The likely cause is utilization, which rises from 56.7% after
+placement (2,458 um2) to 69.7% after the tree (3,020 um2 of 4,338 um2):
+3,131 hold buffers, 451 BUFx24 clock buffers and the ``scan_en`` tree. The
+run was still going when this record was written, so there are no routed
+figures, no GDS and no views from the routed layout yet. The comment above
+``CTS_ARGS`` in the partition's settings says smaller leaf buffers are
+used, but the tree still uses BUFx24 throughout.
+
+top-cts-trial
+=============
+
+The top's flow past placement was tried on the database of top-place-3
+(older RTL), to find the traps before the final RTL. The core clock mux
+came out of synthesis as an AO21x1 and was moved to the middle of the die
+by the tree builder, about 260 ps before the first tree buffer; it is now
+sized, held beside the ``core_clk`` pin and followed by a root buffer (54 ps
+at SS). The SRAM clock pins had been put back on the root net after the
+tree, which would have clocked them near 0 ps; each now hangs on a buffer
+of its own beside the nearest register leaf.
+
+=========  ===============  ===========  =================  ==================  ========
+Corner     Top flops        Flop spread  SRAM clock pins    Partition core_clk  Slew
+=========  ===============  ===========  =================  ==================  ========
+SS         579 to 758 ps    179 ps       643 to 685 ps      638 to 712 ps       104 ps
+FF         330 to 475 ps    145 ps       386 to 415 ps      398 to 435 ps       80 ps
+=========  ===============  ===========  =================  ==================  ========
+
+The mean insertion is over the 595 ps limit and the spread over the top's
+50 ps share, because the tree builder pads both the register tree and the
+gate and partition tree with chains of about ten delay buffers to balance
+them. The partition's views of that time gave zero tree paths. Hold after
+the tree failed at 6,436 endpoints (-111 ps), mostly scan inputs, and
+hold repair inserted about one buffer an iteration, so it was stopped.
+
+Global routing had 976 overflows after its main pass, 925 of them over the
+partition column, vertical, where M7 has no capacity under the straps: 272
+standard cells had been placed in the 2.16 um channels between the
+partitions. Eighteen extra iterations took the overflow to zero. The
+antenna check after global routing ran for over 28 minutes without output
+and was stopped; the kit has no antenna diode cell. ``scan_en`` is one
+unbuffered net of 11,264 pins, because case analysis keeps repair from
+buffering it. Detailed routing, fill, GDS and the routed sign-off were not
+reached. Placement blockages over the channels, a two-dimensional buffer
+tree on ``scan_en`` and the partition's gate-tree treatment are the next
+changes.
+
+top-place-5
+===========
+
+The RTL of top-place-4 was placed again with the flow of commit d4fadb1,
+which brings new partition views (pins spread over the partition's edges
+and real tree paths, written from the partition's clock tree database with
+placement parasitics) and the clock settings of the trial above. Placed
+worst slack at SS came out at -88.8 ps (TNS -19.9 ns, 761 failing
+endpoints), against -3.5 ps (4 endpoints) in top-place-4. The worst path now runs from the install's entry select
+through the macro access arbitration to the write and chip enables of the
+way-1 macros (-88.8 ps); in top-place-4 the macro address registers had
++10 ps. The other failing endpoints are the macro address pins of the
+four ways (down to -40 ps) and the queue's waiting flags (-37 ps). The
+design has no margin at placement, so a new placement of the same RTL
+moves the worst path by tens of picoseconds; the macro access logic needs
+a register stage or placement near the way pairs.
 
