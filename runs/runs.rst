@@ -435,6 +435,6 @@ way-1 macros (-88.8 ps); in top-place-4 the macro address registers had
 +10 ps. The other failing endpoints are the macro address pins of the
 four ways (down to -40 ps) and the queue's waiting flags (-37 ps). The
 design has no margin at placement, so a new placement of the same RTL
-moves the worst path by tens of picoseconds; the macro access logic needs
-a register stage or placement near the way pairs.
+moves the worst path by tens of picoseconds. The macro access logic needs
+less depth between the install select and the enables, or its cells held near the way pairs.
 
