@@ -11,7 +11,7 @@ include flow/flow.mk
         check-floorplan signoff clean reports report-flat-timing report-clocks \
         report-gray report-slvt faults fault-flat-timing fault-clocks fault-gray fault-slvt
 
-all: place-lane place-top
+all: views-lane final-top
 
 # ============================================================================
 # Protocol models (outside CI)
@@ -233,6 +233,26 @@ report-scan-fault: $(SIM_CELLS) $(SCAN_NETLIST)
 	fi
 	grep -q '^SCAN SIM FAIL' $(SIM_BUILD)/scan_fault/scan_sim.log
 	@echo "report-scan-fault: the check rejected the bad input, as it must"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS, the full sign-off run of each, then the project's own
+# reports on the final netlists. Every step runs, and the target fails if
+# any of them failed.
+FINAL_LANE := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
+FINAL_TOP  := $(BUILD_FLOW)/atu/results/asap7/atu/base
+
+signoff: views-lane final-top
+	@status=0; \
+	signoff run signoff/atu_lane.toml -j $(THREADS) --out build/signoff/atu_lane || status=1; \
+	signoff run signoff/atu.toml -j $(THREADS) --out build/signoff/atu || status=1; \
+	$(MAKE) -k reports faults || status=1; \
+	$(MAKE) -k report-xprop report-xprop-fault report-scan report-scan-fault SCAN_TOP=atu \
+	    SIM_LANE_ODB=$(FINAL_LANE)/6_final.odb SIM_TOP_ODB=$(FINAL_TOP)/6_final.odb \
+	    'SCAN_NETLIST=$(SIM_BUILD)/netlists/atu.v $(SIM_BUILD)/netlists/atu_lane.v' || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -22,7 +22,7 @@ step() {
 # Bench and RTL checks
 # ============================================================================
 
-step bench_atu      signoff run signoff/atu.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench_atu
+step bench_atu      signoff run signoff/atu.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench_atu
 step bench_atu_lane signoff run signoff/atu_lane.toml --only lock,design,bench -j 2 --out build/signoff/ci_bench_atu_lane
 
 # ============================================================================

@@ -13,38 +13,46 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 ## Status
 
-The design is not signed off. The RTL passes its bench, both levels are
-placed, and no level has been routed. The full `signoff` run has not been
-made at either level; CI runs its `lock`, `design`, `bench` and `mutants`
-checks and its early constraint checks. Each figure below names the commit
-and run behind it; the runs are described in `runs/runs.rst`.
+The design is not signed off. The RTL passes its bench at both levels. The
+top is placed within its placement target in one run and 89 ps short of it
+in the next. The partition has been taken through its clock tree and global
+routing, and its first detailed route was still converging when this
+status was written, so neither level has a GDS and the full `signoff` run
+has not been made at either level. CI runs the `lock`, `design`, `bench`,
+`coverage` and `mutants` checks and the early constraint checks. Each
+figure below names the commit and run behind it; the runs are described in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 5793225, CI bench |
-| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 5793225, CI bench |
-| Bench runs passing | 12 of 12 | 12 of 12, 32 s of simulation | 5793225, CI bench |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 5793225, CI mutants |
-| Line / branch coverage | 90% / 90% (from RTL freeze) | 98.6% / 98.0% | 8ecef09, coverage run |
+| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | e765f56, bench |
+| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | e765f56, bench |
+| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 34.7 s of simulation | 40b9a4a, bench |
+| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | e765f56, mutants |
+| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 22 of 30 / 12 of 20 | d4fadb1, partition coverage and mutants |
+| Line / branch coverage, top | 90% / 90% | 98.7% / 98.2% | 40b9a4a, coverage |
+| Branch coverage, partition | 90% | 89.2% | d4fadb1, partition coverage and mutants |
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
-| Top's own cells | about 20,000 | 61,334 | 551b026, top-place-2 |
-| Partition utilization | 58% | 58.3% | c691f95, lane-place-2 |
-| Channels between partitions | at most 12 um | 2.18 um | 551b026, top-place-2 |
-| Placed slack, core_clk, top | about -44 ps at placement | -258.8 ps | 551b026, top-place-2 |
-| Placed slack, lane clocks, top | about -50 ps at placement | +16.0 ps | 551b026, top-place-2 |
-| Placed slack, partition | about -50 ps at placement | -35 ps (scan_out[1]) | c691f95, lane-place-2 |
+| Top's own cells | about 20,000 | 60,122 | d4fadb1, top-place-5 |
+| Partition utilization | 58% | 58.3% at the floorplan, 69.7% after the clock tree | d4fadb1, lane-route-1 |
+| Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
+| Placed slack, core_clk, top | about -44 ps at placement | -3.5 ps; -88.8 ps placed again with new partition views | e765f56, top-place-4; d4fadb1, top-place-5 |
+| Placed slack, lane clocks, top | about -50 ps at placement | +15.9 ps | e765f56, top-place-4 |
+| Slack, partition | about -50 ps at placement | -1.7 ps after global routing | d4fadb1, lane-route-1 |
 | Setup and hold in both modes, SS and FF | met | not routed | |
-| core_clk insertion / skew | 595 / 100 ps | partition alone: 464 / 87 ps at SS | c691f95, lane-place-2 |
-| lane_rclk insertion / skew | 350 / 80 ps | 428 / 98 ps at SS | c691f95, lane-place-2 |
-| Gray pointer bits, delay / spread | 500 / 120 ps | not routed | |
-| SLVT share at each level | at most 25% | 0% (RVT and LVT only, before repair) | 551b026, synthesis |
+| core_clk insertion / skew | 595 / 100 ps | partition 334 to 384 / 50 ps at SS; top flops 579 to 758 ps on an older netlist | d4fadb1, lane-route-1; top-cts-trial |
+| lane_rclk insertion / skew | 350 / 80 ps | 301 to 342 / 41 ps at SS in the partition, before the top's port buffer | d4fadb1, lane-route-1 |
+| Gray pointer bits, delay / spread | 500 / 120 ps | 130 to 168 / 34 ps at SS, on global-route parasitics | d4fadb1, `make report-gray` on lane-route-1 |
+| SLVT share at each level | at most 25% | 0%, before routing | d4fadb1, `make report-slvt` on lane-route-1 and top-cts-trial |
+| No unknown control output after reset | none | none in 400 cycles | d4fadb1, `make report-xprop` on top-place-5 |
+| Scan shift through every chain | every chain | 24 chains pass, on the placed netlists of top-place-3 and lane-place-2 | 40b9a4a, `make report-scan` |
 | Static IR drop, top / partition | 2% / 1% | not analysed | |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
-and the clock uncertainty, before the clock tree. Clock figures come from
-the partition's clock tree with placement parasitics, not from a routed
-design.
+and the clock uncertainty, with ideal clocks. The clock, Gray-bus and SLVT
+figures come from databases before detailed routing, not from final
+layouts, and the flat timing report has not yet run on final netlists.
 
 ## Layout of the repository
 
@@ -72,15 +80,21 @@ package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, early constraint checks at both levels, partition flow to placement, floorplan and scan check |
+| `make ci` | the test command: bench, coverage and mutants, early constraint checks at both levels, partition flow to placement, floorplan and scan check |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make model` | builds and runs both Murphi models |
 | `make place-lane`, `make place-top` | flow of each level through placement |
+| `make cts-lane`, `route-lane`, `final-lane`, `views-lane` | the partition's clock tree, routing, GDS and timing views |
+| `make cts-top`, `route-top`, `final-top` | the top's clock tree, routing and GDS |
+| `make`, `make signoff` | both levels to GDS; with `signoff`, also the full sign-off run of each level and every report below |
 | `make early-lane`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
+| `make reports`, `make faults` | flat timing, clock, Gray-bus and SLVT reports over both levels' final netlists, and each one's deliberately bad input |
+| `make report-xprop`, `make report-scan` | four-state reset run and scan shift simulation on netlists, with `-fault` targets |
 
 Builds go to `build/`, which is not committed. Each flow stage is rerun
-when the content of its inputs changes.
+when the content of its inputs changes, and `BUILD_FLOW` moves the build to
+another folder. `make signoff` has not yet been run to its end.
 
 ## Open items
 
@@ -88,13 +102,17 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top placed slack | -258.8 ps on core_clk, led by the replay head's walk entry into the transport header; a first attempt at registering the head state placed worse and was reverted (top-place-3 in `runs/runs.rst`) |
-| Partition clock trees | lane_rclk insertion 428 ps and skew 98 ps at SS; core skew 87 ps against the 30 ps planned; the tree root is a weak mux cell and gated branches are not balanced |
-| Lane input budget from the mean clock arrival | setup misses by 25.5 ps at SS after the partition's tree, because the capture flops sit 80 ps before the mean |
-| Routing, GDS, views, full sign-off | not run at either level; a first detailed route of the partition was stopped at 4,067 violations in its first pass |
-| Surviving mutants | a flush-counter mutant needs 256 deskew overflows (about 262 us of simulation); two others, in the sweep's last-read flag and the elastic buffer's read register, are believed to change no output but are not proved |
-| Entry reuse before install | the rule holds in the pipeline model, but the planted fault is not caught by the bench, because the install latches its fields when it starts |
+| Partition detailed routing | the first pass left 6,217 violations after 55 minutes; utilization rises from 56.7% to 69.7% with the clock tree, 3,131 hold buffers on scan links and the `scan_en` tree (lane-route-1) |
+| Top placement margin | -88.8 ps and 761 endpoints when placed again with new partition views, led by the install select into the macro enables and the macro address pins (top-place-5) |
+| Top clock tree | insertion 579 to 758 ps at SS against 595 ps, because the tree builder balances register and gate trees with chains of delay buffers; 6,436 hold endpoints after the tree (top-cts-trial) |
+| Top routing | 272 cells in the channels between partitions overflowed global routing over the column; `scan_en` is one unbuffered net of 11,264 pins; the antenna check after global routing ran over 28 minutes and was stopped (top-cts-trial) |
+| GDS, views, full sign-off | not reached at either level; no `signoff/pending` list yet, since no full run has been made |
+| Lane insertion | 342 ps inside the partition leaves 8 ps of the 350 ps limit for the top's port buffer |
+| Partition mutants and branch coverage | the partition's own run catches 22 of 30 and 12 of 20 mutants and covers 89.2% of its branches |
+| Flat timing | on stand-in databases the path from a partition's deskew head to the top's `deskew_pop` missed by 661 ps at SS, with the top's tree not yet balanced to the partition's latency; not yet run on final netlists |
+| Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
 | Whole-block slip | marker sequences are not compared once the lanes are aligned, so a lane that slips by exactly one block is not detected |
 | Partition `core_rst_n` | described as synchronous in the interface reference, but constrained as a reset input with a 500 ps bound, so its hold inside the partition is checked only in flat timing |
-| Cell counts | partition 15,187 against 19,000 and top 61,334 against 20,000; neither is padded or cut |
+| Cell counts | partition 15,187 against 19,000 and top 60,122 against 20,000; neither is padded or cut |
+| RTL freeze | not declared: the reports that may call for RTL changes have not run on final layouts |
