@@ -50,7 +50,9 @@ flow() {
     lane_checks > build/ci/lane_checks.log 2>&1 &
     local lane_pid=$!
 
-    make synth-top NUM_CORES=$THREADS &&
+    # The partition is not routed here, so the top is synthesized against
+    # its early views.
+    make synth-top LANE_VIEWS_STAGE=placed-views NUM_CORES=$THREADS &&
     signoff run signoff/atu.toml --early build/flow/atu/results/asap7/atu/base/1_synth.v \
         -j $THREADS --out build/signoff/ci_early_atu
     local top_status=$?

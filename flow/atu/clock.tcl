@@ -5,6 +5,27 @@
 set_wire_rc -clock -layer M5
 
 # ============================================================================
+# Port buffers and scan enable tree
+# ============================================================================
+
+# The clock ports get their buffers after the tree (eco.tcl), since the
+# tree builder stops at a clock mux behind a buffer.
+set port_buffer_skip {core_clk scan_clk}
+for {set i 0} {$i < 8} {incr i} {
+    lappend port_buffer_skip "lane_rclk\[$i\]"
+}
+source $::env(FLOW_LIB)/port_buffers.tcl
+source $::env(FLOW_LIB)/fanout_tree.tcl
+
+# scan_en reaches 11,000 pins over the whole core, and the partition
+# column splits the loads into two areas, so they are grouped in both
+# dimensions.
+set enable_buffer [[lindex [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] 0] getInst]
+fanout_tree [[[$enable_buffer findITerm Y] getNet] getName] \
+    {BUFx4f_ASAP7_75t_R 24 BUFx12f_ASAP7_75t_R 12 BUFx12f_ASAP7_75t_R 12} xy
+$enable_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# ============================================================================
 # Clock root
 # ============================================================================
 
@@ -36,6 +57,23 @@ foreach iterm [$tree getITerms] {
 [$buffer findITerm Y] connect $root
 $buffer setLocation $x [expr {$y - [[$mux getMaster] getHeight]}]
 $buffer setPlacementStatus PLACED
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# Synthesis maps every gate to ICGx1, which put 150 ps of slew on the
+# branch below it at the slow corner.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
+    }
+}
+
+# ============================================================================
+# Legalize and hold the roots
+# ============================================================================
+
 global_connect
 detailed_placement
 $mux setPlacementStatus FIRM

@@ -38,6 +38,10 @@ export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 export PLACE_DENSITY     = 0.55
 
+# Global placement leaves a few cells on the column keep-out, on scan and
+# repair nets that cross it, up to 100 um from the nearest free row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -50,10 +54,12 @@ export CTS_SNAPSHOTS   = 1
 
 # The tree builder picked RVT BUFx24 alone, which put 370 ps into the
 # register tree at the slow corner. With LVT buffers it took about 240 ps.
+# BUFx8 leaves with 30 sinks over 60 um gave up to 97 ps of clock slew at
+# the slow corner, so the leaves are BUFx12 with 25 sinks over 45 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                   -root_buf BUFx12_ASAP7_75t_L \
-                  -sink_clustering_size 30 -sink_clustering_max_diameter 60
+                  -sink_clustering_size 25 -sink_clustering_max_diameter 45
 
 # ============================================================================
 # Routing

@@ -2,6 +2,117 @@
 # eco.tcl: top level repair after the clock tree
 # ============================================================================
 
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set root  [$block findNet core_clock_root]
+
+# ============================================================================
+# Gate tree and delay chains
+# ============================================================================
+
+# The tree builder balances the register tree, the clock gates and the
+# partitions against each other with chains of about ten buffers, and
+# takes the partitions' core_clk pins for sinks without a tree of their
+# own. Everything below the root is taken apart down to the register tree,
+# the clock gates and the partitions' branch, and balanced again below.
+source $::env(FLOW_LIB)/gate_tree.tcl
+source $::env(FLOW_LIB)/fanout_tree.tcl
+gate_tree::flatten core_clock_root
+
+# Clock gates on drivers of their own
+# The gates spread over the whole top region. Each group of up to twelve
+# gates gets a buffer at its centre.
+set gates {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend gates [list $x $y $iterm]
+    }
+}
+set g 0
+foreach group [fanout_tree_halves $gates 12] {
+    set net    [odb::dbNet_create $block core_clock_gates_$g]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] core_clock_gates_${g}_buffer]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach gate $group {
+        lassign $gate x y iterm
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr g
+}
+utl::info FLW 940 "[llength $gates] clock gates behind $g drivers."
+
+# Partition trunk
+# The partitions' pins lie along the east edge of the column, up to 180 um
+# from the root, and each partition's flops are clocked 345 ps after its
+# pin, so the pins are reached first. A trunk buffer half way down the
+# column drives all eight pins, fed by a buffer beside the root, so that
+# the trunk's long wire carries no other load.
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "atu_lane"} {
+        lappend lanes [$inst findITerm core_clk]
+    }
+}
+set trunk_net  [odb::dbNet_create $block core_clock_lanes]
+set launch_net [odb::dbNet_create $block core_clock_lanes_launch]
+set trunk  [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] core_clock_lanes_buffer]
+set launch [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] core_clock_lanes_launch_buffer]
+$trunk_net setSigType CLOCK
+$launch_net setSigType CLOCK
+[$launch findITerm A] connect $root
+[$launch findITerm Y] connect $launch_net
+[$trunk findITerm A] connect $launch_net
+[$trunk findITerm Y] connect $trunk_net
+set sum_y 0
+foreach iterm $lanes {
+    lassign [$iterm getAvgXY] found x y
+    $iterm connect $trunk_net
+    incr sum_y $y
+}
+$trunk setLocation $x [expr {$sum_y / [llength $lanes]}]
+$trunk setPlacementStatus PLACED
+$launch setLocation {*}[[[$root getFirstOutput] getInst] getLocation]
+$launch setPlacementStatus PLACED
+
+# The partitions' old branch now drives nothing.
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [gate_tree::loads $output]]} continue
+        if {$output ne "NULL"} {
+            foreach load [$output getITerms] {
+                if {[string match clkload* [[$load getInst] getName]]} {
+                    odb::dbInst_destroy [$load getInst]
+                }
+            }
+            odb::dbNet_destroy $output
+        }
+        odb::dbInst_destroy $inst
+        set changed 1
+    }
+}
+set dead {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        lappend dead $net
+    }
+}
+foreach net $dead {
+    odb::dbNet_destroy $net
+}
+
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
@@ -44,7 +155,7 @@ foreach pair $::ram_clock_pins {
     set iterm [lindex $pair 0]
     dict lappend rams [[$iterm getInst] getName] $iterm
 }
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
 set inserts {}
 dict for {name iterms} $rams {
     lassign [[lindex $iterms 0] getAvgXY] found x y
@@ -76,8 +187,156 @@ foreach insert $inserts {
     insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
         -buffer_name ram_clock_buffer -net_name ram_clock
 }
+
+# Buffers for the clock ports, held back until the tree stood
+unset -nocomplain port_buffer_skip
+source $::env(FLOW_LIB)/port_buffers.tcl
+
+# ============================================================================
+# Root hubs
+# ============================================================================
+
+# The root stands at the clock pin on the north edge, and with every
+# branch on it the root net spanned the core and took 140 ps at the slow
+# corner. The branches other than the partition trunk are grouped by
+# location, up to four to a hub buffer at their centre.
+set heads {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $launch} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend heads [list $x $y $iterm]
+    }
+}
+set hubs {}
+set g 0
+foreach group [fanout_tree_halves $heads 4] {
+    set net    [odb::dbNet_create $block core_clock_hub_$g]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] core_clock_hub_${g}_buffer]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach head $group {
+        lassign $head x y iterm
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend hubs $net
+    incr g
+}
+utl::info FLW 944 "[llength $heads] clock branches behind $g hubs."
 global_connect
 detailed_placement
+
+# ============================================================================
+# Branch balance
+# ============================================================================
+
+# Every branch on the hubs and the partition trunk is padded to the
+# latest one, counting each partition's pin with the slow view's latest
+# path through its own tree. The first pass fills most of each gap with an
+# assumed stage delay, the second the rest with the delay measured on the
+# register tree's chain.
+source $::env(BLOCK_DIR)/clock_balance.tcl
+foreach file $::env(SLOW_LIB_FILES) {
+    if {[string match *atu_lane_slow.lib $file]} {
+        set view [read [open $file]]
+    }
+}
+set start [string first {pin("core_clk")} $view]
+if {$start < 0 || ![regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+                        $view -> ::clock_balance::partition_latency]} {
+    utl::error FLW 943 "No core_clk tree latency in the partition's slow view."
+}
+set ::clock_balance::delay_cell BUFx2_ASAP7_75t_L
+set ::clock_balance::delays 0
+utl::info FLW 941 "Partition core_clk latency $::clock_balance::partition_latency ps."
+
+# Branches on the hubs, and the gates behind each gate driver
+set branches {}
+set gates {}
+set register_branch ""
+set register_count  0
+foreach iterm [concat [$launch findITerm A] {*}[lmap hub $hubs {$hub getITerms}]] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]
+    lappend branches $iterm
+    if {[string match core_clock_gates_* $name]} {
+        set members {}
+        foreach gate [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {[$gate isInputSignal]} {
+                lappend members $gate
+            }
+        }
+        dict set gates $iterm $members
+    } elseif {![string match core_clock_lanes* $name] && $register_branch eq ""} {
+        set register_branch $iterm
+    }
+}
+
+set step 20.0
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set means {}
+    foreach iterm $branches {
+        if {[dict exists $gates $iterm]} {
+            set latest ""
+            foreach gate [dict get $gates $iterm] {
+                set mean [clock_balance::mean $gate]
+                dict set means $gate $mean
+                if {$mean ne "" && ($latest eq "" || $mean > $latest)} {
+                    set latest $mean
+                }
+            }
+            dict set means $iterm $latest
+        } else {
+            dict set means $iterm [clock_balance::mean $iterm]
+        }
+    }
+    set target 0.0
+    foreach iterm $branches {
+        if {[dict get $means $iterm] ne ""} {
+            set target [expr {max($target, [dict get $means $iterm])}]
+        }
+    }
+    if {$pass == 2 && $register_count > 0} {
+        set step [expr {([dict get $means $register_branch] - $register_before) / $register_count}]
+    }
+
+    # The first pass stops short of the target, since a chain cannot be
+    # shortened afterwards.
+    set share [expr {$pass == 1 ? 0.85 : 1.0}]
+    set round [expr {$pass == 1 ? 0.0 : 0.5}]
+    set added 0
+    foreach iterm $branches {
+        if {[dict get $means $iterm] eq ""} continue
+        set count [expr {max(0, int(($target - [dict get $means $iterm]) / $step * $share + $round))}]
+        clock_balance::delay $iterm $count
+        incr added $count
+        if {$pass == 1 && $iterm eq $register_branch} {
+            set register_before [dict get $means $iterm]
+            set register_count  $count
+        }
+        if {![dict exists $gates $iterm]} continue
+        foreach gate [dict get $gates $iterm] {
+            if {[dict get $means $gate] eq ""} continue
+            set rest [expr {$target - [dict get $means $gate] - $count * $step}]
+            set gate_count [expr {max(0, int($rest / $step * $share + $round))}]
+            clock_balance::delay $gate $gate_count
+            incr added $gate_count
+        }
+    }
+    utl::info FLW 942 [format "Clock balance pass %d: target %.1f ps, stage %.1f ps, %d delay buffers." \
+                           $pass $target $step $added]
+    global_connect
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # ============================================================================
@@ -88,8 +347,19 @@ estimate_parasitics -placement
 # so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
+estimate_parasitics -placement
 
-repair_timing_helper -setup
-repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
+# The last gasp took most of the repair's time on this block.
+repair_timing_helper -setup -skip_last_gasp
+
+# Chain links need more hold at FF than the tree's skew leaves, so most
+# take a hold buffer. The kit's delay cells (HB*xp67) fall under the
+# platform's bar on weak cells, though they give more delay than BUFx2 in
+# the same area or less.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+
+# Repair buffers on nets across the partition column can land on its
+# keep-out, up to 100 um from a free row.
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose

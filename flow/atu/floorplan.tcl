@@ -161,6 +161,39 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
     -halo_width_x 0.54 -halo_width_y 0.54
 
 # ============================================================================
+# Column keep-out
+# ============================================================================
+
+# Over the partitions only M7 runs upright, and the straps take it, so a
+# cell in a channel between partitions has no way out north or south and
+# global routing overflows there. The column's span, from the partitions'
+# west edge to their east edge and over the full core height, is kept free
+# of cells. The west strip, the channel east of the column and the top
+# region stay open.
+set column_x_min inf
+set column_x_max -inf
+foreach inst [instances_of atu_lane] {
+    set column_x_min [expr {min($column_x_min, [[$inst getBBox] xMin])}]
+    set column_x_max [expr {max($column_x_max, [[$inst getBBox] xMax])}]
+}
+set core [$block getCoreArea]
+odb::dbBlockage_create $block $column_x_min [$core yMin] $column_x_max [$core yMax]
+
+# The taps in the channel rows would stand on the keep-out, where the
+# detailed placer's row check fails them, and guard no cell there.
+set removed 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) &&
+        [$box xMax] > $column_x_min && [$box xMin] < $column_x_max} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+utl::info FLW 913 [format "Column keep-out from x %.3f to %.3f um, %d taps removed." \
+                       [um $column_x_min] [um $column_x_max] $removed]
+
+# ============================================================================
 # Power grid
 # ============================================================================
 

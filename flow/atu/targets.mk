@@ -6,8 +6,12 @@ TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top image-top
 
-synth-top: views-lane
-	$(call stage,atu,synth,$(TOP_RTL) $(call SYNTH_INPUTS,atu),atu_lane/views,do-yosys-canonicalize do-yosys do-1_synth,\
+# The top is synthesized against the routed partition's views, or against
+# its early views with LANE_VIEWS_STAGE=placed-views.
+LANE_VIEWS_STAGE ?= views
+
+synth-top: $(LANE_VIEWS_STAGE)-lane
+	$(call stage,atu,synth,$(TOP_RTL) $(call SYNTH_INPUTS,atu),atu_lane/$(LANE_VIEWS_STAGE),do-yosys-canonicalize do-yosys do-1_synth,\
 	    $(call check,atu,scan_replace,1_3_scan))
 
 floorplan-top: synth-top

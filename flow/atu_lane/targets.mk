@@ -14,7 +14,8 @@ LANE_ECO_INPUTS   := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.t
 LANE_FINAL_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
                      flow/lib/handoff.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
 
-.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane final-lane views-lane image-lane
+
+.PHONY: placed-views-lane synth-lane floorplan-lane place-lane cts-lane route-lane final-lane views-lane image-lane
 
 synth-lane:
 	$(call stage,atu_lane,synth,$(LANE_RTL) $(call SYNTH_INPUTS,atu_lane),,do-yosys-canonicalize do-yosys do-1_synth,\
@@ -56,6 +57,16 @@ views-lane: final-lane
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast && \
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
 	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)')
+
+# Early views from the placed partition, for a top synthesis that must not
+# wait for the partition's routing (CI). They take the routed views' names,
+# and their clock tree paths are zero.
+PLACED_VIEW_INPUTS := $(LIB_INPUTS) flow/lib/views_placed.tcl constraints/atu_lane_func.sdc
+
+placed-views-lane: place-lane
+	$(call stage,atu_lane,placed-views,$(PLACED_VIEW_INPUTS),atu_lane/place,\
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_slow CORNERS=slow,\
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_fast CORNERS=fast)
 
 image-lane: place-lane
 	$(call image,atu_lane,160)
