@@ -66,7 +66,9 @@ PLACED_VIEW_INPUTS := $(LIB_INPUTS) flow/lib/views_placed.tcl constraints/atu_la
 placed-views-lane: place-lane
 	$(call stage,atu_lane,placed-views,$(PLACED_VIEW_INPUTS),atu_lane/place,\
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_slow CORNERS=slow,\
-	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_fast CORNERS=fast)
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_fast CORNERS=fast && \
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_typical \
+	        CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)')
 
 image-lane: place-lane
 	$(call image,atu_lane,160)
