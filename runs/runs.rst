@@ -377,9 +377,11 @@ left 6,217 violations (M2 end-of-line keep-out 1,578, M2 and M3 rechecks
 1,830, M2 shorts 385, M4 and M3 spacing 624), and pass 1 was at 3,431 at
 70%. The likely cause is utilization, which rises from 56.7% after
 placement (2,458 um2) to 69.7% after the tree (3,020 um2 of 4,338 um2):
-3,131 hold buffers, 451 BUFx24 clock buffers and the ``scan_en`` tree. The
-run was still going when this record was written, so there are no routed
-figures, no GDS and no views from the routed layout yet. The comment above
+3,131 hold buffers, 451 BUFx24 clock buffers and the ``scan_en`` tree. That
+run was ended at 70% of pass 1, when the processes of its session were
+stopped, and a second detailed route of the same global-route database was
+started on 6 threads (lane-route-2). There are no routed figures, no GDS
+and no views from the routed layout yet. The comment above
 ``CTS_ARGS`` in the partition's settings says smaller leaf buffers are
 used, but the tree still uses BUFx24 throughout.
 
