@@ -624,7 +624,10 @@ The runs are listed below by their ``+test`` argument.
 Run                        Content
 =========================  ==================================================================
 workload                   sustained all-hit stores after a warm-up, at full skew
-                           tolerance; prints ``store_rate_pct`` and ``hit_latency_cycles``
+                           tolerance; prints ``store_rate_pct`` and ``hit_latency_cycles``;
+                           with the first seed, then faults on lane 0 (a pause, a forced
+                           deskew overflow, lock loss, a lane reset while it searches) and
+                           a core reset during training, each count checked
 miss_replay                one streaming window started by a miss; twelve windows in
                            rotation from a cold cache; entry reuse against busy macros;
                            walk entries reused while six installs wait for macro cycles

@@ -137,6 +137,7 @@ module atu_tb_lane_tx #(
             end
             last_line  = line;
             last_word  = word;
+            lane_sent_word[LANE] = word;
             lane_valid <= 1'b1;
         end
     end

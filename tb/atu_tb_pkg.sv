@@ -310,6 +310,9 @@ package atu_tb_pkg;
     bit           pause_before [longint];
     int           lane_hold    [longint];
 
+    // Latest stream word that each lane has sent
+    longint       lane_sent_word [LANES];
+
     // Lane clock edge at which each lane's row 3 word of a flit was complete
     // on the pins
     longint       row3_entry [FLIT_RING][LANES];
