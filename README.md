@@ -27,11 +27,11 @@ figure below names the commit and run behind it; the runs are described in
 |---|---|---|---|
 | Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | e765f56, bench |
 | Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | e765f56, bench |
-| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 34.7 s of simulation | 40b9a4a, bench |
-| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | e765f56, mutants |
-| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 22 of 30 / 12 of 20 | d4fadb1, partition coverage and mutants |
+| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 34.9 s of simulation | be4782d, bench |
+| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | be4782d, mutants |
+| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | be4782d, partition coverage and mutants |
 | Line / branch coverage, top | 90% / 90% | 98.7% / 98.2% | 40b9a4a, coverage |
-| Branch coverage, partition | 90% | 89.2% | d4fadb1, partition coverage and mutants |
+| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | be4782d, partition coverage and mutants |
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
 | Top's own cells | about 20,000 | 60,122 | d4fadb1, top-place-5 |
@@ -108,7 +108,7 @@ The items below are known to be unmet or unproved, and are the next work.
 | Top routing | 272 cells in the channels between partitions overflowed global routing over the column; `scan_en` is one unbuffered net of 11,264 pins; the antenna check after global routing ran over 28 minutes and was stopped (top-cts-trial) |
 | GDS, views, full sign-off | not reached at either level; no `signoff/pending` list yet, since no full run has been made |
 | Lane insertion | 342 ps inside the partition leaves 8 ps of the 350 ps limit for the top's port buffer |
-| Partition mutants and branch coverage | the partition's own run catches 22 of 30 and 12 of 20 mutants and covers 89.2% of its branches |
+| Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; four partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait, an inverted clock-gate input believed equivalent while `scan_en` is low), see `tests/mutants/README.rst` |
 | Flat timing | on stand-in databases the path from a partition's deskew head to the top's `deskew_pop` missed by 661 ps at SS, with the top's tree not yet balanced to the partition's latency; not yet run on final netlists |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
