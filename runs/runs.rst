@@ -134,6 +134,16 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - 60,122 own cells at synthesis
+   * - lane-route-2
+     - d4fadb1
+     - atu_lane
+     - detailed routing, stopped in pass 1
+     - not read
+     - not read
+     - not read
+     - 0
+     - 6,217 after pass 0, as in lane-route-1
+     - as lane-route-1
 
 lane-place-1
 ============
@@ -439,4 +449,17 @@ four ways (down to -40 ps) and the queue's waiting flags (-37 ps). The
 design has no margin at placement, so a new placement of the same RTL
 moves the worst path by tens of picoseconds. The macro access logic needs
 less depth between the install select and the enables, or its cells held near the way pairs.
+
+lane-route-2
+============
+
+The detailed route of lane-route-1 was run again from the same
+global-route database on 6 threads. Pass 0 ended with the same 6,217
+violations, in about 50 minutes against 55 on 4 threads, so the router's
+time is spent on the violations rather than on the thread count. The run
+was stopped at 20% of pass 1 to free the machine. The partition must come
+down from 69.7% utilization after the tree before routing is tried again:
+fewer hold buffers on the scan links (ordering the chains so that
+neighbours share a clock leaf, or a lockup element where they don't), and
+smaller leaf buffers than BUFx24, are the changes to judge at the tree.
 
