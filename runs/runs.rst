@@ -459,7 +459,7 @@ violations, in about 50 minutes against 55 on 4 threads, so the router's
 time is spent on the violations rather than on the thread count. The run
 was stopped at 20% of pass 1 to free the machine. The partition must come
 down from 69.7% utilization after the tree before routing is tried again:
-fewer hold buffers on the scan links (ordering the chains so that
-neighbours share a clock leaf, or a lockup element where they don't), and
-smaller leaf buffers than BUFx24, are the changes to judge at the tree.
+fewer hold buffers on the scan links, by ordering the chains so that
+neighbours share a clock leaf, and smaller leaf buffers than BUFx24 are the
+changes to judge at the tree.
 
