@@ -16,9 +16,9 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 The design is not signed off. The RTL passes its bench at both levels. The
 top is placed within its placement target in one run and 89 ps short of it
 in the next. The partition has been taken through its clock tree and global
-routing, and its first detailed route was still converging when this
-status was written, so neither level has a GDS and the full `signoff` run
-has not been made at either level. CI runs the `lock`, `design`, `bench`,
+routing, and two detailed routes of it were stopped in their second pass,
+each with 6,217 violations after the first. Neither level has a GDS, and
+the full `signoff` run has not been made at either level. CI runs the `lock`, `design`, `bench`,
 `coverage` and `mutants` checks and the early constraint checks. Each
 figure below names the commit and run behind it; the runs are described in
 `runs/runs.rst`.
@@ -102,7 +102,7 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Partition detailed routing | the first pass left 6,217 violations after 55 minutes; utilization rises from 56.7% to 69.7% with the clock tree, 3,131 hold buffers on scan links and the `scan_en` tree (lane-route-1) |
+| Partition detailed routing | the first pass leaves 6,217 violations in about 50 minutes; utilization rises from 56.7% to 69.7% with the clock tree, 3,131 hold buffers on scan links and the `scan_en` tree (lane-route-1, lane-route-2) |
 | Top placement margin | -88.8 ps and 761 endpoints when placed again with new partition views, led by the install select into the macro enables and the macro address pins (top-place-5) |
 | Top clock tree | insertion 579 to 758 ps at SS against 595 ps, because the tree builder balances register and gate trees with chains of delay buffers; 6,436 hold endpoints after the tree (top-cts-trial) |
 | Top routing | 272 cells in the channels between partitions overflowed global routing over the column; `scan_en` is one unbuffered net of 11,264 pins; the antenna check after global routing ran over 28 minutes and was stopped (top-cts-trial) |
