@@ -26,9 +26,9 @@ export IO_PLACER_V       = M5
 # Clock tree
 # ============================================================================
 
-# The tree builder picked BUFx24 alone and clusters of ten sinks, which
-# stacked six buffer stages ahead of the flops. Clusters of up to 30 sinks
-# within 60 um and smaller buffers for the leaves take out a stage.
+# The tree builder's clusters of ten sinks stacked six buffer stages ahead
+# of the flops. Clusters of up to 30 sinks within 60 um take out a stage.
+# The builder still picks BUFx24 for every level from this list.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
                   -root_buf BUFx24_ASAP7_75t_R \
