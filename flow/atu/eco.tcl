@@ -53,35 +53,42 @@ utl::info FLW 940 "[llength $gates] clock gates behind $g drivers."
 # Partition trunk
 # The partitions' pins lie along the east edge of the column, up to 180 um
 # from the root, and each partition's flops are clocked 345 ps after its
-# pin, so the pins are reached first. A trunk buffer half way down the
-# column drives all eight pins, fed by a buffer beside the root, so that
-# the trunk's long wire carries no other load.
+# pin, so the pins are reached first. Each half of the column gets a trunk
+# buffer beside its four pins, fed by a buffer beside the root, so that
+# the long wire down the column carries no other load. One trunk for all
+# eight pins left 76 ps of slew at the end pins at the typical corner.
 set lanes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "atu_lane"} {
-        lappend lanes [$inst findITerm core_clk]
+        set iterm [$inst findITerm core_clk]
+        lassign [$iterm getAvgXY] found x y
+        lappend lanes [list $x $y $iterm]
     }
 }
-set trunk_net  [odb::dbNet_create $block core_clock_lanes]
 set launch_net [odb::dbNet_create $block core_clock_lanes_launch]
-set trunk  [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] core_clock_lanes_buffer]
 set launch [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] core_clock_lanes_launch_buffer]
-$trunk_net setSigType CLOCK
 $launch_net setSigType CLOCK
 [$launch findITerm A] connect $root
 [$launch findITerm Y] connect $launch_net
-[$trunk findITerm A] connect $launch_net
-[$trunk findITerm Y] connect $trunk_net
-set sum_y 0
-foreach iterm $lanes {
-    lassign [$iterm getAvgXY] found x y
-    $iterm connect $trunk_net
-    incr sum_y $y
-}
-$trunk setLocation $x [expr {$sum_y / [llength $lanes]}]
-$trunk setPlacementStatus PLACED
 $launch setLocation {*}[[[$root getFirstOutput] getInst] getLocation]
 $launch setPlacementStatus PLACED
+set g 0
+foreach group [fanout_tree_halves $lanes 4] {
+    set net   [odb::dbNet_create $block core_clock_lanes_$g]
+    set trunk [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] core_clock_lanes_${g}_buffer]
+    $net setSigType CLOCK
+    [$trunk findITerm A] connect $launch_net
+    [$trunk findITerm Y] connect $net
+    set sum_y 0
+    foreach lane $group {
+        lassign $lane x y iterm
+        $iterm connect $net
+        incr sum_y $y
+    }
+    $trunk setLocation $x [expr {$sum_y / [llength $group]}]
+    $trunk setPlacementStatus PLACED
+    incr g
+}
 
 # The partitions' old branch now drives nothing.
 set changed 1
@@ -303,6 +310,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     foreach iterm $branches {
         if {[dict get $means $iterm] ne ""} {
             set target [expr {max($target, [dict get $means $iterm])}]
+            utl::info FLW 945 [format "Clock balance pass %d: %s at %.1f ps." \
+                                   $pass [[$iterm getInst] getName] [dict get $means $iterm]]
         }
     }
     if {$pass == 2 && $register_count > 0} {
@@ -349,7 +358,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
-# The last gasp took most of the repair's time on this block.
+# The last gasp is left out to bound the stage's run time.
 repair_timing_helper -setup -skip_last_gasp
 
 # Chain links need more hold at FF than the tree's skew leaves, so most
