@@ -144,6 +144,26 @@ unless stated. A record of each run follows the table.
      - 0
      - 6,217 after pass 0, as in lane-route-1
      - as lane-route-1
+   * - top-place-6
+     - 77e0dbe
+     - atu
+     - detailed placement
+     - -163.5
+     - -2,169
+     - not read
+     - not routed
+     - not routed
+     - 60,122 own cells at synthesis
+   * - top-cts-1
+     - 77e0dbe
+     - atu
+     - clock tree, stopped in hold repair
+     - -44.7 (after setup repair)
+     - not read
+     - -21.9 (FF, repair not converging)
+     - not routed
+     - not routed
+     - not read
 
 lane-place-1
 ============
@@ -462,4 +482,73 @@ down from 69.7% utilization after the tree before routing is tried again:
 fewer hold buffers on the scan links, by ordering the chains so that
 neighbours share a clock leaf, and smaller leaf buffers than BUFx24 are the
 changes to judge at the tree.
+
+top-place-6
+===========
+
+The top of top-place-5 was placed again with a hard placement blockage over
+the partitions' whole x-span, which takes in every channel between them
+(commit 77e0dbe; the blockage came in with b6dfa73). The 172 tap cells that
+fell inside it are removed, and the detailed placer may move a cell up to
+400 um vertically, since global placement and repair still leave a few
+cells on the column.
+
+=============================  ============  ===========
+Figure                         top-place-5   top-place-6
+=============================  ============  ===========
+cells in partition channels    272 (trial)   0
+cells in the west strip        540 (trial)   685
+core_clk WNS (ps)              -88.8         -163.5
+core_clk TNS (ps)              -19,903       -2,169
+failing endpoints              761           116
+=============================  ============  ===========
+
+The host credit flops moved into the west strip, as the floorplan intends,
+but so did the register that sums the returns, whose adder inputs now
+cross the 204 um partition column: increment[10] -163.5 ps, increment[8]
+-76.3 ps, returned[12] -69.0 ps, then ``deskew_pop`` at about -55 ps. The
+sum register must be kept in the top region, by a fence or by placing it,
+with only the count and ready bit in the strip. The floorplan check passed.
+
+top-cts-1
+=========
+
+The top's tree was rebuilt on top-place-6 in the manner of the partition.
+The 95 clock gates hang on the root behind eight BUFx12 drivers grouped by
+location, and the tree builder's 112 gate-tree buffers are removed. The
+partitions' ``core_clk`` pins get a trunk of their own (a buffer by the
+root, then two BUFx24 trunks of four pins each), the SRAMs hang on buffers
+beside register leaves, and every branch is padded with BUFx2 chains to the
+latest one, a partition counting with the 344.7 ps of tree path in its slow
+view. Port buffers and a two-dimensional ``scan_en`` tree (502, 42 and 4
+buffers) go in before the tree, and the gates are ICGx4. Two runs were
+made; both were stopped in hold repair, so no tree database was written,
+and the figures below come from the second run's snapshot with the same
+clock edits replayed, one corner a session, without derates.
+
+==========================  =====================  =====================
+core_clk                    SS                     FF
+==========================  =====================  =====================
+top flops, mean (range)     553.7 (531.7 to 665.9)  350.9 (328.7 to 453.0)
+SRAM clock pins             583.9 (574.4 to 589.2)  377.8 (372.8 to 383.8)
+partition core_clk pins     196.9 to 220.3         125.3 to 146.1
+partition flops, estimated  542 to 565             285 to 315
+==========================  =====================  =====================
+
+The latest register is about 565 ps at SS, inside the 595 ps limit, where
+the trial had 638 ps at the top flops alone. The register spread is 134 ps
+(179 ps in the trial), still over the top's 50 ps share: the 26 host
+credit flops in the west strip come about 110 ps late over one long wire,
+and at FF the partitions come 35 to 65 ps before the top flops, because
+their tree shrinks more than the top's. Clock-pin slew at typical is 40 ps
+at worst.
+
+Setup repair took the worst slack from -139.2 ps (375 endpoints) to
+-44.7 ps (13 endpoints) in 467 s. Hold started at 2,161 endpoints below
+zero at FF (worst -56.1 ps) and 6,214 below the 15 ps margin, most of them
+scan inputs. Repair took the total shortfall from 33.5 ns to 0.12 ns in
+about 2,400 iterations and then stood at -21.9 ps on a scan input whose
+launch sits on a gated branch 67 ps from its capture at FF, while buffers
+kept going in. Reading the constraints again after the tree takes about
+8 minutes of each run, most of it in the mean-arrival reference.
 
