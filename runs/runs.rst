@@ -493,15 +493,15 @@ fell inside it are removed, and the detailed placer may move a cell up to
 400 um vertically, since global placement and repair still leave a few
 cells on the column.
 
-=============================  ============  ===========
-Figure                         top-place-5   top-place-6
-=============================  ============  ===========
-cells in partition channels    272 (trial)   0
-cells in the west strip        540 (trial)   685
-core_clk WNS (ps)              -88.8         -163.5
-core_clk TNS (ps)              -19,903       -2,169
-failing endpoints              761           116
-=============================  ============  ===========
+=============================  =============  ============
+Figure                         top-place-5    top-place-6
+=============================  =============  ============
+cells in partition channels    272 (trial)    0
+cells in the west strip        540 (trial)    685
+core_clk WNS (ps)              -88.8          -163.5
+core_clk TNS (ps)              -19,903        -2,169
+failing endpoints              761            116
+=============================  =============  ============
 
 The host credit flops moved into the west strip, as the floorplan intends,
 but so did the register that sums the returns, whose adder inputs now
@@ -526,14 +526,14 @@ made; both were stopped in hold repair, so no tree database was written,
 and the figures below come from the second run's snapshot with the same
 clock edits replayed, one corner a session, without derates.
 
-==========================  =====================  =====================
-core_clk                    SS                     FF
-==========================  =====================  =====================
-top flops, mean (range)     553.7 (531.7 to 665.9)  350.9 (328.7 to 453.0)
-SRAM clock pins             583.9 (574.4 to 589.2)  377.8 (372.8 to 383.8)
-partition core_clk pins     196.9 to 220.3         125.3 to 146.1
-partition flops, estimated  542 to 565             285 to 315
-==========================  =====================  =====================
+============================  ========================  ========================
+core_clk                      SS                        FF
+============================  ========================  ========================
+top flops, mean (range)       553.7 (531.7 to 665.9)    350.9 (328.7 to 453.0)
+SRAM clock pins               583.9 (574.4 to 589.2)    377.8 (372.8 to 383.8)
+partition core_clk pins       196.9 to 220.3            125.3 to 146.1
+partition flops, estimated    542 to 565                285 to 315
+============================  ========================  ========================
 
 The latest register is about 565 ps at SS, inside the 595 ps limit, where
 the trial had 638 ps at the top flops alone. The register spread is 134 ps
