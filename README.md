@@ -37,11 +37,11 @@ figure below names the commit and run behind it; the runs are described in
 | Top's own cells | about 20,000 | 60,122 | d4fadb1, top-place-5 |
 | Partition utilization | 58% | 58.3% at the floorplan, 69.7% after the clock tree | d4fadb1, lane-route-1 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
-| Placed slack, core_clk, top | about -44 ps at placement | -3.5 ps; -88.8 ps placed again with new partition views | e765f56, top-place-4; d4fadb1, top-place-5 |
+| Placed slack, core_clk, top | about -44 ps at placement | -3.5 ps; -88.8 ps placed again with new partition views; -163.5 ps with the partition column blocked | e765f56, top-place-4; d4fadb1, top-place-5; 77e0dbe, top-place-6 |
 | Placed slack, lane clocks, top | about -50 ps at placement | +15.9 ps | e765f56, top-place-4 |
 | Slack, partition | about -50 ps at placement | -1.7 ps after global routing | d4fadb1, lane-route-1 |
 | Setup and hold in both modes, SS and FF | met | not routed | |
-| core_clk insertion / skew | 595 / 100 ps | partition 334 to 384 / 50 ps at SS; top flops 579 to 758 ps on an older netlist | d4fadb1, lane-route-1; top-cts-trial |
+| core_clk insertion / skew | 595 / 100 ps | partition 334 to 384 / 50 ps at SS; top registers up to about 565 ps, spread 134 ps, before hold repair | d4fadb1, lane-route-1; 77e0dbe, top-cts-1 |
 | lane_rclk insertion / skew | 350 / 80 ps | 301 to 342 / 41 ps at SS in the partition, before the top's port buffer | d4fadb1, lane-route-1 |
 | Gray pointer bits, delay / spread | 500 / 120 ps | 130 to 168 / 34 ps at SS, on global-route parasitics | d4fadb1, `make report-gray` on lane-route-1 |
 | SLVT share at each level | at most 25% | 0%, before routing | d4fadb1, `make report-slvt` on lane-route-1 and top-cts-trial |
@@ -103,9 +103,9 @@ The items below are known to be unmet or unproved, and are the next work.
 | Item | State |
 |---|---|
 | Partition detailed routing | the first pass leaves 6,217 violations in about 50 minutes; utilization rises from 56.7% to 69.7% with the clock tree, 3,131 hold buffers on scan links and the `scan_en` tree (lane-route-1, lane-route-2) |
-| Top placement margin | -88.8 ps and 761 endpoints when placed again with new partition views, led by the install select into the macro enables and the macro address pins (top-place-5) |
-| Top clock tree | insertion 579 to 758 ps at SS against 595 ps, because the tree builder balances register and gate trees with chains of delay buffers; 6,436 hold endpoints after the tree (top-cts-trial) |
-| Top routing | 272 cells in the channels between partitions overflowed global routing over the column; `scan_en` is one unbuffered net of 11,264 pins; the antenna check after global routing ran over 28 minutes and was stopped (top-cts-trial) |
+| Top placement margin | -88.8 ps and 761 endpoints when placed again with new partition views (top-place-5); -163.5 ps and 116 endpoints with the column blocked, led by the host credit sum register, which now sits in the west strip across the column from its sources (top-place-6) |
+| Top clock tree | with gates on the root and padded branches the latest register is about 565 ps at SS, but the spread is 134 ps against the top's 50 ps, and hold repair stops converging at -21.9 ps on a scan input, so no tree database exists (top-cts-1) |
+| Top routing | not tried since the channels were blocked and `scan_en` buffered; the antenna check after global routing ran over 28 minutes on the trial and was stopped (top-cts-trial) |
 | GDS, views, full sign-off | not reached at either level; no `signoff/pending` list yet, since no full run has been made |
 | Lane insertion | 342 ps inside the partition leaves 8 ps of the 350 ps limit for the top's port buffer |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; four partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait, an inverted clock-gate input believed equivalent while `scan_en` is low), see `tests/mutants/README.rst` |
