@@ -14,8 +14,9 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 ## Status
 
 The design is not signed off. The RTL passes its bench at both levels. The
-top is placed within its placement target in one run and 89 ps short of it
-in the next. The partition has been taken through its clock tree and global
+top was placed within its placement target in one run and misses it in
+later runs with new partition views and a blocked partition column; its
+clock tree is built, but hold repair after it does not yet converge. The partition has been taken through its clock tree and global
 routing, and two detailed routes of it were stopped in their second pass,
 each with 6,217 violations after the first. Neither level has a GDS, and
 the full `signoff` run has not been made at either level. CI runs the `lock`, `design`, `bench`,
