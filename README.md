@@ -9,7 +9,7 @@ store waits in a 64-entry replay queue with every later store of its window.
 The design is built in ASAP7 at a 1.125 GHz core clock, as a top level `atu`
 with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
-![Placed top level: partition column on the west, cache macros north, replay macros south](runs/atu_place.png)
+![Placed top level, run top-place-6: partition column on the west under a placement blockage, cache macros north, replay macros south](runs/atu_place.png)
 
 ## Status
 
