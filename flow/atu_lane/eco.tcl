@@ -43,7 +43,7 @@ repair_timing_helper -setup
 # than the default limit of a fifth of the cell count. The kit's delay
 # cells (HB*xp67) fall under the platform's bar on weak cells, though they
 # give more delay than BUFx2 in the same area or less.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
