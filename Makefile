@@ -246,8 +246,8 @@ FINAL_TOP  := $(BUILD_FLOW)/atu/results/asap7/atu/base
 
 signoff: views-lane final-top
 	@status=0; \
-	signoff run signoff/atu_lane.toml -j $(THREADS) --out build/signoff/atu_lane || status=1; \
-	signoff run signoff/atu.toml -j $(THREADS) --out build/signoff/atu || status=1; \
+	signoff run signoff/atu_lane.toml -D build=$(BUILD_FLOW) -j $(THREADS) --out build/signoff/atu_lane || status=1; \
+	signoff run signoff/atu.toml -D build=$(BUILD_FLOW) -j $(THREADS) --out build/signoff/atu || status=1; \
 	$(MAKE) -k reports faults || status=1; \
 	$(MAKE) -k report-xprop report-xprop-fault report-scan report-scan-fault SCAN_TOP=atu \
 	    SIM_LANE_ODB=$(FINAL_LANE)/6_final.odb SIM_TOP_ODB=$(FINAL_TOP)/6_final.odb \

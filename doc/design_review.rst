@@ -258,8 +258,10 @@ a decision away from the state it reads was reviewed for the case below.
      - ``invalidate`` and ``miss_replay``; the message model's stale-walk
        rule.
    * - T4
-     - Host credits return one cycle later. A host that sends as soon as a
-       slot returns sees the slot a cycle later, which costs rate only if
+     - Host credits return two cycles later: once for the sum register
+       and once for the output register by the ``host_credit`` pins, west
+       of the partition column. A host that sends as soon as a slot
+       returns sees the slot two cycles later, which costs rate only if
        the host runs with few slots in hand.
      - low
      - None needed: the host owns 64 slots and the rate figure is measured

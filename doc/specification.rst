@@ -304,8 +304,10 @@ constant mask, computed at elaboration.
 The verdict, the lost flush and the number of slots returned by the flit
 are registered together at edge 2. The front's returns and the east port's
 returns are summed into a register at edge 3, because they come from
-opposite ends of the top region, and ``host_credit`` includes them from
-edge 4.
+opposite ends of the top region, and the count includes them from edge 4.
+The count stays east of the partition column, and an output register by
+the ``host_credit`` pins copies it, so ``host_credit`` shows the returns
+from edge 5.
 
 5.3 Lookup pipeline
 -------------------

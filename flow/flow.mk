@@ -61,7 +61,8 @@ SYNTH_INPUTS  = $(LIB_INPUTS) flow/lib/synth.tcl flow/lib/clock_gate_map.v \
 PLAN_INPUTS   = $(LIB_INPUTS) flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl \
                 flow/lib/done.tcl
 PLACE_INPUTS  = $(LIB_INPUTS) flow/$(1)/setup.tcl flow/lib/scan.tcl \
-                flow/lib/scan_stitch.tcl flow/lib/check_place.tcl flow/lib/check_legal.tcl
+                flow/lib/scan_stitch.tcl flow/lib/check_place.tcl flow/lib/check_legal.tcl \
+                $(wildcard flow/$(1)/place.tcl flow/$(1)/place_done.tcl)
 CLOCK_INPUTS  = $(LIB_INPUTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
                 flow/$(1)/eco.tcl constraints/$(1)_func.sdc
 VIEW_INPUTS   = $(LIB_INPUTS) flow/lib/views.tcl constraints/$(1)_func.sdc

@@ -26,6 +26,7 @@ sdc  = ["constraints/atu_shift.sdc"]
 [[macro]]
 name = "atu_lane"
 lef  = "$build/atu_lane/results/asap7/atu_lane/base/atu_lane.lef"
+gds  = "$build/atu_lane/results/asap7/atu_lane/base/6_final.gds"
 lib  = { slow = "$build/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_slow.lib", typical = "$build/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_typical.lib", fast = "$build/atu_lane/results/asap7/atu_lane/base/atu_lane_modes_fast.lib" }
 
 # ============================================================================

@@ -38,6 +38,13 @@ export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 export PLACE_DENSITY     = 0.55
 
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PRE_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_done.tcl
+
 # Global placement leaves a few cells on the column keep-out, on scan and
 # repair nets that cross it, up to 100 um from the nearest free row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
@@ -66,6 +73,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+
+# The kit has no antenna diode, so the repair after global routing can
+# only check, and that check ran for over 28 minutes at this level. The
+# sign-off run checks antennas on the GDS.
+export SKIP_ANTENNA_REPAIR = 1
 
 # ============================================================================
 # Final

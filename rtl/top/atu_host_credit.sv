@@ -13,6 +13,7 @@ module atu_host_credit (
     logic        ready;
     logic [10:0] increment;
     logic [14:0] returned;
+    logic [14:0] returned_out;
     logic [8:0]  low_sum;
     logic [6:0]  high_sum;
     logic [6:0]  high_sum_carry;
@@ -48,6 +49,18 @@ module atu_host_credit (
         end
     end
 
-    assign host_credit = {ready, returned};
+    // Output register
+    // The count and its sum stay by their sources east of the partition
+    // column, and a copy of the count waits by the host_credit pins, so the
+    // column is crossed between two registers.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            returned_out <= '0;
+        end else begin
+            returned_out <= returned;
+        end
+    end
+
+    assign host_credit = {ready, returned_out};
 
 endmodule
