@@ -489,6 +489,14 @@ Every macro origin lies on the 48 nm track grid, so the core edges are
 inset by 2.16 um (a multiple of both 0.27 and 0.048 um) and each partition
 is rounded up to that grid.
 
+Over the partitions only M7 runs north to south, and the straps take most
+of it, so a cell placed in a channel between partitions cannot be reached.
+The column is therefore a placement keep-out from the core's south edge to
+the top of lane 7, channels included. The eight rows above lane 7 stay
+open, because the ``host_credit`` count and the clock of the west strip
+cross the column there. The count and the sum of returns stay in the top
+region, and only the output register and the ready bit sit in the strip.
+
 7.2 Top region
 --------------
 

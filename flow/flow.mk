@@ -44,11 +44,13 @@ endef
 
 check = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/$(2).tcl RUN_LOG_NAME_STEM=$(3)
 
-# Layout picture, about 1200 pixels wide
+# Layout picture, about 1200 pixels wide, of the placed database unless
+# IMAGE_DB names another stage
 # $(call image,BLOCK,HEIGHT IN PIXELS,EXTRA LEF FILES)
-KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEF  := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_DB ?= 3_place
 image = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
-            DEF_FILE=$(BUILD_FLOW)/$(1)/$(1).def && \
+            DEF_FILE=$(BUILD_FLOW)/$(1)/$(1).def IMAGE_DB=$(IMAGE_DB) && \
         LEF_FILES="$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                    $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(3)" \
         DEF_FILE=$(BUILD_FLOW)/$(1)/$(1).def IMAGE_FILE=$(BUILD_FLOW)/$(1)/$(1).png \

@@ -164,6 +164,46 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - not read
+   * - lane-cts-3
+     - d4fadb1
+     - atu_lane
+     - clock tree, three variants
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 66.4 to 70.0% of the 4,338 um2 core
+   * - lane-route-3
+     - 4d68896
+     - atu_lane
+     - detailed routing
+     - -14.7 (global route)
+     - -39.7 (global route)
+     - +8.0 (FF, global route)
+     - 0
+     - 0
+     - 2,882 cells in 4,338 core after the tree
+   * - top-place-7 to -13
+     - e477caf
+     - atu
+     - detailed placement, seven runs
+     - -90.5 (top-place-12)
+     - -22,000 (top-place-12)
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - lane-signoff-1
+     - e477caf
+     - atu_lane
+     - GDS, views, full sign-off
+     - -5.8 (SS, output)
+     - -5.8
+     - -66.3 (shift, SS); -12.0 (func, FF)
+     - 0
+     - 0 (signoff drc)
+     - 2,904 cells in 4,338 core
 
 lane-place-1
 ============
@@ -552,3 +592,151 @@ launch sits on a gated branch 67 ps from its capture at FF, while buffers
 kept going in. Reading the constraints again after the tree takes about
 8 minutes of each run, most of it in the mean-arrival reference.
 
+
+lane-cts-3
+==========
+
+The partition's detailed route of lane-route-1 spent 41 minutes and 208
+CPU-minutes in its first pass. The placed partition of d4fadb1 was taken
+through the clock tree three more times to find where the 12 points of
+utilization that the tree adds come from. Cell areas below are from the
+tree databases.
+
+===============================  ===============  ===============  ===============
+Cells (um2)                      as lane-route-1  BUFx12f leaves   and 8 ps margin
+===============================  ===============  ===============  ===============
+clock buffers                    451 / 197        451 / 130        451 / 130
+hold buffers                     3,131 / 320      3,125 / 319      3,111 / 227
+all cells                        3,034            2,974            2,882
+utilization of the core          70.0%            68.6%            66.4%
+===============================  ===============  ===============  ===============
+
+The tree builder took BUFx24 for every one of its 451 buffers, so the list
+now stops at BUFx12f, with BUFx24 for the root alone. Nearly every chain
+link needs a hold buffer whatever the margin: at a 15 ps margin repair took
+HB4 cells, at 8 ps (and 5 ps, 3,025 buffers) one HB1 or HB2 serves. The
+insertion at SS stayed at 257 to 384 ps on ``core_clk`` and 242 to 329 ps on
+``lane_rclk`` (placement parasitics). Clusters of up to 60 sinks within 120
+um gave 436 buffers and 141 ps of spread, so the clustering stays.
+
+A density map in 10 x 5.5 um bins shows the two worst bins at 94 and 102%,
+with 65 and 81 clock buffers each: every deskew FIFO entry has its own
+gated tree over the whole FIFO, and the branch buffers of all 30 trees fall
+on the same two spots. They were left as they are.
+
+lane-route-3
+============
+
+The third variant (commit 4d68896) was routed. Global routing found no
+overflow; M2 was the fullest layer at 59% of its reduced capacity and M5
+the emptiest at 8%. Repair at global routing left setup at -14.7 ps on
+``lane_up`` (SS, output budget) and added 460 hold buffers. Detailed routing
+on eight threads took 104 minutes and converged:
+
+========  ==========  ==========
+Pass      Violations  Minutes
+========  ==========  ==========
+0         6,049       22.5
+1         717         29.3
+2         475         26.6
+3         2           16.1
+4 to 6    1, 1, 0     9.0
+========  ==========  ==========
+
+Most of the first pass's violations were on M2 (1,641 end-of-line keep-out
+and 1,012 unresolved), around cell pins. The antenna check found no
+violation.
+
+The clock and timing ECO of route_eco.tcl then put drivers ahead of the
+clock gates, resized one cell for setup and added eight hold buffers, and
+marked 22 nets to be routed again. Its detailed route went through the
+whole partition and stood at 311,577 violations at 60% of its first pass
+after 12 minutes, so it was stopped and the ECO is left out of the chain to
+the final stage (``make eco-lane`` still runs it). The final partition is
+the detailed route without it.
+
+top-place-7 to -13
+==================
+
+top-place-6 had left the register that sums the host credit returns in
+the west strip, across the partition column from its sources. Seven
+placements of the top followed, with the interim partition views of
+lane-route-3 (global-route database, placement parasitics).
+
+==============  ==================================================  ===========  ================================================
+Run             Change                                              WNS (ps)     Worst path
+==============  ==================================================  ===========  ================================================
+top-place-7     fence over the strip (placer region)                failed       GPL-0304, see below
+top-place-8     sum register and adder held east of the column      -292.1       count to ``host_credit`` port, 200 um
+top-place-9     and the count held in the strip                     -536.3       front's reset copy left in the strip
+top-place-10    and each reset copy moved to its loads' median      -182.7       sum across the column into the count's adder
+top-place-11    output register after the count (RTL, e477caf)      -242.9       reset copy, moved without its buffer tree
+top-place-12    cones stop at nets of more than six loads           -90.5        sum to the count's adder, 375 ps of wire
+top-place-13    as top-place-12, sum held 5 um wide instead of 8    -154.6       as top-place-12
+==============  ==================================================  ===========  ================================================
+
+The placer's fences could not serve: with an exclusive region over the
+strip it counted every fixed instance of the die, 39,302 um2, against the
+region's 965 um2 and diverged (GPL-0304), and a strip blockage with the port
+buffers held by dont_touch stopped the timing-driven repair (RSZ-3006). The
+cells are therefore set by script and held as FIRM for global placement,
+then released.
+
+Since a net's length does not depend on where its driver sits inside it,
+the placer left the front's reset copy in the strip beside the held count,
+and every other load of it paid 400 ps (``lost_flush``, -536.3 ps). Each
+reset copy, with its buffer tree, is now moved to the median of its loads
+after global placement. The count still had to cross the column ahead of
+its adder, so the RTL now keeps the count east of the column with its sum
+and adds an output register by the pins (one more cycle of credit return,
+review row T4; bench passes with the same store rate). The output
+register's cone first reached into the reset tree and held part of it in
+the strip; cones now stop at nets of more than six loads. top-place-12 is
+kept. Its other paths are the lookup macros' address pins (-13.6 ps) and
+the replay queue's match flags (-13.2 ps). The lane inputs read -44 ps at
+FF in every run: with both corners loaded, the top's fast-corner check
+subtracts the slow view's 276.3 ps falling clock tree path (the fast view
+gives 153.0 ps). signoff loads one corner a run and does not see this. top-place-13 differs from top-place-12 only in the width of the
+held area and came out 64 ps worse, so the placement of this path is not
+robust.
+
+lane-signoff-1
+==============
+
+The routed partition of lane-route-3 went through fill, extraction, the
+GDS, each mode's resolved constraints and its three timing views, each
+view in a timer session of its own. The full ``signoff run`` (signoff
+1.6d, 1,352 s on five threads) gave SIGNOFF FAIL: 21 checks passed,
+among them drc, lvs, routing, grid, ir, power, equiv, crossings, coverage
+and mutants, and six failed.
+
+=============  ==============================================================
+Check          Finding
+=============  ==============================================================
+slack          ``lane_up`` output setup -5.8 ps at SS; hold at FF on 54 chain
+               links, worst -12.0 ps; shift-mode hold from ``scan_in[1]``,
+               worst -66.3 ps at SS; shift-mode removal of ``core_rst_n``,
+               -8.6 ps at FF
+electrical     12 pins over the 320 ps slew limit: the ``scan_clk`` inputs of
+               both test clock muxes (610 ps at SS) and the second level of
+               the ``scan_en`` tree (415 ps at FF)
+clocks         29 clock pins over 60 ps of slew at typical, worst 81.6 ps
+sdc            lane inputs read [-0.2855, 0.0645] ns against the mean clock
+               arrival, where the budget wants at least 0.35 ns
+gatesim        the bench reported "ready rose with 26329 slots already
+               returned" at 1 ns, before the first reset reached the flops
+record         no row in runs/signoff.csv yet
+=============  ==============================================================
+
+The gate-level runs start their flops at random values, so the top's
+``host_credit`` showed a ready bit and a count before the first core reset
+had reached the host credit flops. The bench judged it because its check
+of a rising ready bit did not wait for a reset. It now judges
+``host_credit`` only after it has seen a core reset, as it already did for
+unknown values. The other findings stand in signoff/pending. The shift
+mode is not timed by the flow, which holds the scan inputs and
+``scan_clk`` by case analysis, so none of its misses were repaired. The
+SLVT share of the final netlist is 0% (``report_slvt.py``), and the scan
+shift simulation passes both chains of the final netlist, 1,796 and 2,206
+flops, and rejects the netlist with a cut link (``make report-scan``,
+``make report-scan-fault``).

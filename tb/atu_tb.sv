@@ -540,12 +540,14 @@ module atu_tb;
     int     reset_low_cycles;
     int     reset_high_cycles;
     int     session;
+    bit     core_reset_seen;
 
     always @(posedge core_clk) begin
         core_cycle++;
         if (!core_rst_n) begin
             reset_low_cycles++;
             reset_high_cycles = 0;
+            if (reset_low_cycles > 4) core_reset_seen = 1'b1;
         end else begin
             reset_high_cycles++;
             reset_low_cycles = 0;
@@ -569,7 +571,9 @@ module atu_tb;
             bench_error($sformatf("host_credit is unknown: %h", host_credit));
         end
 
-        if (host_credit[15] && !host_ready) begin
+        // The flops hold any value before the first core reset, which a
+        // netlist run with random start values shows.
+        if (host_credit[15] && !host_ready && core_reset_seen) begin
             if (host_credit[14:0] != 15'd0) begin
                 bench_error($sformatf("ready rose with %0d slots already returned", host_credit[14:0]));
             end

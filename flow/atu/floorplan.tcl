@@ -167,17 +167,22 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
 # Over the partitions only M7 runs upright, and the straps take it, so a
 # cell in a channel between partitions has no way out north or south and
 # global routing overflows there. The column's span, from the partitions'
-# west edge to their east edge and over the full core height, is kept free
-# of cells. The west strip, the channel east of the column and the top
-# region stay open.
+# west edge to their east edge and from the core's south edge to the top
+# of lane 7, is kept free of cells. The rows above lane 7 stay open as a
+# bridge, because the clock and the host credit count cross to the west
+# strip there, and the tree builder's repair buffer on that clock net
+# could not be legalized on the keep-out. The west strip, the channel east
+# of the column and the top region stay open.
 set column_x_min inf
 set column_x_max -inf
+set column_y_max -inf
 foreach inst [instances_of atu_lane] {
     set column_x_min [expr {min($column_x_min, [[$inst getBBox] xMin])}]
     set column_x_max [expr {max($column_x_max, [[$inst getBBox] xMax])}]
+    set column_y_max [expr {max($column_y_max, [[$inst getBBox] yMax])}]
 }
 set core [$block getCoreArea]
-odb::dbBlockage_create $block $column_x_min [$core yMin] $column_x_max [$core yMax]
+odb::dbBlockage_create $block $column_x_min [$core yMin] $column_x_max $column_y_max
 
 # The taps in the channel rows would stand on the keep-out, where the
 # detailed placer's row check fails them, and guard no cell there.
@@ -185,7 +190,8 @@ set removed 0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) &&
-        [$box xMax] > $column_x_min && [$box xMin] < $column_x_max} {
+        [$box xMax] > $column_x_min && [$box xMin] < $column_x_max &&
+        [$box yMin] < $column_y_max} {
         odb::dbInst_destroy $inst
         incr removed
     }

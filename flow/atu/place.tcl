@@ -12,10 +12,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # With the column kept free of cells, global placement pulled the register
 # that sums the credit returns into the west strip beside the count, so
 # every return crossed the column. The output register and the ready bit
-# are set in the strip by the host_credit pins, and the sum register with
-# its adder just east of the column at the same height, which draws the
-# count east after it. Both are held for global placement only, so that
-# the column is crossed between the count and the output register.
+# are set in the strip by the host_credit pins, and the sum register and
+# the count with their adders just east of the column at the same height.
+# All are held for global placement only, so that the column is crossed
+# between the count and the output register. Left free, the count's adder
+# spread along the open rows above the column.
 
 # Cells of a register and of its D cone back to the nearest flops. Nets
 # of more than six loads, such as the reset tree, are not followed.
@@ -83,9 +84,11 @@ set output_cells [lsort -unique [concat [register_cone u_front.u_host_credit.ret
                                    [register_cone u_front.u_host_credit.ready*]]]
 hold_cells $output_cells [$core xMin] [expr {$column_x_min - [$core xMin]}] $credit_y
 
+# Names hold their brackets escaped.
 set sum_cells {}
-foreach inst [register_cone u_front.u_host_credit.increment*] {
-    if {$inst ni $output_cells} {
+foreach inst [concat [register_cone u_front.u_host_credit.increment*] \
+                  [register_cone {u_front.u_host_credit.returned\\\[*}]] {
+    if {$inst ni $output_cells && $inst ni $sum_cells} {
         lappend sum_cells $inst
     }
 }

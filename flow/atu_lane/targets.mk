@@ -15,7 +15,7 @@ LANE_FINAL_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.t
                      flow/lib/handoff.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
 
 
-.PHONY: placed-views-lane synth-lane floorplan-lane place-lane cts-lane route-lane final-lane views-lane image-lane
+.PHONY: placed-views-lane synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane
 
 synth-lane:
 	$(call stage,atu_lane,synth,$(LANE_RTL) $(call SYNTH_INPUTS,atu_lane),,do-yosys-canonicalize do-yosys do-1_synth,\
@@ -33,20 +33,24 @@ place-lane: floorplan-lane
 cts-lane: place-lane
 	$(call stage,atu_lane,cts,$(LANE_CLOCK_INPUTS),atu_lane/place,do-cts)
 
-# Global routing with its repair and antenna repair, detailed routing, and
-# the clock and timing ECO on the routed layout (5_3_fillcell.odb to
-# 5_route.odb), each stamped so that a change restarts only its own stage
+# Global routing with its repair and antenna repair, then detailed
+# routing, each stamped so that a change restarts only its own stage
 route-lane: cts-lane
 	$(call stage,atu_lane,grt,$(LANE_ROUTE_INPUTS),atu_lane/cts,do-5_1_grt)
 	$(call stage,atu_lane,route,$(LANE_ROUTE_INPUTS),atu_lane/grt,\
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Clock and timing ECO on the routed layout (5_3_fillcell.odb to
+# 5_route.odb). It is kept out of the chain to final-lane, because its
+# detailed route on lane-route-3 rose to 311,577 violations and was stopped.
+eco-lane: route-lane
 	$(call stage,atu_lane,eco,$(LANE_ECO_INPUTS),atu_lane/route,\
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # Fill, extraction and final report (6_final.odb, .v, .spef), the GDS, and
 # each mode's constraints resolved on the routed tree
 final-lane: route-lane
-	$(call stage,atu_lane,final,$(LANE_FINAL_INPUTS),atu_lane/eco,\
+	$(call stage,atu_lane,final,$(LANE_FINAL_INPUTS),atu_lane/route,\
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	    $(call check,atu_lane,handoff,handoff_func) MODE=func && \
 	    $(call check,atu_lane,handoff,handoff_shift) MODE=shift)
