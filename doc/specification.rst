@@ -455,18 +455,24 @@ on the west side, lane 0 at the south, behind a 5 um strip for the lane
 port buffers and the ``host_credit`` register. The top region east of the
 column holds the top's own cells and all 18 macros.
 
-The outline was derived from the areas measured after scan insertion:
+The outline was derived from the areas measured after scan insertion,
+and was checked again at the RTL freeze (commit e477caf):
 
-================================================  =============
-Item                                              Area (um2)
-================================================  =============
-top cells after scan                              8,445
-macro hold buffers: 1,244 data and address        453
-inputs, five BUFx2 each
-cache and replay macros                           6,554
-top region contents                               15,453
-partition cells after scan                        2,515
-================================================  =============
+================================================  =============  =============
+Item                                              First (um2)    Freeze (um2)
+================================================  =============  =============
+top cells after scan                              8,445          9,101
+macro hold buffers: 1,244 data and address        453            453
+inputs, five BUFx2 each (estimate)
+cache and replay macros                           6,554          6,554
+top region contents                               15,453         16,108
+partition cells after scan                        2,515          2,515
+partition cells, routed                                          2,904
+================================================  =============  =============
+
+At the freeze the top region's contents come to 47.3% of its area, inside
+the 45 to 50% that the outline was drawn for, and the routed partition
+fills 67.0% of its core, so the outline stands.
 
 The top region should hold its contents at 45 to 50% utilization, which
 asks for 30,900 to 34,300 um2. The partition's width follows from its cell

@@ -194,8 +194,18 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - not read
+   * - top-place-14, -15
+     - 5ff1de3
+     - atu
+     - detailed placement, two runs
+     - -206.5 (top-place-15)
+     - -17,484 (top-place-15)
+     - -26.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 60,883 own cells, 9,101 um2, after scan
    * - lane-signoff-1
-     - e477caf
+     - 5ff1de3
      - atu_lane
      - GDS, views, full sign-off
      - -5.8 (SS, output)
@@ -740,3 +750,30 @@ SLVT share of the final netlist is 0% (``report_slvt.py``), and the scan
 shift simulation passes both chains of the final netlist, 1,796 and 2,206
 flops, and rejects the netlist with a cut link (``make report-scan``,
 ``make report-scan-fault``).
+
+top-place-14 and -15
+====================
+
+The clock tree on top-place-12 stopped in its first legalization
+(DPL-0036): the tree builder's repair of long clock nets put a buffer on
+the net to the west strip's two leaves in the middle of the column
+keep-out, 100 um from any free row. The keep-out now ends at the top of
+lane 7 (commit 5ff1de3), so the eight rows above the column are open for
+that net and for the host credit count.
+
+==============  =======================================================  ========
+Run             Change                                                   WNS (ps)
+==============  =======================================================  ========
+top-place-14    keep-out ends at lane 7                                  -642.9
+top-place-15    and the count held with the sum, east of the column      -206.5
+==============  =======================================================  ========
+
+With the rows above the column open, the count's adder spread along them
+between the output register in the strip and the sum register east of the
+column (-642.9 ps). Holding the count as well brought it back to -206.5
+ps, which is still led by the count: a synthesis buffer that drives bit 8
+of the count to both its adder and the output register feeds seven loads,
+so the held cones stop at it, and the placer left it between the two. The
+cones should be traced for the count first, so that such a buffer stays
+with the adder. The next worst path is -2.4 ps. The clock tree stage on
+top-place-15 passed its legalization.

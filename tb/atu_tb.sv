@@ -558,6 +558,10 @@ module atu_tb;
         if (model != null) model.core_reset_begin();
     end
 
+    always @(posedge core_rst_n) begin
+        $asserton(0, dut);
+    end
+
     // ========================================================================
     // Core side: host credit return
     // ========================================================================
@@ -572,7 +576,8 @@ module atu_tb;
         end
 
         // The flops hold any value before the first core reset, which a
-        // netlist run with random start values shows.
+        // netlist run with random start values shows, so the ports are
+        // judged only once a reset has been seen.
         if (host_credit[15] && !host_ready && core_reset_seen) begin
             if (host_credit[14:0] != 15'd0) begin
                 bench_error($sformatf("ready rose with %0d slots already returned", host_credit[14:0]));
@@ -654,7 +659,7 @@ module atu_tb;
         credit_sampled = core_rst_n && put_credit;
 
         if ($isunknown(put_valid) && reset_high_cycles > 4) bench_error("put_valid is unknown");
-        if (put_valid === 1'b1) begin
+        if (put_valid === 1'b1 && core_reset_seen) begin
             east_beats++;
             if (east_beats > east_grants) begin
                 bench_error($sformatf("put beat %0d with only %0d credits granted", east_beats, east_grants));
@@ -804,7 +809,7 @@ module atu_tb;
         request_ready_last = walk_req_ready;
         request_last       = walk_req;
 
-        if (walk_req_valid === 1'b1 && walk_req_ready) begin
+        if (walk_req_valid === 1'b1 && walk_req_ready && core_reset_seen) begin
             walk_requests++;
             walk_entries.push_back(int'(walk_req[2:0]));
             model.walk_request_seen(walk_req);
@@ -1071,6 +1076,9 @@ module atu_tb;
         crc_table_build();
         model = new();
 
+        // The design's assertions wait for the first reset, because a
+        // netlist run starts its flops at random values.
+        $assertoff(0, dut);
         lane_rst_n         = '0;
         core_rst_n         = 1'b0;
         host_state         = HOST_WAIT_READY;

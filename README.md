@@ -9,51 +9,60 @@ store waits in a 64-entry replay queue with every later store of its window.
 The design is built in ASAP7 at a 1.125 GHz core clock, as a top level `atu`
 with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
-![Placed top level, run top-place-6: partition column on the west under a placement blockage, cache macros north, replay macros south](runs/atu_place.png)
+![Placed top level, run top-place-15: partition column on the west under a placement keep-out that ends at lane 7, cache macros north, replay macros south](runs/atu_place.png)
 
 ## Status
 
-The design is not signed off. The RTL passes its bench at both levels. The
-top was placed within its placement target in one run and misses it in
-later runs with new partition views and a blocked partition column; its
-clock tree is built, but hold repair after it does not yet converge. The partition has been taken through its clock tree and global
-routing, and two detailed routes of it were stopped in their second pass,
-each with 6,217 violations after the first. Neither level has a GDS, and
-the full `signoff` run has not been made at either level. CI runs the `lock`, `design`, `bench`,
-`coverage` and `mutants` checks and the early constraint checks. Each
-figure below names the commit and run behind it; the runs are described in
-`runs/runs.rst`.
+The design is not signed off. The lane partition is routed to GDS with its
+hand-off views, and its full `signoff` run gives SIGNOFF FAIL: 21 checks
+pass, among them drc, lvs, routing, ir, equiv, crossings, coverage and
+mutants; four checks (slack, clocks, electrical, sdc) miss by the figures
+listed in `signoff/pending`, and the gate-level bench, which failed on the
+bench's own start-up checks, has been mended and is run again below. The top is placed
+with the routed partition's interim views, and its clock tree and routing
+are in progress; it has no GDS yet, so the top's full `signoff` run, the
+flat timing, clock and Gray-bus reports and `make signoff` have not been
+made. CI runs the `lock`, `design`, `bench`, `coverage` and `mutants`
+checks and the early constraint checks. Each figure below names the commit
+and run behind it; the runs are described in `runs/runs.rst`, and
+`runs/signoff.csv` holds the partition's recorded sign-off figures, written
+by `signoff run --record`.
+
+The RTL is frozen at commit e477caf, whose host credit output register was
+the last change. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | a1ea00e, CI bench |
-| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | a1ea00e, CI bench |
-| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 34.3 s of simulation | a1ea00e, CI bench |
+| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 5ff1de3, bench run |
+| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 5ff1de3, bench run |
+| Bench runs passing | 12 of 12, at most 40 s | 12 of 12 | 5ff1de3, bench run |
 | Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | a1ea00e, CI mutants |
-| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | be4782d, partition coverage and mutants |
+| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 5ff1de3, lane-signoff-1 |
 | Line / branch coverage, top | 90% / 90% | 98.7% / 98.2% | a1ea00e, CI coverage |
-| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | be4782d, partition coverage and mutants |
+| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 5ff1de3, lane-signoff-1 |
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
-| Top's own cells | about 20,000 | 60,122 | d4fadb1, top-place-5 |
-| Partition utilization | 58% | 58.3% at the floorplan, 69.7% after the clock tree | d4fadb1, lane-route-1 |
+| Top's own cells | about 20,000 | 60,883 after scan | e477caf, top-place-15 |
+| Partition utilization | 58% | 58.0% at the floorplan, 67.0% routed (2,904 of 4,338 um2) | 4d68896, lane-signoff-1 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
-| Placed slack, core_clk, top | about -44 ps at placement | -3.5 ps; -88.8 ps placed again with new partition views; -163.5 ps with the partition column blocked | e765f56, top-place-4; d4fadb1, top-place-5; 77e0dbe, top-place-6 |
-| Placed slack, lane clocks, top | about -50 ps at placement | +15.9 ps | e765f56, top-place-4 |
-| Slack, partition | about -50 ps at placement | -1.7 ps after global routing | d4fadb1, lane-route-1 |
-| Setup and hold in both modes, SS and FF | met | not routed | |
-| core_clk insertion / skew | 595 / 100 ps | partition 334 to 384 / 50 ps at SS; top registers up to about 565 ps, spread 134 ps, before hold repair | d4fadb1, lane-route-1; 77e0dbe, top-cts-1 |
-| lane_rclk insertion / skew | 350 / 80 ps | 301 to 342 / 41 ps at SS in the partition, before the top's port buffer | d4fadb1, lane-route-1 |
-| Gray pointer bits, delay / spread | 500 / 120 ps | 130 to 168 / 34 ps at SS, on global-route parasitics | d4fadb1, `make report-gray` on lane-route-1 |
-| SLVT share at each level | at most 25% | 0%, before routing | d4fadb1, `make report-slvt` on lane-route-1 and top-cts-trial |
-| No unknown control output after reset | none | none in 400 cycles | d4fadb1, `make report-xprop` on top-place-5 |
-| Scan shift through every chain | every chain | 24 chains pass, on the placed netlists of top-place-3 and lane-place-2 | 40b9a4a, `make report-scan` |
-| Static IR drop, top / partition | 2% / 1% | not analysed | |
+| Placed slack, core_clk, top | about -44 ps at placement | -206.5 ps, on the host credit count's adder | e477caf, top-place-15 |
+| Setup and hold in both modes, SS and FF, partition | met | setup -5.8 ps (`lane_up` output, SS); hold -12.0 ps (func, FF, 54 chain links), -66.3 ps (shift, SS, from `scan_in[1]`) | 4d68896, lane-signoff-1 |
+| Setup and hold in both modes, SS and FF, top | met | not routed | |
+| core_clk insertion / skew | 595 / 100 ps | partition 257 to 384 ps at SS before routing; registers on port paths within 44 ps of their mean (limit 44.4 ps); top not routed | 4d68896, lane-cts-3 and lane-signoff-1 |
+| lane_rclk insertion / skew | 350 / 80 ps | 242 to 329 ps at SS before routing; port registers within 24 ps of their mean | 4d68896, lane-cts-3 and lane-signoff-1 |
+| Clock-pin slew at typical | 60 ps | 81.6 ps on 29 of 4,008 partition clock pins | 4d68896, lane-signoff-1 |
+| Gray pointer bits, delay / spread | 500 / 120 ps | 130 to 168 / 34 ps at SS, on global-route parasitics of an older tree | d4fadb1, `make report-gray` on lane-route-1 |
+| SLVT share at each level | at most 25% | 0% in the routed partition; top not routed | 4d68896, `report_slvt.py` on lane-signoff-1 |
+| No unknown control output after reset | none | none in 400 cycles, on an older top netlist | d4fadb1, `make report-xprop` on top-place-5 |
+| Scan shift through every chain | every chain | both partition chains of the routed netlist pass; the top's 8 chains passed on the placed netlist of top-place-3 | 4d68896, `make report-scan` on lane-signoff-1; 40b9a4a |
+| Static IR drop, top / partition | 2% / 1% | partition 0.92% (VDD), 0.86% (VSS); top not routed | 4d68896, lane-signoff-1 |
+| DRC and LVS, partition | clean | drc and lvs pass | 4d68896, lane-signoff-1 |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
-and the clock uncertainty, with ideal clocks. The clock, Gray-bus and SLVT
-figures come from databases before detailed routing, not from final
-layouts, and the flat timing report has not yet run on final netlists.
+and the clock uncertainty, with ideal clocks. The Gray-bus and
+four-state figures are from earlier databases, not from final layouts,
+and the flat timing and clock reports have not run on final netlists.
 
 ## Layout of the repository
 
@@ -86,6 +95,7 @@ package `rumur`.
 | `make model` | builds and runs both Murphi models |
 | `make place-lane`, `make place-top` | flow of each level through placement |
 | `make cts-lane`, `route-lane`, `final-lane`, `views-lane` | the partition's clock tree, routing, GDS and timing views |
+| `make eco-lane` | the clock and timing ECO on the routed partition, kept out of the chain to `final-lane` while its detailed route fails |
 | `make cts-top`, `route-top`, `final-top` | the top's clock tree, routing and GDS |
 | `make`, `make signoff` | both levels to GDS; with `signoff`, also the full sign-off run of each level and every report below |
 | `make early-lane`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
@@ -103,17 +113,17 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Partition detailed routing | the first pass leaves 6,217 violations in about 50 minutes; utilization rises from 56.7% to 69.7% with the clock tree, 3,131 hold buffers on scan links and the `scan_en` tree (lane-route-1, lane-route-2) |
-| Top placement margin | -88.8 ps and 761 endpoints when placed again with new partition views (top-place-5); -163.5 ps and 116 endpoints with the column blocked, led by the host credit sum register, which now sits in the west strip across the column from its sources (top-place-6) |
-| Top clock tree | with gates on the root and padded branches the latest register is about 565 ps at SS, but the spread is 134 ps against the top's 50 ps, and hold repair stops converging at -21.9 ps on a scan input, so no tree database exists (top-cts-1) |
-| Top routing | not tried since the channels were blocked and `scan_en` buffered; the antenna check after global routing ran over 28 minutes on the trial and was stopped (top-cts-trial) |
-| GDS, views, full sign-off | not reached at either level; no `signoff/pending` list yet, since no full run has been made |
-| Lane insertion | 342 ps inside the partition leaves 8 ps of the 350 ps limit for the top's port buffer |
-| Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; four partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait, an inverted clock-gate input believed equivalent while `scan_en` is low), see `tests/mutants/README.rst` |
-| Flat timing | on stand-in databases the path from a partition's deskew head to the top's `deskew_pop` missed by 661 ps at SS, with the top's tree not yet balanced to the partition's latency; not yet run on final netlists |
+| Top clock tree and routing | the top of top-place-15 is in its clock tree stage; the top has no routed database, GDS, views or full sign-off yet |
+| Top placement margin | -206.5 ps on the host credit count's adder: a synthesis buffer that feeds both the count's adder and the output register in the west strip is placed between them (top-place-15); -90.5 ps with the column keep-out over the full height (top-place-12) |
+| Partition sign-off misses | slack, clocks, electrical and sdc items in `signoff/pending`: shift mode is not timed by the flow, so its hold and the `scan_clk` and `scan_en` slews are not repaired; 54 chain links miss hold at FF by up to 12 ps; 29 clock pins exceed 60 ps of slew; the lane inputs' second minimum delay is read into their budget |
+| ECO on the routed partition | its detailed route rose to 311,577 violations and was stopped, so it is out of the chain to the final stage (lane-route-3) |
+| Partition routing time | 104 minutes of detailed routing on eight threads; the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
+| `make signoff` | not yet run to its end from a clean checkout |
+| Flat timing, clock and Gray-bus reports | need both final levels, so not run on final netlists |
+| Lane views at the top | with both corners loaded, the flow's fast-corner check at the top subtracts the slow view's clock tree path from the lane inputs, which reads -44 ps; sign-off loads one corner a run |
+| Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
 | Whole-block slip | marker sequences are not compared once the lanes are aligned, so a lane that slips by exactly one block is not detected |
 | Partition `core_rst_n` | described as synchronous in the interface reference, but constrained as a reset input with a 500 ps bound, so its hold inside the partition is checked only in flat timing |
-| Cell counts | partition 15,187 against 19,000 and top 60,122 against 20,000; neither is padded or cut |
-| RTL freeze | not declared: the reports that may call for RTL changes have not run on final layouts |
+| Cell counts | partition 15,187 against 19,000 and top 60,883 against 20,000; neither is padded or cut |
