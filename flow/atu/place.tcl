@@ -19,7 +19,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # spread along the open rows above the column.
 
 # Cells of a register and of its D cone back to the nearest flops. Nets
-# of more than six loads, such as the reset tree, are not followed.
+# of more than eight loads, such as the reset tree, are not followed.
 proc register_cone {pattern} {
     set cells {}
     set frontier {}
@@ -33,7 +33,7 @@ proc register_cone {pattern} {
         set iterm [lindex $frontier 0]
         set frontier [lrange $frontier 1 end]
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 7} continue
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 9} continue
         foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} continue
             set inst [$driver getInst]
@@ -80,19 +80,26 @@ set core     [$block getCoreArea]
 set credit_y [[[$block findBTerm {host_credit[15]}] getBBox] yMin]
 set ::held_cells {}
 
-set output_cells [lsort -unique [concat [register_cone u_front.u_host_credit.returned_out*] \
-                                   [register_cone u_front.u_host_credit.ready*]]]
-hold_cells $output_cells [$core xMin] [expr {$column_x_min - [$core xMin]}] $credit_y
-
-# Names hold their brackets escaped.
+# The count's cones are traced first, so that a buffer shared by the
+# count's adder and the output register stays with the adder. Names hold
+# their brackets escaped.
 set sum_cells {}
 foreach inst [concat [register_cone u_front.u_host_credit.increment*] \
                   [register_cone {u_front.u_host_credit.returned\\\[*}]] {
-    if {$inst ni $output_cells && $inst ni $sum_cells} {
+    if {$inst ni $sum_cells} {
         lappend sum_cells $inst
     }
 }
 hold_cells $sum_cells [expr {$column_x_max + round(3.0 * $dbu)}] [expr {round(8.0 * $dbu)}] $credit_y
+
+set output_cells {}
+foreach inst [concat [register_cone u_front.u_host_credit.returned_out*] \
+                  [register_cone u_front.u_host_credit.ready*]] {
+    if {$inst ni $sum_cells && $inst ni $output_cells} {
+        lappend output_cells $inst
+    }
+}
+hold_cells $output_cells [$core xMin] [expr {$column_x_min - [$core xMin]}] $credit_y
 
 utl::info FLW 914 [format "Host credit: %d output cells held west of x %.3f um, %d sum cells east of x %.3f um." \
                        [llength $output_cells] [expr {$column_x_min / double($dbu)}] \
