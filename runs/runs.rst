@@ -204,6 +204,26 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - 60,883 own cells, 9,101 um2, after scan
+   * - lane-signoff-2
+     - 28ad660
+     - atu_lane
+     - full sign-off, OPEN
+     - -5.8 (SS, output)
+     - -5.8
+     - -66.3 (shift, SS); -12.0 (func, FF)
+     - 0
+     - 0 (signoff drc)
+     - 2,904 cells in 4,338 core
+   * - top-place-16
+     - bd28d35
+     - atu
+     - detailed placement
+     - -8.2 (core_clk)
+     - -17,479 (lane inputs at FF, see top-place-7 to -13)
+     - -26.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 60,883 own cells, 9,101 um2, after scan
    * - lane-signoff-1
      - 5ff1de3
      - atu_lane
@@ -777,3 +797,57 @@ so the held cones stop at it, and the placer left it between the two. The
 cones should be traced for the count first, so that such a buffer stays
 with the adder. The next worst path is -2.4 ps. The clock tree stage on
 top-place-15 passed its legalization.
+
+top-place-16
+============
+
+The count's and the sum's cones are now traced first, through nets of up
+to eight loads, and the output register's cone takes only what is left
+(commit bd28d35). The shared buffer stays with the adder, and the host
+credit paths leave the list of failing endpoints.
+
+=====================================  ==============  ==============
+Figure                                 top-place-15    top-place-16
+=====================================  ==============  ==============
+cells held east of the column          125             126
+cells held in the strip                32              31
+core_clk WNS (ps)                      -206.5          -8.2
+worst core_clk endpoint                count bit 14    replay queue waiting flags
+=====================================  ==============  ==============
+
+The total negative slack, -17.5 ns, is almost all on the lane inputs at
+the fast corner, where the flow's timer reads about -36 ps for the reason
+given under top-place-7 to -13.
+
+lane-signoff-2
+==============
+
+The gate-level runs of lane-signoff-1 failed on the bench, not on the
+netlists: a second run (``--only gatesim``) after the first bench fix
+failed on an assertion inside the top's RTL and, with all flops starting
+at one, on put beats and a put of kind 15, all at 0 and 1 ns, before the
+first core reset. The design's assertions are now off until ``core_rst_n``
+first rises, and the bench judges the put and walk ports only after it has
+seen a core reset (commit 28ad660). The bench still passes 12 of 12 runs.
+The partition's full run on the same layout then gave SIGNOFF OPEN: 23
+checks pass, gatesim among them on both the synthesized and the final
+netlist, and slack, clocks, electrical and sdc are open with the items of
+signoff/pending. Line and branch coverage are 97.0% and 95.7%, mutants 27
+of 30 and 19 of 20, static IR drop 0.92% on VDD and 0.86% on VSS against
+1%, and the recorded figures match runs/signoff.csv.
+
+top-cts-2
+=========
+
+The clock tree of top-place-15 was built with the flow of 5ff1de3. The
+tree builder's repair buffer on the net to the west strip now stood in the
+rows above the column, and the first legalization passed. Clock balance
+took the latest branch to 574.3 ps at SS with 85 delay buffers. Setup
+repair brought the worst slack from -130.4 ps to -13.8 ps (one endpoint,
+the count's bit 14), and hold repair started with 6,227 endpoints below
+the 15 ps margin. Hold repair passed its limit of 3,000 iterations without
+stopping: at 4,300 iterations it had added 2,249 buffers and stood at
+-16.1 ps on ``u_xlate.u_replay_queue.read_head[26]``'s scan input, with
+-139 ps in all, as in top-cts-1. The run was stopped, since top-place-16
+had replaced its placement. Hold repair is now bounded by a buffer count
+of 5% of the cells instead.

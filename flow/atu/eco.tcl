@@ -363,13 +363,13 @@ repair_timing_helper -setup -skip_last_gasp
 
 # Chain links need more hold at FF than the tree's skew leaves, so most
 # take a hold buffer. Repair stalled at -21.9 ps on one scan input after
-# about 2,400 iterations while buffers kept going in, so it is cut off at
-# 3,000 and what remains is mended on the routed layout. The kit's delay cells (HB*xp67) fall under the
+# about 2,400 iterations while buffers kept going in, and ran past an
+# iteration limit of 3,000, so it is cut off at buffers for 5% of the cells
+# (about 3,300) and what remains is mended on the routed layout. The kit's delay cells (HB*xp67) fall under the
 # platform's bar on weak cells, though they give more delay than BUFx2 in
 # the same area or less.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 \
-    -max_iterations 3000
+repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 
 # Repair buffers on nets across the partition column can land on its
 # keep-out, up to 100 um from a free row.

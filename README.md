@@ -9,24 +9,23 @@ store waits in a 64-entry replay queue with every later store of its window.
 The design is built in ASAP7 at a 1.125 GHz core clock, as a top level `atu`
 with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
-![Placed top level, run top-place-15: partition column on the west under a placement keep-out that ends at lane 7, cache macros north, replay macros south](runs/atu_place.png)
+![Placed top level, run top-place-16: partition column on the west under a placement keep-out that ends at lane 7, cache macros north, replay macros south](runs/atu_place.png)
 
 ## Status
 
 The design is not signed off. The lane partition is routed to GDS with its
-hand-off views, and its full `signoff` run gives SIGNOFF FAIL: 21 checks
-pass, among them drc, lvs, routing, ir, equiv, crossings, coverage and
-mutants; four checks (slack, clocks, electrical, sdc) miss by the figures
-listed in `signoff/pending`, and the gate-level bench, which failed on the
-bench's own start-up checks, has been mended and is run again below. The top is placed
-with the routed partition's interim views, and its clock tree and routing
-are in progress; it has no GDS yet, so the top's full `signoff` run, the
-flat timing, clock and Gray-bus reports and `make signoff` have not been
-made. CI runs the `lock`, `design`, `bench`, `coverage` and `mutants`
-checks and the early constraint checks. Each figure below names the commit
-and run behind it; the runs are described in `runs/runs.rst`, and
-`runs/signoff.csv` holds the partition's recorded sign-off figures, written
-by `signoff run --record`.
+hand-off views, and its full `signoff` run ends in SIGNOFF OPEN: 23 checks
+pass, among them drc, lvs, routing, ir, equiv, crossings, gatesim,
+coverage and mutants, and the misses of the other four (slack, clocks,
+electrical, sdc) are listed with their figures in `signoff/pending`. The
+top is placed against the routed partition's interim views, with its
+placed slack nearly met; its clock tree and routing are in progress, so it
+has no GDS yet, and the top's full `signoff` run, the flat timing, clock
+and Gray-bus reports and `make signoff` have not been made. CI runs the
+`lock`, `design`, `bench`, `coverage` and `mutants` checks and the early
+constraint checks. Each figure below names the commit and run behind it;
+the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds the
+partition's recorded sign-off figures, written by `signoff run --record`.
 
 The RTL is frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -34,30 +33,30 @@ or a failing test.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 5ff1de3, bench run |
-| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 5ff1de3, bench run |
-| Bench runs passing | 12 of 12, at most 40 s | 12 of 12 | 5ff1de3, bench run |
+| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 28ad660, bench run |
+| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 28ad660, bench run |
+| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 37.9 s of simulation | 28ad660, bench run |
 | Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | a1ea00e, CI mutants |
-| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 5ff1de3, lane-signoff-1 |
+| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28ad660, lane-signoff-2 |
 | Line / branch coverage, top | 90% / 90% | 98.7% / 98.2% | a1ea00e, CI coverage |
-| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 5ff1de3, lane-signoff-1 |
+| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 28ad660, lane-signoff-2 |
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
-| Top's own cells | about 20,000 | 60,883 after scan | e477caf, top-place-15 |
-| Partition utilization | 58% | 58.0% at the floorplan, 67.0% routed (2,904 of 4,338 um2) | 4d68896, lane-signoff-1 |
+| Top's own cells | about 20,000 | 60,883 after scan | e477caf, top-place-16 |
+| Partition utilization | 58% | 58.0% at the floorplan, 67.0% routed (2,904 of 4,338 um2) | 28ad660, lane-signoff-2 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
-| Placed slack, core_clk, top | about -44 ps at placement | -206.5 ps, on the host credit count's adder | e477caf, top-place-15 |
-| Setup and hold in both modes, SS and FF, partition | met | setup -5.8 ps (`lane_up` output, SS); hold -12.0 ps (func, FF, 54 chain links), -66.3 ps (shift, SS, from `scan_in[1]`) | 4d68896, lane-signoff-1 |
+| Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
+| Setup and hold in both modes, SS and FF, partition | met | setup -5.8 ps (`lane_up` output, SS); hold -12.0 ps (func, FF, 54 chain links), -66.3 ps (shift, SS, from `scan_in[1]`) | 28ad660, lane-signoff-2 |
 | Setup and hold in both modes, SS and FF, top | met | not routed | |
-| core_clk insertion / skew | 595 / 100 ps | partition 257 to 384 ps at SS before routing; registers on port paths within 44 ps of their mean (limit 44.4 ps); top not routed | 4d68896, lane-cts-3 and lane-signoff-1 |
-| lane_rclk insertion / skew | 350 / 80 ps | 242 to 329 ps at SS before routing; port registers within 24 ps of their mean | 4d68896, lane-cts-3 and lane-signoff-1 |
-| Clock-pin slew at typical | 60 ps | 81.6 ps on 29 of 4,008 partition clock pins | 4d68896, lane-signoff-1 |
+| core_clk insertion / skew | 595 / 100 ps | partition 257 to 384 ps at SS before routing; registers on port paths within 44 ps of their mean (limit 44.4 ps); top not routed | 4d68896, lane-cts-3 and lane-signoff-2 |
+| lane_rclk insertion / skew | 350 / 80 ps | 242 to 329 ps at SS before routing; port registers within 24 ps of their mean | 4d68896, lane-cts-3 and lane-signoff-2 |
+| Clock-pin slew at typical | 60 ps | 81.6 ps on 29 of 4,008 partition clock pins | 28ad660, lane-signoff-2 |
 | Gray pointer bits, delay / spread | 500 / 120 ps | 130 to 168 / 34 ps at SS, on global-route parasitics of an older tree | d4fadb1, `make report-gray` on lane-route-1 |
-| SLVT share at each level | at most 25% | 0% in the routed partition; top not routed | 4d68896, `report_slvt.py` on lane-signoff-1 |
+| SLVT share at each level | at most 25% | 0% in the routed partition; top not routed | 4d68896, `report_slvt.py` on lane-route-3 |
 | No unknown control output after reset | none | none in 400 cycles, on an older top netlist | d4fadb1, `make report-xprop` on top-place-5 |
-| Scan shift through every chain | every chain | both partition chains of the routed netlist pass; the top's 8 chains passed on the placed netlist of top-place-3 | 4d68896, `make report-scan` on lane-signoff-1; 40b9a4a |
-| Static IR drop, top / partition | 2% / 1% | partition 0.92% (VDD), 0.86% (VSS); top not routed | 4d68896, lane-signoff-1 |
-| DRC and LVS, partition | clean | drc and lvs pass | 4d68896, lane-signoff-1 |
+| Scan shift through every chain | every chain | both partition chains of the routed netlist pass; the top's 8 chains passed on the placed netlist of top-place-3 | 4d68896, `make report-scan` on lane-route-3; 40b9a4a |
+| Static IR drop, top / partition | 2% / 1% | partition 0.92% (VDD), 0.86% (VSS); top not routed | 28ad660, lane-signoff-2 |
+| DRC and LVS, partition | clean | drc and lvs pass | 28ad660, lane-signoff-2 |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
 and the clock uncertainty, with ideal clocks. The Gray-bus and
@@ -113,8 +112,8 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top clock tree and routing | the top of top-place-15 is in its clock tree stage; the top has no routed database, GDS, views or full sign-off yet |
-| Top placement margin | -206.5 ps on the host credit count's adder: a synthesis buffer that feeds both the count's adder and the output register in the west strip is placed between them (top-place-15); -90.5 ps with the column keep-out over the full height (top-place-12) |
+| Top clock tree and routing | the top of top-place-16 is in its clock tree stage; the top has no routed database, GDS, views or full sign-off yet |
+| Top placement | -8.2 ps placed (top-place-16), but one change in the width of a held area moved the host credit count by 64 ps in top-place-12 and -13, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off misses | slack, clocks, electrical and sdc items in `signoff/pending`: shift mode is not timed by the flow, so its hold and the `scan_clk` and `scan_en` slews are not repaired; 54 chain links miss hold at FF by up to 12 ps; 29 clock pins exceed 60 ps of slew; the lane inputs' second minimum delay is read into their budget |
 | ECO on the routed partition | its detailed route rose to 311,577 violations and was stopped, so it is out of the chain to the final stage (lane-route-3) |
 | Partition routing time | 104 minutes of detailed routing on eight threads; the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
