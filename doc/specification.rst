@@ -89,13 +89,13 @@ Chain                  Clock               Flops        Test pins
 =====================  ==================  ===========  ===========================================
 partition i, chain 0   ``lane_rclk``       1,796        ``scan_in[2i]``, ``scan_out[2i]``
 partition i, chain 1   ``core_clk``        2,206        ``scan_in[2i+1]``, ``scan_out[2i+1]``
-top chains 16 to 22    ``core_clk``        1,492 each   ``scan_in[16..22]``, ``scan_out[16..22]``
-top chain 23           ``core_clk``        1,488        ``scan_in[23]``, ``scan_out[23]``
+top chains 16 to 22    ``core_clk``        1,494 each   ``scan_in[16..22]``, ``scan_out[16..22]``
+top chain 23           ``core_clk``        1,489        ``scan_in[23]``, ``scan_out[23]``
 =====================  ==================  ===========  ===========================================
 
 The partition's lane chain starts with its 65 falling-edge flops (the
 input capture register), so that every later flop captures after them in
-the same scan clock cycle. The top's 11,932 flops are split evenly over
+the same scan clock cycle. The top's 11,947 flops are split evenly over
 eight chains, which keeps the longest chain of the block at 2,206 flops.
 
 3 Sizes and margins

@@ -53,15 +53,15 @@ or a failing test.
 | Clock-pin slew at typical | 60 ps | 81.6 ps on 29 of 4,008 partition clock pins | 28ad660, lane-signoff-2 |
 | Gray pointer bits, delay / spread | 500 / 120 ps | 130 to 168 / 34 ps at SS, on global-route parasitics of an older tree | d4fadb1, `make report-gray` on lane-route-1 |
 | SLVT share at each level | at most 25% | 0% in the routed partition; top not routed | 4d68896, `report_slvt.py` on lane-route-3 |
-| No unknown control output after reset | none | none in 400 cycles, on an older top netlist | d4fadb1, `make report-xprop` on top-place-5 |
+| No unknown control output after reset | none | none in 400 cycles, top netlist of the frozen RTL with the routed partition; the netlist with one reset cut is rejected | bd28d35, `make report-xprop` and `report-xprop-fault` on top-place-16 and lane-route-3 |
 | Scan shift through every chain | every chain | both partition chains of the routed netlist pass; the top's 8 chains passed on the placed netlist of top-place-3 | 4d68896, `make report-scan` on lane-route-3; 40b9a4a |
 | Static IR drop, top / partition | 2% / 1% | partition 0.92% (VDD), 0.86% (VSS); top not routed | 28ad660, lane-signoff-2 |
 | DRC and LVS, partition | clean | drc and lvs pass | 28ad660, lane-signoff-2 |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
-and the clock uncertainty, with ideal clocks. The Gray-bus and
-four-state figures are from earlier databases, not from final layouts,
-and the flat timing and clock reports have not run on final netlists.
+and the clock uncertainty, with ideal clocks. The Gray-bus figures are
+from an earlier database, not from a final layout, and the flat timing and
+clock reports have not run on final netlists.
 
 ## Layout of the repository
 
