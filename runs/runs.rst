@@ -851,3 +851,16 @@ stopping: at 4,300 iterations it had added 2,249 buffers and stood at
 -139 ps in all, as in top-cts-1. The run was stopped, since top-place-16
 had replaced its placement. Hold repair is now bounded by a buffer count
 of 5% of the cells instead.
+
+top-cts-3
+=========
+
+The clock tree of top-place-16 (commit a0fe6de) balanced the branches to
+575.2 ps at SS with 88 delay buffers. Setup repair took 323 failing
+endpoints to -2.8 ps (8 endpoints, -11.5 ps among the tenth it works on).
+Hold repair started from 6,128 endpoints below the 15 ps margin and
+reached the 5% buffer limit after 3,497 buffers at -12.9 ps (replay
+macro write data), -31.8 ps in all, but the limit ends repair_timing
+with an error (RSZ-0060), which stopped the stage, so no tree database
+was written. The hold repair is now wrapped so that the stage goes on
+with a warning, and the tree was built again (top-cts-4).

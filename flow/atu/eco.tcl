@@ -365,11 +365,14 @@ repair_timing_helper -setup -skip_last_gasp
 # take a hold buffer. Repair stalled at -21.9 ps on one scan input after
 # about 2,400 iterations while buffers kept going in, and ran past an
 # iteration limit of 3,000, so it is cut off at buffers for 5% of the cells
-# (about 3,300) and what remains is mended on the routed layout. The kit's delay cells (HB*xp67) fall under the
+# (about 3,500), where it stops with an error (RSZ-0060) that the stage
+# goes past, and what remains is mended on the routed layout. The kit's delay cells (HB*xp67) fall under the
 # platform's bar on weak cells, though they give more delay than BUFx2 in
 # the same area or less.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+if {[catch {repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5} message]} {
+    utl::warn FLW 946 "Hold repair stopped: $message"
+}
 
 # Repair buffers on nets across the partition column can land on its
 # keep-out, up to 100 um from a free row.

@@ -33,12 +33,12 @@ or a failing test.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 28ad660, bench run |
-| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 28ad660, bench run |
-| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 37.9 s of simulation | 28ad660, bench run |
-| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | a1ea00e, CI mutants |
+| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 4a7a3c8, CI bench |
+| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 4a7a3c8, CI bench |
+| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 33.3 s of simulation | 4a7a3c8, CI bench |
+| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 4a7a3c8, CI mutants |
 | Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28ad660, lane-signoff-2 |
-| Line / branch coverage, top | 90% / 90% | 98.7% / 98.2% | a1ea00e, CI coverage |
+| Line / branch coverage, top | 90% / 90% | 98.7% / 98.2% | 4a7a3c8, CI coverage |
 | Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 28ad660, lane-signoff-2 |
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
