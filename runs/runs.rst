@@ -204,6 +204,16 @@ unless stated. A record of each run follows the table.
      - not routed
      - not routed
      - 60,883 own cells, 9,101 um2, after scan
+   * - top-cts-4
+     - b693a83
+     - atu
+     - clock tree
+     - -2.8 (after repair)
+     - not read
+     - -12.9 (FF, at the buffer limit)
+     - not routed
+     - not routed
+     - 3,497 hold buffers
    * - lane-signoff-2
      - 28ad660
      - atu_lane
@@ -774,6 +784,9 @@ flops, and rejects the netlist with a cut link (``make report-scan``,
 top-place-14 and -15
 ====================
 
+These two placements and the ones after them read the routed partition's
+final views, written into the same folder at the end of lane-route-3.
+
 The clock tree on top-place-12 stopped in its first legalization
 (DPL-0036): the tree builder's repair of long clock nets put a buffer on
 the net to the west strip's two leaves in the middle of the column
@@ -864,3 +877,15 @@ macro write data), -31.8 ps in all, but the limit ends repair_timing
 with an error (RSZ-0060), which stopped the stage, so no tree database
 was written. The hold repair is now wrapped so that the stage goes on
 with a warning, and the tree was built again (top-cts-4).
+
+top-cts-4
+=========
+
+The same tree as top-cts-3 was built again with the flow of b693a83, and
+the stage went on past the buffer limit with a warning (FLW-0946). The
+partition's routed slow view gives 365.7 ps of ``core_clk`` tree, and the
+branches were padded to 575.2 ps at SS (283 delay buffers in the first
+pass, 88 in the second). After repair, setup stands at -2.8 ps on the
+lookup macros' address pins (8 endpoints) and hold at -12.9 ps on the
+replay macros' write data, -31.8 ps in all, with 3,497 hold buffers. The
+database was then taken into global routing.

@@ -18,8 +18,8 @@ hand-off views, and its full `signoff` run ends in SIGNOFF OPEN: 23 checks
 pass, among them drc, lvs, routing, ir, equiv, crossings, gatesim,
 coverage and mutants, and the misses of the other four (slack, clocks,
 electrical, sdc) are listed with their figures in `signoff/pending`. The
-top is placed against the routed partition's interim views, with its
-placed slack nearly met; its clock tree and routing are in progress, so it
+top is placed against the routed partition's views, with its placed
+slack nearly met, and has its clock tree; its routing is in progress, so it
 has no GDS yet, and the top's full `signoff` run, the flat timing, clock
 and Gray-bus reports and `make signoff` have not been made. CI runs the
 `lock`, `design`, `bench`, `coverage` and `mutants` checks and the early
@@ -54,7 +54,7 @@ or a failing test.
 | Gray pointer bits, delay / spread | 500 / 120 ps | 130 to 168 / 34 ps at SS, on global-route parasitics of an older tree | d4fadb1, `make report-gray` on lane-route-1 |
 | SLVT share at each level | at most 25% | 0% in the routed partition; top not routed | 4d68896, `report_slvt.py` on lane-route-3 |
 | No unknown control output after reset | none | none in 400 cycles, top netlist of the frozen RTL with the routed partition; the netlist with one reset cut is rejected | bd28d35, `make report-xprop` and `report-xprop-fault` on top-place-16 and lane-route-3 |
-| Scan shift through every chain | every chain | both partition chains of the routed netlist pass; the top's 8 chains passed on the placed netlist of top-place-3 | 4d68896, `make report-scan` on lane-route-3; 40b9a4a |
+| Scan shift through every chain | every chain | all 24 chains pass: the top's 8 on its placed netlist, the partitions' 16 on the routed netlist | bd28d35, `make report-scan SCAN_TOP=atu` on top-place-16 and lane-route-3 |
 | Static IR drop, top / partition | 2% / 1% | partition 0.92% (VDD), 0.86% (VSS); top not routed | 28ad660, lane-signoff-2 |
 | DRC and LVS, partition | clean | drc and lvs pass | 28ad660, lane-signoff-2 |
 
@@ -112,7 +112,7 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top clock tree and routing | the top of top-place-16 is in its clock tree stage; the top has no routed database, GDS, views or full sign-off yet |
+| Top routing | the top of top-cts-4 is in global routing; the top has no routed database, GDS, views or full sign-off yet, and hold after its tree stands at -12.9 ps (replay macro write data) where the repair's buffer limit stopped it |
 | Top placement | -8.2 ps placed (top-place-16), but one change in the width of a held area moved the host credit count by 64 ps in top-place-12 and -13, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off misses | slack, clocks, electrical and sdc items in `signoff/pending`: shift mode is not timed by the flow, so its hold and the `scan_clk` and `scan_en` slews are not repaired; 54 chain links miss hold at FF by up to 12 ps; 29 clock pins exceed 60 ps of slew; the lane inputs' second minimum delay is read into their budget |
 | ECO on the routed partition | its detailed route rose to 311,577 violations and was stopped, so it is out of the chain to the final stage (lane-route-3) |
