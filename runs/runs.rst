@@ -889,3 +889,22 @@ pass, 88 in the second). After repair, setup stands at -2.8 ps on the
 lookup macros' address pins (8 endpoints) and hold at -12.9 ps on the
 replay macros' write data, -31.8 ps in all, with 3,497 hold buffers. The
 database was then taken into global routing.
+
+top-grt-1
+=========
+
+Global routing of top-cts-4 (commit b693a83, eight threads, antenna
+repair left out) found no overflow on any layer, with the partition
+column kept free of cells below lane 7. Usage against the adjusted
+capacity:
+
+=====  ========  =====  ========  =====  ========  =====  ========
+Layer  Usage     Layer  Usage     Layer  Usage     Layer  Usage
+=====  ========  =====  ========  =====  ========  =====  ========
+M2     32.8%     M3     35.9%     M4     26.5%     M5     23.0%
+M6     10.3%     M7     6.7%
+=====  ========  =====  ========  =====  ========  =====  ========
+
+Repair at global routing then found 152 setup endpoints; it was still
+running when the session ended, so no global-route database was written
+and detailed routing was not started.

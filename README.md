@@ -19,9 +19,10 @@ pass, among them drc, lvs, routing, ir, equiv, crossings, gatesim,
 coverage and mutants, and the misses of the other four (slack, clocks,
 electrical, sdc) are listed with their figures in `signoff/pending`. The
 top is placed against the routed partition's views, with its placed
-slack nearly met, and has its clock tree; its routing is in progress, so it
-has no GDS yet, and the top's full `signoff` run, the flat timing, clock
-and Gray-bus reports and `make signoff` have not been made. CI runs the
+slack nearly met, and has its clock tree. Its global routing has no
+overflow, but it has not been routed in detail, so it has no GDS yet, and
+the top's full `signoff` run, the flat timing, clock and Gray-bus reports
+and `make signoff` have not been made. CI runs the
 `lock`, `design`, `bench`, `coverage` and `mutants` checks and the early
 constraint checks. Each figure below names the commit and run behind it;
 the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds the
@@ -112,7 +113,7 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing | the top of top-cts-4 is in global routing; the top has no routed database, GDS, views or full sign-off yet, and hold after its tree stands at -12.9 ps (replay macro write data) where the repair's buffer limit stopped it |
+| Top routing | global routing of top-cts-4 found no overflow, but its repair was still running at the end of the session, so the top has no routed database, GDS, views or full sign-off yet; hold after the tree stands at -12.9 ps (replay macro write data), where the repair's buffer limit stopped it |
 | Top placement | -8.2 ps placed (top-place-16), but one change in the width of a held area moved the host credit count by 64 ps in top-place-12 and -13, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off misses | slack, clocks, electrical and sdc items in `signoff/pending`: shift mode is not timed by the flow, so its hold and the `scan_clk` and `scan_en` slews are not repaired; 54 chain links miss hold at FF by up to 12 ps; 29 clock pins exceed 60 ps of slew; the lane inputs' second minimum delay is read into their budget |
 | ECO on the routed partition | its detailed route rose to 311,577 violations and was stopped, so it is out of the chain to the final stage (lane-route-3) |
