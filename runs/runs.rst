@@ -905,6 +905,10 @@ M2     32.8%     M3     35.9%     M4     26.5%     M5     23.0%
 M6     10.3%     M7     6.7%
 =====  ========  =====  ========  =====  ========  =====  ========
 
-Repair at global routing then found 152 setup endpoints; it was still
-running when the session ended, so no global-route database was written
-and detailed routing was not started.
+Repair at global routing took 152 setup endpoints to -1.1 ps (two
+endpoints, a walk table clock gate's enable). Hold on global-route
+parasitics then showed 3,044 endpoints below the 15 ps margin, worst
+-52.4 ps on a scan input of the east port's drained header; its repair,
+which has no buffer limit at this stage, was still running when the
+session ended, so no global-route database was written and detailed
+routing was not started.
