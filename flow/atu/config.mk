@@ -72,7 +72,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Routing
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
+
+# The stage's own repair after global routing has no buffer limit, and
+# its hold repair kept inserting buffers past a scan input that it could
+# not mend. route_repair.tcl repairs with a limit instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # The kit has no antenna diode, so the repair after global routing can
 # only check, and that check ran for over 28 minutes at this level. The

@@ -33,7 +33,8 @@ cts-top: place-top
 # and abstract are inputs there, and ends with each mode's constraints
 # resolved on the routed tree.
 TOP_LANE     := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
-ROUTE_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/route.tcl
+ROUTE_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/route.tcl \
+                flow/atu/route_repair.tcl
 FINAL_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/final.tcl \
                 flow/lib/handoff.tcl constraints/atu_func.sdc constraints/atu_shift.sdc \
                 $(TOP_LANE)/6_final.gds $(TOP_LANE)/atu_lane.lef
