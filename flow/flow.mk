@@ -11,11 +11,20 @@ NUM_CORES  ?= 4
 # the command line. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# The partition's views that the top's synthesis and placement read: those
+# of its global route (grt-views, the default), of its placement
+# (placed-views, for CI's synthesis) or of its detailed route (views). The
+# top's clock tree and later stages read the routed views whatever this
+# names.
+LANE_VIEWS_STAGE ?= grt-views
+LANE_FINAL_DIR   := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
+LANE_VIEW_DIR     = $(if $(filter views,$(LANE_VIEWS_STAGE)),$(LANE_FINAL_DIR),$(BUILD_FLOW)/atu_lane/$(LANE_VIEWS_STAGE))
+
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
        WORK_HOME=$(BUILD_FLOW)/$(1) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE)' \
-       LANE_VIEWS=$(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
+       LANE_VIEWS=$(LANE_VIEW_DIR)
 
 # ============================================================================
 # Content stamps

@@ -244,6 +244,36 @@ unless stated. A record of each run follows the table.
      - 0
      - 0 (signoff drc)
      - 2,904 cells in 4,338 core
+   * - top-grt-2
+     - 732e305
+     - atu
+     - global route
+     - -19.5 (global route)
+     - -63.3
+     - -18.3 (FF, global route)
+     - 0
+     - not routed
+     - 735 hold buffers added at global route
+   * - top-route-1
+     - 732e305
+     - atu
+     - detailed routing, stopped at its eighth pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 37 router marks when stopped
+     - not read
+   * - lane-eco-1
+     - 732e305 and uncommitted ECO scripts
+     - atu_lane
+     - ECO on the routed layout, full sign-off, FAIL
+     - -64.1 (SS, from core_rst_n)
+     - not read
+     - +0.3 (func, FF); +31.6 (shift)
+     - 0
+     - 54 (signoff routing)
+     - 207 cells added
 
 lane-place-1
 ============
@@ -912,3 +942,104 @@ parasitics then showed 3,044 endpoints below the 15 ps margin, worst
 which has no buffer limit at this stage, was still running when the
 session ended, so no global-route database was written and detailed
 routing was not started.
+
+top-grt-2
+=========
+
+Global routing of top-cts-4 again, with the repair of route_repair.tcl
+(commit 732e305, eight threads, 1,888 s). Pin access took 378 s and the
+global route 101 s, with no overflow. The repair buffered four nets, took
+setup to -20.1 ps in 637 s, and then repaired hold with a limit of 1% of
+the cells: 3,044 endpoints below the 15 ps margin took 735 hold buffers
+before the limit stopped the repair at -48 ps in all. On global-route
+parasitics the stage ended at:
+
+=====================  ==========  ==============================================
+Figure                 Value (ps)  Worst endpoint
+=====================  ==========  ==============================================
+setup WNS, SS          -19.5       ``u_lane_1`` to ``u_lane_7`` ``deskew_pop``:
+                                   an INVx1 behind the flop's QN, 96 ps of slew
+next setup paths       -13.0       a walk table clock gate's enable
+setup TNS              -63.3
+hold, FF               -18.3       scan input of ``u_xlate.u_east.drained_line[70]``;
+                                   6 endpoints below zero
+=====================  ==========  ==============================================
+
+The hold misses are chain links in the east port, where one leaf of the
+drain clock (``clkbuf_leaf_23``) arrives 111.7 ps late against 21.6 ps for
+its neighbour, on a level-1 buffer that drives 15 leaves (76.6 fF). The
+root nets of the tree carry about 100 ps of wire delay at FF. The setup
+misses want a larger driver for ``deskew_pop``; neither fix was made.
+
+top-route-1
+===========
+
+Detailed routing of top-grt-2 on ten threads. Pin access took 5.5 minutes.
+
+========  ==========  ==========
+Pass      Violations  Minutes
+========  ==========  ==========
+0         22,966      40
+1         2,558       54
+2         1,887       33
+3         135         about 17
+4         51
+5, 6      37
+========  ==========  ==========
+
+The 37 marks left after the sixth pass were metal spacing on M3 (34) and
+M4 (3). In the seventh pass, on the stubborn tiles, the router's memory
+rose from 22 to 38.8 GB and the process was stopped by the machine's
+memory limit after 2 hours 52 minutes, with another job of 6.5 GB beside
+it, so no routed database was written. The routing then held 624,000 um
+of wire and 709,000 vias, 378,000 of them on M2. The kinds of the first
+pass's violations were not read.
+
+lane-eco-1
+==========
+
+The clock and timing ECO on the routed partition of lane-route-3, rewritten
+after the 311,577 violations of lane-route-3. Those came from the
+extraction in the same session: extract_parasitics rewrote every net's wire
+(827,971 wire entries became 153,128, and the router's 30,408 patch
+rectangles were dropped), and a detailed route of the untouched layout
+after it stood at 202,999 violations at 30% of its first pass, against
+127 without it. The ECO now extracts in a session of its own
+(route_rcx.tcl), then runs one session in shift mode (the scan_mode
+inverter sized and repeated, a repeater on the west half of the scan_en
+trunk, repair_design, hold repair at a 4 ps margin) and one in functional
+mode (three clock leaves split, the ``lane_up`` flop swapped for its LVT
+twin, setup and hold repair). During the route, the 18,844 unchanged nets
+are held as special wiring, so that only the 462 changed nets are routed:
+207 cells were added (202 HB4xp67), and the whole ECO took 16 minutes on
+four threads, with 314, 12, 3 and 0 violations in the router's passes.
+
+Its full sign-off run gave SIGNOFF FAIL:
+
+==================================  =====================  =====================
+Item                                lane-signoff-2         lane-eco-1
+==================================  =====================  =====================
+``lane_up`` output setup, SS        -5.8 ps                +20.0 ps
+func hold, FF                       -12.0 ps, 54 links     +0.34 ps
+shift hold from ``scan_in[1]``      -66.3 ps               +31.6 ps
+shift removal, FF                   -8.6 ps                +22.6 ps
+pins over 320 ps slew               12, worst 610 ps       1, 339 ps (scan clock
+                                                           input of the lane mux)
+clock pins over 60 ps, TT           29, worst 81.6 ps      0, worst 58.8 ps
+routing marks                       0                      54
+func setup, SS                      met                    -64.1 ps on 43
+                                                           endpoints from
+                                                           ``core_rst_n``
+``lane_counts`` output setup        met                    -5.5 ps, 6 of 120
+``core_clk`` port skew, SS          within 44.4 ps         54.7 ps
+==================================  =====================  =====================
+
+The 54 routing marks are corner spacing (M2 17, M3 32, M4 1) and
+end-of-line spacing (M4 4) between new wiring and held wiring, which the
+router does not check against special boxes. The reset misses come from
+shift-mode hold buffers on the nets from ``core_rst_n``, which also carry
+the deskew heads' synchronous resets, bounded at 500 ps in the functional
+mode. The counter outputs and the port skew come from the late half of a
+split leaf. The ECO was therefore not adopted, and the final partition
+stayed the detailed route without it.
+

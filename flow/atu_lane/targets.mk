@@ -10,12 +10,16 @@ LANE_CLOCK_INPUTS := $(call CLOCK_INPUTS,atu_lane) flow/atu_lane/config.mk \
 LANE_ROUTE_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
                      flow/atu_lane/route.tcl constraints/atu_lane_func.sdc
 LANE_ECO_INPUTS   := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
-                     flow/atu_lane/route_eco.tcl flow/lib/gate_drivers.tcl
+                     flow/atu_lane/route_rcx.tcl flow/atu_lane/route_eco.tcl \
+                     flow/atu_lane/route_held.tcl flow/atu_lane/route_check.tcl \
+                     flow/atu_lane/route_mend.tcl \
+                     constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
 LANE_FINAL_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
                      flow/lib/handoff.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
 
 
-.PHONY: placed-views-lane synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane
+.PHONY: placed-views-lane grt-views-lane synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane \
+        final-lane views-lane image-lane
 
 synth-lane:
 	$(call stage,atu_lane,synth,$(LANE_RTL) $(call SYNTH_INPUTS,atu_lane),,do-yosys-canonicalize do-yosys do-1_synth,\
@@ -35,17 +39,52 @@ cts-lane: place-lane
 
 # Global routing with its repair and antenna repair, then detailed
 # routing, each stamped so that a change restarts only its own stage
-route-lane: cts-lane
+grt-lane: cts-lane
 	$(call stage,atu_lane,grt,$(LANE_ROUTE_INPUTS),atu_lane/cts,do-5_1_grt)
+
+route-lane: grt-lane
 	$(call stage,atu_lane,route,$(LANE_ROUTE_INPUTS),atu_lane/grt,\
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Clock and timing ECO on the routed layout (5_3_fillcell.odb to
-# 5_route.odb). It is kept out of the chain to final-lane, because its
-# detailed route on lane-route-3 rose to 311,577 violations and was stopped.
+# Clock and timing ECO on the routed layout (5_3_fillcell.odb): extraction,
+# then one session for each mode, then rounds of the router's own check and
+# of a route again around its marks between two nets (route_check.tcl,
+# route_mend.tcl), until a check finds none. Only then is the result copied
+# to 5_route.odb, the final stage's input; otherwise 5_route.odb is put back
+# to the detailed route and the stage fails. It stays out of the chain to
+# final-lane until its result passes sign-off.
+LANE_RESULTS_DIR := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
+LANE_LOG_DIR     := $(BUILD_FLOW)/atu_lane/logs/asap7/atu_lane/base
+ECO_ROUNDS       ?= 3
+
+define eco_rounds
+db=5_4_eco_func.odb; \
+for round in $$(seq 1 $(ECO_ROUNDS)); do \
+    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_check.tcl \
+        RUN_LOG_NAME_STEM=5_4_eco_check_$$round ROUND=$$round ECO_DB=$$db > /dev/null || break; \
+    pairs=$$(sed -n 's/.*ECO check [0-9]*: [0-9]* marks, \([0-9]*\) between two nets.*/\1/p' \
+        $(LANE_LOG_DIR)/5_4_eco_check_$$round.log); \
+    echo "atu_lane eco: round $$round, $${pairs:-no count of} marks between two nets"; \
+    [ -n "$$pairs" ] || break; \
+    if [ $$pairs -eq 0 ]; then \
+        cp $(LANE_RESULTS_DIR)/$$db $(LANE_RESULTS_DIR)/5_route.odb; \
+        exit 0; \
+    fi; \
+    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_mend.tcl \
+        RUN_LOG_NAME_STEM=5_4_eco_mend_$$round ROUND=$$round ECO_DB=$$db > /dev/null || break; \
+    db=5_4_eco_mend_$$round.odb; \
+done; \
+cp $(LANE_RESULTS_DIR)/5_3_fillcell.odb $(LANE_RESULTS_DIR)/5_route.odb; \
+echo "atu_lane eco: marks left after $(ECO_ROUNDS) rounds, or a step failed; 5_route.odb is the detailed route again"; \
+exit 1
+endef
+
 eco-lane: route-lane
 	$(call stage,atu_lane,eco,$(LANE_ECO_INPUTS),atu_lane/route,\
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_rcx.tcl RUN_LOG_NAME_STEM=5_4_rcx,\
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift MODE=shift && \
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func MODE=func && \
+	    ( $(eco_rounds) ))
 
 # Fill, extraction and final report (6_final.odb, .v, .spef), the GDS, and
 # each mode's constraints resolved on the routed tree
@@ -62,17 +101,34 @@ views-lane: final-lane
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
 	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)')
 
+# Views from the globally routed partition, which the top is synthesized
+# and placed against (LANE_VIEWS_STAGE in flow.mk), so that the top's
+# placement runs beside the partition's detailed route. They go to a folder
+# of their own; the top's clock tree, later stages and sign-off read the
+# routed views.
+GRT_VIEW_INPUTS := $(call VIEW_INPUTS,atu_lane)
+GRT_VIEW_DIR    := $(BUILD_FLOW)/atu_lane/grt-views
+
+grt-views-lane: grt-lane
+	$(call stage,atu_lane,grt-views,$(GRT_VIEW_INPUTS),atu_lane/grt,\
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=grt_views_slow CORNERS=slow \
+	        VIEW_STAGE=grt VIEW_DIR=$(GRT_VIEW_DIR),\
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=grt_views_fast CORNERS=fast \
+	        VIEW_STAGE=grt VIEW_DIR=$(GRT_VIEW_DIR))
+
 # Early views from the placed partition, for a top synthesis that must not
-# wait for the partition's routing (CI). They take the routed views' names,
-# and their clock tree paths are zero.
+# wait for the partition's routing (CI). Their clock tree paths are zero.
 PLACED_VIEW_INPUTS := $(LIB_INPUTS) flow/lib/views_placed.tcl constraints/atu_lane_func.sdc
+PLACED_VIEW_DIR    := $(BUILD_FLOW)/atu_lane/placed-views
 
 placed-views-lane: place-lane
 	$(call stage,atu_lane,placed-views,$(PLACED_VIEW_INPUTS),atu_lane/place,\
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_slow CORNERS=slow,\
-	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_fast CORNERS=fast && \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_slow CORNERS=slow \
+	        VIEW_DIR=$(PLACED_VIEW_DIR),\
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_fast \
+	        CORNERS=fast VIEW_DIR=$(PLACED_VIEW_DIR) && \
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views_placed.tcl RUN_LOG_NAME_STEM=placed_views_typical \
-	        CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)')
+	        CORNERS=typical VIEW_DIR=$(PLACED_VIEW_DIR) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)')
 
 image-lane: place-lane
 	$(call image,atu_lane,160)

@@ -1,6 +1,16 @@
 # ============================================================================
-# views.tcl: abstract and timing views of a routed partition
+# views.tcl: abstract and timing views of a partition
 # ============================================================================
+
+# VIEW_STAGE=final (the default) reads the routed partition with extracted
+# parasitics and writes the hand-off views beside it. VIEW_STAGE=grt reads
+# the globally routed partition with global-route parasitics and writes
+# into VIEW_DIR the views that the top's flow is placed, clocked and routed
+# against, so that the top need not wait for the partition's detailed
+# route. The top's final stage and its sign-off read the routed views.
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(RESULTS_DIR)}]
+file mkdir $view_dir
 
 # One corner a session: with several loaded, every view gets the slow
 # clock-to-output, which hides hold at the top.
@@ -12,21 +22,31 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-
 set name $::env(DESIGN_NAME)
 
 # ============================================================================
 # Parasitics
 # ============================================================================
 
-# The kit has one set of extraction rules, so each corner's SPEF comes from
-# the same extraction of the routed layout.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/${name}_$corner.spef
-write_spef $spef
-read_spef $spef
+if {$view_stage eq "grt"} {
+    load_design 5_1_grt.odb 5_1_grt.sdc
+    if {![grt::have_routes]} {
+        utl::error FLW 944 "5_1_grt.odb holds no global routes."
+    }
+    estimate_parasitics -global_routing
+} elseif {$view_stage eq "final"} {
+    load_design 6_final.odb 6_final.sdc
+
+    # The kit has one set of extraction rules, so each corner's SPEF comes
+    # from the same extraction of the routed layout.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/${name}_$corner.spef
+    write_spef $spef
+    read_spef $spef
+} else {
+    utl::error FLW 945 "VIEW_STAGE must be final or grt, not $view_stage."
+}
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -34,7 +54,7 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 
 # Functional view, for the top's flow
-write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner $view_dir/${name}_$corner.lib
 
 # View of both modes, for sign-off at the top: scan_clk is a clock of its
 # own and the test clock muxes pass both inputs, so the chains' ports also
@@ -43,8 +63,8 @@ write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$co
 unset_case_analysis [get_ports {scan_mode scan_en scan_clk scan_in[*]}]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk]
-write_timing_model -library_name ${name}_modes_$corner $::env(RESULTS_DIR)/${name}_modes_$corner.lib
+write_timing_model -library_name ${name}_modes_$corner $view_dir/${name}_modes_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$name.lef
 }

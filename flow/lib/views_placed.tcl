@@ -39,6 +39,10 @@ proc zero_tree_paths {view corner} {
     utl::info FLW 920 "View [file tail $view]: $count clock tree path values set to zero."
 }
 
+# The views go to VIEW_DIR, a folder of their own.
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
@@ -46,7 +50,7 @@ estimate_parasitics -placement
 set name $::env(DESIGN_NAME)
 
 # Functional view, for the top's flow
-set view $::env(RESULTS_DIR)/${name}_$corner.lib
+set view $view_dir/${name}_$corner.lib
 write_timing_model -library_name ${name}_$corner $view
 zero_tree_paths $view $corner
 
@@ -56,10 +60,10 @@ zero_tree_paths $view $corner
 # those arcs would stand unclocked.
 unset_case_analysis [get_ports {scan_mode scan_en scan_clk scan_in[*]}]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set view $::env(RESULTS_DIR)/${name}_modes_$corner.lib
+set view $view_dir/${name}_modes_$corner.lib
 write_timing_model -library_name ${name}_modes_$corner $view
 zero_tree_paths $view $corner
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$name.lef
 }
