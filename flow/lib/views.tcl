@@ -65,6 +65,52 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk]
 write_timing_model -library_name ${name}_modes_$corner $view_dir/${name}_modes_$corner.lib
 
+# The abstract's obstruction on each layer is the bounding box of the
+# partition's shapes there, which came about 0.2 um nearer the north and
+# south edges after the detailed route than after the global route. Each layer's obstruction
+# is widened to the whole outline, so that the abstract does not depend on
+# the stage that wrote it, and the top, placed against the global-route
+# abstract, can demand the same file of the routed partition (cts-top).
+proc full_obstructions {lef} {
+    set file [open $lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set size ""
+    set inside 0
+    set layer_rects 0
+    set count 0
+    set edited {}
+    foreach line $lines {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+            set size [list $width $height]
+        }
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        } elseif {$inside && [regexp {^\s*LAYER\s} $line]} {
+            set layer_rects 0
+        } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+            if {$size eq ""} {
+                utl::error FLW 946 "[file tail $lef]: an obstruction before the macro's SIZE."
+            }
+            incr layer_rects
+            if {$layer_rects > 1} continue
+            set line "${indent}RECT  0 0 [lindex $size 0] [lindex $size 1] ;"
+            incr count
+        }
+        lappend edited $line
+    }
+    if {!$count} {
+        utl::error FLW 947 "[file tail $lef]: no obstruction to widen."
+    }
+    set file [open $lef w]
+    puts -nonewline $file [join $edited "\n"]
+    close $file
+    utl::info FLW 948 "[file tail $lef]: $count layer obstructions widened to the outline."
+}
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$name.lef
+    full_obstructions $view_dir/$name.lef
 }
