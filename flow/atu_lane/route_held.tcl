@@ -89,7 +89,16 @@ proc route_held {stem} {
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    # The router cannot move held wiring, so a mark against it stays to the
+    # last pass: in the first ECO's first mend one short stood from the
+    # fourth pass to past the 45th, 40 minutes in. The check and mend rounds
+    # route both nets of such a mark again instead, so the passes stop at
+    # eight unless ECO_ROUTE_END_ITERATION says otherwise.
+    set end_iteration 8
+    if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
+        set end_iteration $::env(ECO_ROUTE_END_ITERATION)
+    }
+    lappend route_args -droute_end_iter $end_iteration
     detailed_route {*}$route_args
 
     foreach {net wire special guides} $held {

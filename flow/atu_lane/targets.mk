@@ -52,7 +52,8 @@ route-lane: grt-lane
 # route_mend.tcl), until a check finds none. Only then is the result copied
 # to 5_route.odb, the final stage's input; otherwise 5_route.odb is put back
 # to the detailed route and the stage fails. It stays out of the chain to
-# final-lane until its result passes sign-off.
+# final-lane until its result passes sign-off; in lane-eco-2 the rounds did
+# not converge (54, then 80 marks between two nets).
 LANE_RESULTS_DIR := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
 LANE_LOG_DIR     := $(BUILD_FLOW)/atu_lane/logs/asap7/atu_lane/base
 ECO_ROUNDS       ?= 3

@@ -17,12 +17,16 @@ The design is not signed off. The lane partition is routed to GDS with its
 hand-off views, and its full `signoff` run ends in SIGNOFF OPEN: 23 checks
 pass, among them drc, lvs, routing, ir, equiv, crossings, gatesim,
 coverage and mutants, and the misses of the other four (slack, clocks,
-electrical, sdc) are listed with their figures in `signoff/pending`. The
-top is placed against the routed partition's views, with its placed
-slack nearly met, and has its clock tree. Its global routing has no
-overflow, but it has not been routed in detail, so it has no GDS yet, and
-the top's full `signoff` run, the flat timing, clock and Gray-bus reports
-and `make signoff` have not been made. CI runs the
+electrical, sdc) are listed with their figures in `signoff/pending`. On a
+machine without a build, `make` rebuilt the partition from the committed
+files to the same layout (lane-route-4). The top is synthesized and placed
+against the partition's global-route views and clocked and globally routed
+against its routed views, without overflow and within 15 ps of setup and
+6 ps of hold on global-route parasitics (top-grt-3). Its detailed route
+takes about three hours on eight threads, and has not been run to its end
+since the top's global route of top-cts-4 (top-route-1), so the top has no
+GDS yet, and the top's full `signoff` run, the flat timing, clock and
+Gray-bus reports and `make signoff` have not been made. CI runs the
 `lock`, `design`, `bench`, `coverage` and `mutants` checks and the early
 constraint checks. Each figure below names the commit and run behind it;
 the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds the
@@ -48,7 +52,7 @@ or a failing test.
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
 | Setup and hold in both modes, SS and FF, partition | met | setup -5.8 ps (`lane_up` output, SS); hold -12.0 ps (func, FF, 54 chain links), -66.3 ps (shift, SS, from `scan_in[1]`) | 28ad660, lane-signoff-2 |
-| Setup and hold in both modes, SS and FF, top | met | not routed | |
+| Setup and hold in both modes, SS and FF, top | met | not routed in detail; at global route, setup -14.9 ps (walk table clock gate enables) and hold -6.0 ps (one replay macro write data pin), on global-route parasitics | 70e2ab2, top-grt-3 |
 | core_clk insertion / skew | 595 / 100 ps | partition 257 to 384 ps at SS before routing; registers on port paths within 44 ps of their mean (limit 44.4 ps); top not routed | 4d68896, lane-cts-3 and lane-signoff-2 |
 | lane_rclk insertion / skew | 350 / 80 ps | 242 to 329 ps at SS before routing; port registers within 24 ps of their mean | 4d68896, lane-cts-3 and lane-signoff-2 |
 | Clock-pin slew at typical | 60 ps | 81.6 ps on 29 of 4,008 partition clock pins | 28ad660, lane-signoff-2 |
@@ -94,8 +98,9 @@ package `rumur`.
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make model` | builds and runs both Murphi models |
 | `make place-lane`, `make place-top` | flow of each level through placement |
-| `make cts-lane`, `route-lane`, `final-lane`, `views-lane` | the partition's clock tree, routing, GDS and timing views |
-| `make eco-lane` | the clock and timing ECO on the routed partition, kept out of the chain to `final-lane` while its detailed route fails |
+| `make cts-lane`, `grt-lane`, `route-lane`, `final-lane`, `views-lane` | the partition's clock tree, global and detailed routing, GDS and timing views |
+| `make grt-views-lane` | the partition's slow and fast views from its global route, which the top's synthesis and placement read, so that the top is placed beside the partition's detailed route; from the clock tree on the top reads the routed views, and `cts-top` stops unless the routed abstract is the file the top was placed with |
+| `make eco-lane` | the clock and timing ECO on the routed partition, with rounds of the router's check and a route again around its marks; kept out of the chain to `final-lane` until its result passes sign-off |
 | `make cts-top`, `route-top`, `final-top` | the top's clock tree, routing and GDS |
 | `make`, `make signoff` | both levels to GDS; with `signoff`, also the full sign-off run of each level and every report below |
 | `make early-lane`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
@@ -113,12 +118,12 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing | global routing of top-cts-4 found no overflow, but its repair was still running at the end of the session, so the top has no routed database, GDS, views or full sign-off yet; hold after the tree stands at -12.9 ps (replay macro write data), where the repair's buffer limit stopped it |
+| Top routing | global routing of top-grt-3 found no overflow and left setup at -14.9 ps and hold at -6.0 ps, where the hold repair stopped at its limit of 1% of the cells; the detailed route of the earlier top-grt-2 ran 2 hours 52 minutes on ten threads and was stopped by the machine's memory limit at 37 marks (top-route-1); the last misses want a scripted ECO on the routed database, not yet written |
 | Top placement | -8.2 ps placed (top-place-16), but one change in the width of a held area moved the host credit count by 64 ps in top-place-12 and -13, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off misses | slack, clocks, electrical and sdc items in `signoff/pending`: shift mode is not timed by the flow, so its hold and the `scan_clk` and `scan_en` slews are not repaired; 54 chain links miss hold at FF by up to 12 ps; 29 clock pins exceed 60 ps of slew; the lane inputs' second minimum delay is read into their budget |
-| ECO on the routed partition | its detailed route rose to 311,577 violations and was stopped, so it is out of the chain to the final stage (lane-route-3) |
+| ECO on the routed partition | its first version mended every partition miss but left 54 spacing marks next to held wiring and broke the reset bound, six counter outputs and the port skew (lane-eco-1); the second version, with fixes for those, did not converge: each round of routing beside held wiring made new corner spacing and end-of-line marks against it (54, then 80; lane-eco-2), so holding unchanged nets as special wiring cannot close it |
 | Partition routing time | 104 minutes of detailed routing on eight threads; the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | not yet run to its end from a clean checkout |
+| `make signoff` | not yet run to its end from a clean checkout: on this machine the partition took 2 hours to its views and the top 1 hour 45 minutes to its global route beside it, and the top's detailed route takes about three hours more |
 | Flat timing, clock and Gray-bus reports | need both final levels, so not run on final netlists |
 | Lane views at the top | with both corners loaded, the flow's fast-corner check at the top subtracts the slow view's clock tree path from the lane inputs, which reads -44 ps; sign-off loads one corner a run |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
