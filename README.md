@@ -15,22 +15,25 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 The design is not signed off. The lane partition is routed to GDS with its
 hand-off views, and its full `signoff` run ends in SIGNOFF OPEN: 23 checks
-pass, among them drc, lvs, routing, ir, equiv, crossings, gatesim,
-coverage and mutants, and the misses of the other four (slack, clocks,
-electrical, sdc) are listed with their figures in `signoff/pending`. On a
-machine without a build, `make` rebuilt the partition from the committed
-files to the same layout (lane-route-4). The top is synthesized and placed
-against the partition's global-route views and clocked and globally routed
-against its routed views, without overflow and within 15 ps of setup and
-6 ps of hold on global-route parasitics (top-grt-3). Its detailed route
-takes about three hours on eight threads, and has not been run to its end
-since the top's global route of top-cts-4 (top-route-1), so the top has no
-GDS yet, and the top's full `signoff` run, the flat timing, clock and
-Gray-bus reports and `make signoff` have not been made. CI runs the
-`lock`, `design`, `bench`, `coverage` and `mutants` checks and the early
-constraint checks. Each figure below names the commit and run behind it;
-the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds the
-partition's recorded sign-off figures, written by `signoff run --record`.
+pass, among them drc, lvs, routing, ir, equiv, crossings, gatesim, coverage
+and mutants, and the misses of the other four (slack, clocks, electrical,
+sdc) are listed with their figures in `signoff/pending`. On a machine
+without a build, `make` rebuilt the partition from the committed files to
+the same layout (lane-route-4), whose sign-off run gave the same verdict
+and the recorded figures again (lane-signoff-3). The top is synthesized and
+placed against the partition's global-route views and clocked and globally
+routed against its routed views, without overflow and within 15 ps of setup
+and 6 ps of hold on global-route parasitics (top-grt-3). Its detailed route
+has not yet run to its end: on the earlier global route it was stopped by
+the machine's memory limit after 2 hours 52 minutes, at 37 marks
+(top-route-1), and on top-grt-3 it was stopped in its second pass for lack
+of time (top-route-2), so the top has no GDS yet, and the top's full
+`signoff` run, the flat timing, clock and Gray-bus reports and `make
+signoff` have not been made. CI runs the `lock`, `design`, `bench`,
+`coverage` and `mutants` checks and the early constraint checks. Each
+figure below names the commit and run behind it; the runs are described in
+`runs/runs.rst`, and `runs/signoff.csv` holds the partition's recorded
+sign-off figures, written by `signoff run --record`.
 
 The RTL is frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -118,12 +121,12 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing | global routing of top-grt-3 found no overflow and left setup at -14.9 ps and hold at -6.0 ps, where the hold repair stopped at its limit of 1% of the cells; the detailed route of the earlier top-grt-2 ran 2 hours 52 minutes on ten threads and was stopped by the machine's memory limit at 37 marks (top-route-1); the last misses want a scripted ECO on the routed database, not yet written |
-| Top placement | -8.2 ps placed (top-place-16), but one change in the width of a held area moved the host credit count by 64 ps in top-place-12 and -13, so the count's placement is held by script rather than found by the placer |
+| Top routing | global routing of top-grt-3 found no overflow and left setup at -14.9 ps and hold at -6.0 ps, where the hold repair stopped at its limit of 1% of the cells; the detailed route's first pass left 23,283 violations, 19,385 of them on M2 and M3 (top-route-2), and its first three passes each route the whole top again, so the route takes about three hours on eight threads; on top-grt-2 it was stopped by the machine's memory limit at 37 marks after 2 hours 52 minutes on ten threads (top-route-1); where the first pass's marks lie has not been read; the last misses want a scripted ECO on the routed database, not yet written |
+| Top placement | placed against the partition's global-route views (top-place-17); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off misses | slack, clocks, electrical and sdc items in `signoff/pending`: shift mode is not timed by the flow, so its hold and the `scan_clk` and `scan_en` slews are not repaired; 54 chain links miss hold at FF by up to 12 ps; 29 clock pins exceed 60 ps of slew; the lane inputs' second minimum delay is read into their budget |
 | ECO on the routed partition | its first version mended every partition miss but left 54 spacing marks next to held wiring and broke the reset bound, six counter outputs and the port skew (lane-eco-1); the second version, with fixes for those, did not converge: each round of routing beside held wiring made new corner spacing and end-of-line marks against it (54, then 80; lane-eco-2), so holding unchanged nets as special wiring cannot close it |
-| Partition routing time | 104 minutes of detailed routing on eight threads; the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | not yet run to its end from a clean checkout: on this machine the partition took 2 hours to its views and the top 1 hour 45 minutes to its global route beside it, and the top's detailed route takes about three hours more |
+| Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
+| `make signoff` | not yet run to its end from a clean checkout: on one machine the partition took 2 hours 20 minutes to its views, the top's stages to its global route 74 minutes more, of which its synthesis and placement ran beside the partition's detailed route (lane-route-4, top-place-17 to top-grt-3), and the top's detailed route takes about three hours more |
 | Flat timing, clock and Gray-bus reports | need both final levels, so not run on final netlists |
 | Lane views at the top | with both corners loaded, the flow's fast-corner check at the top subtracts the slow view's clock tree path from the lane inputs, which reads -44 ps; sign-off loads one corner a run |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
