@@ -244,12 +244,17 @@ report-scan-fault: $(SIM_CELLS) $(SCAN_NETLIST)
 FINAL_LANE := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
 FINAL_TOP  := $(BUILD_FLOW)/atu/results/asap7/atu/base
 
+# make runs a recipe line that names $(MAKE) itself even under make -n,
+# which would start the sign-off runs below for real; through SUBMAKE the
+# line is only printed.
+SUBMAKE = $(MAKE)
+
 signoff: views-lane final-top
 	@status=0; \
 	signoff run signoff/atu_lane.toml -D build=$(BUILD_FLOW) -j $(THREADS) --out build/signoff/atu_lane || status=1; \
 	signoff run signoff/atu.toml -D build=$(BUILD_FLOW) -j $(THREADS) --out build/signoff/atu || status=1; \
-	$(MAKE) -k reports faults || status=1; \
-	$(MAKE) -k report-xprop report-xprop-fault report-scan report-scan-fault SCAN_TOP=atu \
+	$(SUBMAKE) -k reports faults || status=1; \
+	$(SUBMAKE) -k report-xprop report-xprop-fault report-scan report-scan-fault SCAN_TOP=atu \
 	    SIM_LANE_ODB=$(FINAL_LANE)/6_final.odb SIM_TOP_ODB=$(FINAL_TOP)/6_final.odb \
 	    'SCAN_NETLIST=$(SIM_BUILD)/netlists/atu.v $(SIM_BUILD)/netlists/atu_lane.v' || status=1; \
 	exit $$status
