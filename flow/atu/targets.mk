@@ -4,7 +4,7 @@
 
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top image-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top image-top
 
 # The top is synthesized and placed against the partition's views named by
 # LANE_VIEWS_STAGE (flow.mk), so that it need not wait for the partition's
@@ -54,8 +54,28 @@ route-top: cts-top
 	$(call stage,atu,route,$(ROUTE_INPUTS),atu/grt,\
 	    LANE_VIEWS=$(LANE_FINAL_DIR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final-top: route-top
-	$(call stage,atu,final,$(FINAL_INPUTS),atu/route,\
+# Threshold-voltage ECO on the routed layout (route_eco.tcl): extraction
+# in a session of its own, then setup at the slow corner, hold at the fast
+# corner and a last check at the slow corner, each with one corner loaded
+# as in sign-off. It writes 5_route.odb, the final stage's input, from the
+# detailed route's 5_3_fillcell.odb. The margins cover the few picoseconds
+# by which sign-off and flat timing read worse than the flow.
+TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/route_rcx.tcl \
+                  flow/atu/route_eco.tcl
+TOP_ECO        := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
+                  RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/route_eco.tcl ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+
+eco-top: route-top
+	$(call stage,atu,eco,$(TOP_ECO_INPUTS),atu/route,\
+	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_rcx.tcl RUN_LOG_NAME_STEM=5_4_rcx,\
+	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_setup CORNERS=slow ECO_PASS=setup \
+	        ECO_DB_IN=5_3_fillcell.odb ECO_DB_OUT=5_4_eco_setup.odb && \
+	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast ECO_PASS=hold \
+	        ECO_DB_IN=5_4_eco_setup.odb ECO_DB_OUT=5_route.odb && \
+	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_check CORNERS=slow ECO_PASS=check ECO_DB_IN=5_route.odb)
+
+final-top: eco-top
+	$(call stage,atu,final,$(FINAL_INPUTS),atu/eco,\
 	    LANE_VIEWS=$(TOP_LANE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	    $(call check,atu,handoff,handoff_func) MODE=func LANE_VIEWS=$(TOP_LANE) && \
 	    $(call check,atu,handoff,handoff_shift) MODE=shift LANE_VIEWS=$(TOP_LANE))

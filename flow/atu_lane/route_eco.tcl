@@ -6,8 +6,8 @@
 # sdc.tcl refuses a second input delay on a port that has a pin-referenced
 # one, so MODE names one mode a session. The shift session writes
 # 5_4_eco_shift.odb with its own incremental global route, and the func
-# session continues from it, routes and writes 5_4_eco_func.odb for
-# route_check.tcl.
+# session continues from it and writes 5_4_eco_func.odb, globally routed,
+# for route_fresh.tcl.
 set mode $::env(MODE)
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,7 +18,6 @@ if {$mode eq "shift"} {
     read_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
 }
 source $::env(LAYER_PARASITICS_FILE)
-source [file join [file dirname [info script]] route_held.tcl]
 set block [ord::get_db_block]
 
 # Parasitics of the routed layout, extracted in route_rcx.tcl. Nets made
@@ -284,13 +283,4 @@ utl::info FLW 938 "ECO $mode: $rerouted nets to route again."
 
 global_route -end_incremental
 
-if {$mode eq "shift"} {
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
-} else {
-    route_held 5_4_eco
-
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
-}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$mode.odb

@@ -10,9 +10,8 @@ LANE_CLOCK_INPUTS := $(call CLOCK_INPUTS,atu_lane) flow/atu_lane/config.mk \
 LANE_ROUTE_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
                      flow/atu_lane/route.tcl constraints/atu_lane_func.sdc
 LANE_ECO_INPUTS   := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
-                     flow/atu_lane/route_rcx.tcl flow/atu_lane/route_eco.tcl \
-                     flow/atu_lane/route_held.tcl flow/atu_lane/route_check.tcl \
-                     flow/atu_lane/route_mend.tcl \
+                     flow/lib/route_rcx.tcl flow/atu_lane/route_eco.tcl \
+                     flow/atu_lane/route_fresh.tcl flow/atu_lane/route_check.tcl \
                      constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
 LANE_FINAL_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
                      flow/lib/handoff.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
@@ -47,45 +46,37 @@ route-lane: grt-lane
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Clock and timing ECO on the routed layout (5_3_fillcell.odb): extraction,
-# then one session for each mode, then rounds of the router's own check and
-# of a route again around its marks between two nets (route_check.tcl,
-# route_mend.tcl), until a check finds none. Only then is the result copied
-# to 5_route.odb, the final stage's input; otherwise 5_route.odb is put back
+# then one session for each mode, which edit, place and route globally
+# what changed, then a detailed route of the whole block from its guides
+# (route_fresh.tcl) and the router's own check in a session of its own
+# (route_check.tcl). Only with no mark is the result copied to
+# 5_route.odb, the final stage's input; otherwise 5_route.odb is put back
 # to the detailed route and the stage fails. It stays out of the chain to
-# final-lane until its result passes sign-off; in lane-eco-2 the rounds did
-# not converge (54, then 80 marks between two nets).
+# final-lane until its result passes sign-off.
 LANE_RESULTS_DIR := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
 LANE_LOG_DIR     := $(BUILD_FLOW)/atu_lane/logs/asap7/atu_lane/base
-ECO_ROUNDS       ?= 3
 
-define eco_rounds
-db=5_4_eco_func.odb; \
-for round in $$(seq 1 $(ECO_ROUNDS)); do \
-    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_check.tcl \
-        RUN_LOG_NAME_STEM=5_4_eco_check_$$round ROUND=$$round ECO_DB=$$db > /dev/null || break; \
-    pairs=$$(sed -n 's/.*ECO check [0-9]*: [0-9]* marks, \([0-9]*\) between two nets.*/\1/p' \
-        $(LANE_LOG_DIR)/5_4_eco_check_$$round.log); \
-    echo "atu_lane eco: round $$round, $${pairs:-no count of} marks between two nets"; \
-    [ -n "$$pairs" ] || break; \
-    if [ $$pairs -eq 0 ]; then \
-        cp $(LANE_RESULTS_DIR)/$$db $(LANE_RESULTS_DIR)/5_route.odb; \
-        exit 0; \
-    fi; \
-    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_mend.tcl \
-        RUN_LOG_NAME_STEM=5_4_eco_mend_$$round ROUND=$$round ECO_DB=$$db > /dev/null || break; \
-    db=5_4_eco_mend_$$round.odb; \
-done; \
+define eco_check
+marks=$$(sed -n 's/.*ECO check 1: \([0-9]*\) marks.*/\1/p' $(LANE_LOG_DIR)/5_4_eco_check_1.log); \
+echo "atu_lane eco: $${marks:-no count of} marks after the route"; \
+if [ "$$marks" = 0 ]; then \
+    cp $(LANE_RESULTS_DIR)/5_4_eco_route.odb $(LANE_RESULTS_DIR)/5_route.odb; \
+    exit 0; \
+fi; \
 cp $(LANE_RESULTS_DIR)/5_3_fillcell.odb $(LANE_RESULTS_DIR)/5_route.odb; \
-echo "atu_lane eco: marks left after $(ECO_ROUNDS) rounds, or a step failed; 5_route.odb is the detailed route again"; \
+echo "atu_lane eco: 5_route.odb is the detailed route again"; \
 exit 1
 endef
 
 eco-lane: route-lane
 	$(call stage,atu_lane,eco,$(LANE_ECO_INPUTS),atu_lane/route,\
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_rcx.tcl RUN_LOG_NAME_STEM=5_4_rcx,\
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_rcx.tcl RUN_LOG_NAME_STEM=5_4_rcx,\
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift MODE=shift && \
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func MODE=func && \
-	    ( $(eco_rounds) ))
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_fresh.tcl RUN_LOG_NAME_STEM=5_4_eco_route && \
+	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_check.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco_check_1 ROUND=1 ECO_DB=5_4_eco_route.odb > /dev/null && \
+	    ( $(eco_check) ))
 
 # Fill, extraction and final report (6_final.odb, .v, .spef), the GDS, and
 # each mode's constraints resolved on the routed tree

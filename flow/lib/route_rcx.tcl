@@ -1,9 +1,9 @@
 # ============================================================================
-# route_rcx.tcl: routed lane parasitics for its ECO
+# route_rcx.tcl: routed parasitics for an ECO
 # ============================================================================
 
 # extract_parasitics rewrites every wire in ordered form and drops the
-# router's patch shapes (30,408 on this block). Written back, the layout
+# router's patch shapes (30,408 in the partition). Written back, the layout
 # then breaks the rules at nearly every net, so extraction runs in a
 # session of its own that writes only the SPEF.
 source $::env(SCRIPTS_DIR)/load.tcl
