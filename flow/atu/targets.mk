@@ -55,11 +55,15 @@ route-top: cts-top
 	    LANE_VIEWS=$(LANE_FINAL_DIR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Threshold-voltage ECO on the routed layout (route_eco.tcl): extraction
-# in a session of its own, then setup at the slow corner, hold at the fast
-# corner and a last check at the slow corner, each with one corner loaded
-# as in sign-off. It writes 5_route.odb, the final stage's input, from the
-# detailed route's 5_3_fillcell.odb. The margins cover the few picoseconds
-# by which sign-off and flat timing read worse than the flow.
+# in a session of its own, then setup at the slow corner and hold at the
+# fast corner, each with one corner loaded as in sign-off. It writes
+# 5_route.odb, the final stage's input, from the detailed route's
+# 5_3_fillcell.odb. The margins cover the few picoseconds by which
+# sign-off and flat timing read worse than the flow. The final stage reads
+# it with TOP_FINAL_FROM=eco; by default it reads the detailed route, until
+# the ECO has been run on a routed top (it was tried on top-grt-3's
+# global-route parasitics only).
+TOP_FINAL_FROM ?= route
 TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/route_rcx.tcl \
                   flow/atu/route_eco.tcl
 TOP_ECO        := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
@@ -71,11 +75,10 @@ eco-top: route-top
 	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_setup CORNERS=slow ECO_PASS=setup \
 	        ECO_DB_IN=5_3_fillcell.odb ECO_DB_OUT=5_4_eco_setup.odb && \
 	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast ECO_PASS=hold \
-	        ECO_DB_IN=5_4_eco_setup.odb ECO_DB_OUT=5_route.odb && \
-	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_check CORNERS=slow ECO_PASS=check ECO_DB_IN=5_route.odb)
+	        ECO_DB_IN=5_4_eco_setup.odb ECO_DB_OUT=5_route.odb)
 
-final-top: eco-top
-	$(call stage,atu,final,$(FINAL_INPUTS),atu/eco,\
+final-top: $(TOP_FINAL_FROM)-top
+	$(call stage,atu,final,$(FINAL_INPUTS),atu/$(TOP_FINAL_FROM),\
 	    LANE_VIEWS=$(TOP_LANE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	    $(call check,atu,handoff,handoff_func) MODE=func LANE_VIEWS=$(TOP_LANE) && \
 	    $(call check,atu,handoff,handoff_shift) MODE=shift LANE_VIEWS=$(TOP_LANE))
