@@ -51,8 +51,9 @@ FINAL_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/fin
 
 route-top: cts-top
 	$(call stage,atu,grt,$(ROUTE_INPUTS),atu/cts,LANE_VIEWS=$(LANE_FINAL_DIR) do-5_1_grt)
-	$(call stage,atu,route,$(ROUTE_INPUTS),atu/grt,\
-	    LANE_VIEWS=$(LANE_FINAL_DIR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,atu,route,$(ROUTE_INPUTS) flow/atu/route_detail.tcl,atu/grt,\
+	    LANE_VIEWS=$(LANE_FINAL_DIR) PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/atu/route_detail.tcl \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Threshold-voltage ECO on the routed layout (route_eco.tcl): extraction
 # in a session of its own, then setup at the slow corner and hold at the
