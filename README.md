@@ -20,20 +20,28 @@ and mutants, and the misses of the other four (slack, clocks, electrical,
 sdc) are listed with their figures in `signoff/pending`. On a machine
 without a build, `make` rebuilt the partition from the committed files to
 the same layout (lane-route-4), whose sign-off run gave the same verdict
-and the recorded figures again (lane-signoff-3). The top is synthesized and
-placed against the partition's global-route views and clocked and globally
-routed against its routed views, without overflow and within 15 ps of setup
-and 6 ps of hold on global-route parasitics (top-grt-3). Its detailed route
-has not yet run to its end: on the earlier global route it was stopped by
-the machine's memory limit after 2 hours 52 minutes, at 37 marks
-(top-route-1), and on top-grt-3 it was stopped in its second pass for lack
-of time (top-route-2), so the top has no GDS yet, and the top's full
-`signoff` run, the flat timing, clock and Gray-bus reports and `make
-signoff` have not been made. CI runs the `lock`, `design`, `bench`,
-`coverage` and `mutants` checks and the early constraint checks. Each
-figure below names the commit and run behind it; the runs are described in
-`runs/runs.rst`, and `runs/signoff.csv` holds the partition's recorded
-sign-off figures, written by `signoff run --record`.
+and the recorded figures again (lane-signoff-3). The clock and timing ECO
+on the routed partition, now routed again in full from its guides, passed
+drc, lvs, routing, clocks and electrical in its own sign-off run and
+cleared the functional hold and shift removal misses, but left three
+misses of 11 ps or less, so it stays out of the chain until a second round
+closes them (lane-eco-3). The top is synthesized and placed against the
+partition's global-route views and clocked and globally routed against its
+routed views, without overflow and within 15 ps of setup and 6 ps of hold
+on global-route parasitics (top-grt-3). Its detailed route reaches 37
+marks in pass 6 and holds them through the router's stubborn-tile passes,
+which take 25 to 45 minutes each: 31 of them at scan flops' SE pins
+beside the M3 bar of a VSS via stack from the M2 rails to the M7 straps
+(top-route-1, top-route-3). The route stage now stops after pass 7
+and writes the layout with its marks; its first run with a limit still
+began pass 8, since the router runs passes 0 to the limit, and was stopped
+there (top-route-4). So the top has no GDS yet, and the top's full `signoff` run, the flat timing, clock and
+Gray-bus reports and `make signoff` have not been made. CI runs the
+`lock`, `design`, `bench`, `coverage` and `mutants` checks and the early
+constraint checks. Each figure below names the commit and run behind it;
+the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds
+the partition's recorded sign-off figures, written by `signoff run
+--record`.
 
 The RTL is frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -56,6 +64,7 @@ or a failing test.
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
 | Setup and hold in both modes, SS and FF, partition | met | setup -5.8 ps (`lane_up` output, SS); hold -12.0 ps (func, FF, 54 chain links), -66.3 ps (shift, SS, from `scan_in[1]`) | 28ad660, lane-signoff-2 |
 | Setup and hold in both modes, SS and FF, top | met | not routed in detail; at global route, setup -14.9 ps (walk table clock gate enables) and hold -6.0 ps (one replay macro write data pin), on global-route parasitics | 70e2ab2, top-grt-3 |
+| Detailed route marks, top | none | 37 after pass 7 and in pass 8: 31 M3 spacing at scan flop SE pins beside VSS via stacks, 4 M4 at SRAM read pins, 2 clock net against VDD | c79f105 and 75fb60f, top-route-3 and top-route-4 |
 | core_clk insertion / skew | 595 / 100 ps | partition 257 to 384 ps at SS before routing; registers on port paths within 44 ps of their mean (limit 44.4 ps); top not routed | 4d68896, lane-cts-3 and lane-signoff-2 |
 | lane_rclk insertion / skew | 350 / 80 ps | 242 to 329 ps at SS before routing; port registers within 24 ps of their mean | 4d68896, lane-cts-3 and lane-signoff-2 |
 | Clock-pin slew at typical | 60 ps | 81.6 ps on 29 of 4,008 partition clock pins | 28ad660, lane-signoff-2 |
@@ -122,10 +131,10 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing | global routing of top-grt-3 found no overflow and left setup at -14.9 ps and hold at -6.0 ps, where the hold repair stopped at its limit of 1% of the cells; the detailed route's first pass left 23,283 violations, 19,385 of them on M2 and M3 (top-route-2), and its first three passes each route the whole top again, so the route takes about three hours on eight threads; on top-grt-2 it was stopped by the machine's memory limit at 37 marks after 2 hours 52 minutes on ten threads (top-route-1); where the first pass's marks lie has not been read; the last misses want a scripted ECO on the routed database, not yet written |
+| Top routing | global routing of top-grt-3 found no overflow and left setup at -14.9 ps and hold at -6.0 ps, where the hold repair stopped at its limit of 1% of the cells; the detailed route's passes took 46, 65, 42 and 24 minutes on eight threads and then held 37 marks from pass 6 on (top-route-3, as top-route-1), 31 of them at scan flop SE pins beside the M3 bars of the M2-to-M7 VSS via stacks (3,828 of the 11,947 SE pins lie within 50 nm of such a bar, so the condition that singles out these 31 is not known; narrower stacks are the change to try at the next floorplan); the route now stops after pass 7, and its marks want a mending stage; the threshold-voltage ECO (`make eco-top`) took setup from -14.9 to -7.5 ps on global-route parasitics but found no LVT cell on the one hold miss, and has not run on a routed top |
 | Top placement | placed against the partition's global-route views (top-place-17); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off misses | slack, clocks, electrical and sdc items in `signoff/pending`: shift mode is not timed by the flow, so its hold and the `scan_clk` and `scan_en` slews are not repaired; 54 chain links miss hold at FF by up to 12 ps; 29 clock pins exceed 60 ps of slew; the lane inputs' second minimum delay is read into their budget |
-| ECO on the routed partition | its first version mended every partition miss but left 54 spacing marks next to held wiring and broke the reset bound, six counter outputs and the port skew (lane-eco-1); the second version, with fixes for those, did not converge: each round of routing beside held wiring made new corner spacing and end-of-line marks against it (54, then 80; lane-eco-2), so holding unchanged nets as special wiring cannot close it |
+| ECO on the routed partition | holding unchanged nets as special wiring did not converge (lane-eco-2); routed again in full from its guides (2 hours 18 minutes on six threads), the ECO cleared the slew, clock-slew, functional hold and shift removal misses, but its sign-off run found setup -10.6 ps from `core_rst_n` to one deskew head register, -0.2 ps on the `deskew_data[38]` output and -4.9 ps of shift hold at FF from `core_rst_n` (lane-eco-3), because the ECO was judged on the parasitics of the layout before it; a second round on the new layout is wanted before it joins the chain, and the top must then be clocked and routed again against its views |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
 | `make signoff` | not yet run to its end from a clean checkout: on one machine the partition took 2 hours 20 minutes to its views, the top's stages to its global route 74 minutes more, of which its synthesis and placement ran beside the partition's detailed route (lane-route-4, top-place-17 to top-grt-3), and the top's detailed route takes about three hours more |
 | Flat timing, clock and Gray-bus reports | need both final levels, so not run on final netlists |
