@@ -55,9 +55,9 @@ route-top: cts-top
 	    LANE_VIEWS=$(LANE_FINAL_DIR) PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/atu/route_detail.tcl \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Threshold-voltage ECO on the routed layout (route_eco.tcl): extraction
-# in a session of its own, then setup at the slow corner and hold at the
-# fast corner, each with one corner loaded as in sign-off. It writes
+# Threshold-voltage ECO on the routed layout (route_vt.tcl): extraction in
+# a session of its own, then setup at the slow corner and hold at the fast
+# corner, each with one corner loaded as in sign-off. It writes
 # 5_route.odb, the final stage's input, from the detailed route's
 # 5_3_fillcell.odb. The margins cover the few picoseconds by which
 # sign-off and flat timing read worse than the flow. The final stage reads
@@ -65,18 +65,18 @@ route-top: cts-top
 # the ECO has been run on a routed top (it was tried on top-grt-3's
 # global-route parasitics only).
 TOP_FINAL_FROM ?= route
-TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/route_rcx.tcl \
-                  flow/atu/route_eco.tcl
+TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/route_vt.tcl
 TOP_ECO        := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
-                  RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/route_eco.tcl ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+                  RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
 
 eco-top: route-top
 	$(call stage,atu,eco,$(TOP_ECO_INPUTS),atu/route,\
-	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_rcx.tcl RUN_LOG_NAME_STEM=5_4_rcx,\
-	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_setup CORNERS=slow ECO_PASS=setup \
-	        ECO_DB_IN=5_3_fillcell.odb ECO_DB_OUT=5_4_eco_setup.odb && \
-	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast ECO_PASS=hold \
-	        ECO_DB_IN=5_4_eco_setup.odb ECO_DB_OUT=5_route.odb)
+	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_rcx \
+	        ECO_PASS=rcx ECO_DB_IN=5_3_fillcell.odb,\
+	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_5_vt_setup CORNERS=slow ECO_PASS=setup \
+	        ECO_DB_IN=5_3_fillcell.odb ECO_DB_OUT=5_5_vt_1.odb && \
+	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_5_vt_hold CORNERS=fast ECO_PASS=hold \
+	        ECO_DB_IN=5_5_vt_1.odb ECO_DB_OUT=5_route.odb)
 
 final-top: $(TOP_FINAL_FROM)-top
 	$(call stage,atu,final,$(FINAL_INPUTS),atu/$(TOP_FINAL_FROM),\

@@ -18,7 +18,7 @@ LANE_FINAL_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.t
 
 
 .PHONY: placed-views-lane grt-views-lane synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane \
-        final-lane views-lane image-lane
+        vt-lane final-lane views-lane image-lane
 
 synth-lane:
 	$(call stage,atu_lane,synth,$(LANE_RTL) $(call SYNTH_INPUTS,atu_lane),,do-yosys-canonicalize do-yosys do-1_synth,\
@@ -79,10 +79,44 @@ eco-lane: route-lane
 	    $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_lane/route_fresh.tcl RUN_LOG_NAME_STEM=5_4_eco_route && \
 	    ( $(eco_check) ))
 
+# Threshold-voltage round on the ECO layout (route_vt.tcl), with no new
+# wiring: extraction of 5_4_eco_route.odb, then hold in shift and in the
+# functional mode at the fast corner (LVT data cells on paths below 2 ps
+# become RVT, then the capture leaf of a path that still misses becomes
+# LVT; data cells of hold paths below 6 ps are kept RVT), then setup in the
+# functional mode at the slow corner (RVT cells on paths below 3 ps become
+# LVT), and last each mode's hold at the fast corner once more, as a
+# report only. It writes 5_route.odb, the final stage's input with
+# LANE_FINAL_FROM=vt. lane-eco-3's layout missed by 11 ps or less after its
+# full route, where the ECO had been judged on the parasitics before it.
+LANE_VT_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
+                  flow/lib/route_vt.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
+LANE_VT        := $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl \
+                  ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=2 ECO_PROTECT=6 ECO_HOLD_LEAVES=1
+
+vt-lane: eco-lane
+	$(call stage,atu_lane,vt,$(LANE_VT_INPUTS),atu_lane/eco,\
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_rcx ECO_PASS=rcx \
+	        ECO_DB_IN=5_4_eco_route.odb,\
+	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_hold_shift CORNERS=fast ECO_PASS=hold \
+	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_shift.sdc ECO_DB_IN=5_4_eco_route.odb ECO_DB_OUT=5_5_vt_1.odb && \
+	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_hold_func CORNERS=fast ECO_PASS=hold \
+	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_func.sdc ECO_DB_IN=5_5_vt_1.odb ECO_DB_OUT=5_5_vt_2.odb && \
+	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_setup_func CORNERS=slow ECO_PASS=setup \
+	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_func.sdc ECO_DB_IN=5_5_vt_2.odb ECO_DB_OUT=5_route.odb && \
+	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_check_shift CORNERS=fast ECO_PASS=check \
+	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_shift.sdc ECO_DB_IN=5_route.odb && \
+	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_check_func CORNERS=fast ECO_PASS=check \
+	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_func.sdc ECO_DB_IN=5_route.odb)
+
 # Fill, extraction and final report (6_final.odb, .v, .spef), the GDS, and
-# each mode's constraints resolved on the routed tree
-final-lane: route-lane
-	$(call stage,atu_lane,final,$(LANE_FINAL_INPUTS),atu_lane/route,\
+# each mode's constraints resolved on the routed tree. It reads the
+# detailed route, or with LANE_FINAL_FROM=vt the ECO and its
+# threshold-voltage round, once those pass sign-off.
+LANE_FINAL_FROM ?= route
+
+final-lane: $(LANE_FINAL_FROM)-lane
+	$(call stage,atu_lane,final,$(LANE_FINAL_INPUTS),atu_lane/$(LANE_FINAL_FROM),\
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	    $(call check,atu_lane,handoff,handoff_func) MODE=func && \
 	    $(call check,atu_lane,handoff,handoff_shift) MODE=shift)
