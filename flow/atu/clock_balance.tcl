@@ -78,7 +78,10 @@ proc clock_balance::mean {iterm} {
     return [expr {$sum / $count}]
 }
 
-# A chain of buffers in front of one pin, beside its instance
+# A chain of buffers in front of one pin, beside its instance. Each
+# buffer's output net takes a name of its own: a SPEF reader takes a node
+# "name:n" of a net that shares its name with an instance for a pin of that
+# instance, and dropped 2,002 such nodes of the top's extraction (top-final-1).
 proc clock_balance::delay {iterm count} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_balance::delay_cell]
@@ -86,7 +89,7 @@ proc clock_balance::delay {iterm count} {
     set net [$iterm getNet]
     for {set i 0} {$i < $count} {incr i} {
         set name clock_delay_[incr ::clock_balance::delays]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_out]
         $output setSigType CLOCK
         set buffer [odb::dbInst_create $block $master $name]
         [$buffer findITerm A] connect $net

@@ -46,7 +46,7 @@ TOP_LANE     := $(LANE_FINAL_DIR)
 ROUTE_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/route.tcl \
                 flow/atu/route_repair.tcl
 FINAL_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/final.tcl \
-                flow/lib/handoff.tcl constraints/atu_func.sdc constraints/atu_shift.sdc \
+                flow/lib/handoff.tcl flow/lib/net_names.tcl constraints/atu_func.sdc constraints/atu_shift.sdc \
                 $(TOP_LANE)/6_final.gds $(TOP_LANE)/atu_lane.lef
 
 route-top: cts-top
@@ -80,7 +80,8 @@ eco-top: route-top
 
 final-top: $(TOP_FINAL_FROM)-top
 	$(call stage,atu,final,$(FINAL_INPUTS),atu/$(TOP_FINAL_FROM),\
-	    LANE_VIEWS=$(TOP_LANE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
+	    LANE_VIEWS=$(TOP_LANE) PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/lib/net_names.tcl \
+	        do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	    $(call check,atu,handoff,handoff_func) MODE=func LANE_VIEWS=$(TOP_LANE) && \
 	    $(call check,atu,handoff,handoff_shift) MODE=shift LANE_VIEWS=$(TOP_LANE))
 
