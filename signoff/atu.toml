@@ -92,3 +92,16 @@ model = ["rtl/macro/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# As in the partition: flops are swapped for scan flops at synthesis and
+# stitched after placement, and the RTL ties the top's own scan outputs
+# low.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout"

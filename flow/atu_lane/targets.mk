@@ -53,8 +53,8 @@ route-lane: grt-lane
 # 5_route.odb is put back to the detailed route and the stage fails. The
 # router's check in a later session (drt::check_drc) is no gate: it found
 # 114 marks, 18 between two nets, on lane-route-4, whose layout sign-off's
-# drc and routing checks pass. The ECO stays out of the chain to
-# final-lane until its result passes sign-off.
+# drc and routing checks pass. The threshold-voltage round (vt-lane)
+# follows it on the way to final-lane.
 LANE_RESULTS_DIR := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
 LANE_LOG_DIR     := $(BUILD_FLOW)/atu_lane/logs/asap7/atu_lane/base
 
@@ -86,8 +86,7 @@ eco-lane: route-lane
 # LVT; data cells of hold paths below 6 ps are kept RVT), then setup in the
 # functional mode at the slow corner (RVT cells on paths below 3 ps become
 # LVT), and last each mode's hold at the fast corner once more, as a
-# report only. It writes 5_route.odb, the final stage's input with
-# LANE_FINAL_FROM=vt. lane-eco-3's layout missed by 11 ps or less after its
+# report only. It writes 5_route.odb, the final stage's input. lane-eco-3's layout missed by 11 ps or less after its
 # full route, where the ECO had been judged on the parasitics before it.
 LANE_VT_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
                   flow/lib/route_vt.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
@@ -110,10 +109,11 @@ vt-lane: eco-lane
 	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_func.sdc ECO_DB_IN=5_route.odb)
 
 # Fill, extraction and final report (6_final.odb, .v, .spef), the GDS, and
-# each mode's constraints resolved on the routed tree. It reads the
-# detailed route, or with LANE_FINAL_FROM=vt the ECO and its
-# threshold-voltage round, once those pass sign-off.
-LANE_FINAL_FROM ?= route
+# each mode's constraints resolved on the routed tree. It reads the ECO and
+# its threshold-voltage round (lane-eco-4 passed every timing, slew and
+# clock item of sign-off), or with LANE_FINAL_FROM=route the detailed
+# route alone.
+LANE_FINAL_FROM ?= vt
 
 final-lane: $(LANE_FINAL_FROM)-lane
 	$(call stage,atu_lane,final,$(LANE_FINAL_INPUTS),atu_lane/$(LANE_FINAL_FROM),\
