@@ -13,35 +13,39 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 ## Status
 
-The design is not signed off. The lane partition is routed to GDS with its
-hand-off views, and its full `signoff` run ends in SIGNOFF OPEN: 23 checks
-pass, among them drc, lvs, routing, ir, equiv, crossings, gatesim, coverage
-and mutants, and the misses of the other four (slack, clocks, electrical,
-sdc) are listed with their figures in `signoff/pending`. On a machine
-without a build, `make` rebuilt the partition from the committed files to
-the same layout (lane-route-4), whose sign-off run gave the same verdict
-and the recorded figures again (lane-signoff-3). The clock and timing ECO
-on the routed partition, now routed again in full from its guides, passed
-drc, lvs, routing, clocks and electrical in its own sign-off run and
-cleared the functional hold and shift removal misses, but left three
-misses of 11 ps or less, so it stays out of the chain until a second round
-closes them (lane-eco-3). The top is synthesized and placed against the
-partition's global-route views and clocked and globally routed against its
-routed views, without overflow and within 15 ps of setup and 6 ps of hold
-on global-route parasitics (top-grt-3). Its detailed route reaches 37
-marks in pass 6 and holds them through the router's stubborn-tile passes,
-which take 25 to 45 minutes each: 31 of them at scan flops' SE pins
-beside the M3 bar of a VSS via stack from the M2 rails to the M7 straps
-(top-route-1, top-route-3). The route stage now stops after pass 7
-and writes the layout with its marks; its first run with a limit still
-began pass 8, since the router runs passes 0 to the limit, and was stopped
-there (top-route-4). So the top has no GDS yet, and the top's full `signoff` run, the flat timing, clock and
-Gray-bus reports and `make signoff` have not been made. CI runs the
-`lock`, `design`, `bench`, `coverage` and `mutants` checks and the early
+The design is not signed off. Both levels are routed to GDS with their
+hand-off views.
+
+The lane partition's chain now ends in the clock and timing ECO on its
+routed layout, routed again in full, and a threshold-voltage round with no
+new wiring (`make vt-lane`). Its full `signoff` run ends in SIGNOFF OPEN:
+25 checks pass, among them slack (setup +5.2 ps at SS, hold +3.3 ps at FF
+in both modes), clocks, electrical, drc, lvs, routing, ir, equiv,
+crossings, gatesim, coverage and mutants, and only the lane input budget
+(sdc) stays open in `signoff/pending` (lane-signoff-4, whose figures
+`runs/signoff.csv` holds). The build that made the partition's ECO and
+threshold-voltage round gave the same router counts and the same swaps as
+the copy that was signed off; its final stage and views were not yet run
+in that build.
+
+The top was placed, clocked and routed against the earlier partition
+layout (lane-route-4), and taken to GDS (top-route-5, top-final-2). The
+detailed route ends after pass 7 with 37 router marks, 31 of them at scan
+flop SE pins beside the M3 bars of the VSS via stacks. Its full `signoff`
+run (top-signoff-1) ends in SIGNOFF FAIL; the misses are listed with their
+figures in `signoff/pending`: setup -20.6 ps and hold -7.2 ps in the
+functional mode, shift-mode hold of every path from a partition into the
+top (up to -153 ps, because the partitions' `scan_clk` pins are fed
+straight from the port while the top's registers see the balanced tree),
+four slews, IR drop of 2.56% against 2%, the 36 spacing marks, and eight
+walk table registers that the RTL comparison does not match by name. The
+top must now be clocked and routed again against the partition's new
+views, with the `scan_clk` fix and narrower via stacks. The project's own
+reports ran on both final netlists: flat timing and the clock report fail
+(see the table), the Gray-bus and SLVT reports pass. CI runs the `lock`,
+`design`, `bench`, `coverage` and `mutants` checks and the early
 constraint checks. Each figure below names the commit and run behind it;
-the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds
-the partition's recorded sign-off figures, written by `signoff run
---record`.
+the runs are described in `runs/runs.rst`.
 
 The RTL is frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -53,27 +57,29 @@ or a failing test.
 | Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 4a7a3c8, CI bench |
 | Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 33.3 s of simulation | 4a7a3c8, CI bench |
 | Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 4a7a3c8, CI mutants |
-| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28ad660, lane-signoff-2 |
+| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 24eded7, lane-signoff-4 |
 | Line / branch coverage, top | 90% / 90% | 98.7% / 98.2% | 4a7a3c8, CI coverage |
-| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 28ad660, lane-signoff-2 |
+| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 24eded7, lane-signoff-4 |
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
 | Top's own cells | about 20,000 | 60,883 after scan | e477caf, top-place-16 |
-| Partition utilization | 58% | 58.0% at the floorplan, 67.0% routed (2,904 of 4,338 um2) | 28ad660, lane-signoff-2 |
+| Partition utilization | 58% | 58.0% at the floorplan, 67.5% after the ECO (2,926.8 of 4,337.8 um2 of cells) | 24eded7, lane-signoff-4 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | setup -5.8 ps (`lane_up` output, SS); hold -12.0 ps (func, FF, 54 chain links), -66.3 ps (shift, SS, from `scan_in[1]`) | 28ad660, lane-signoff-2 |
-| Setup and hold in both modes, SS and FF, top | met | not routed in detail; at global route, setup -14.9 ps (walk table clock gate enables) and hold -6.0 ps (one replay macro write data pin), on global-route parasitics | 70e2ab2, top-grt-3 |
-| Detailed route marks, top | none | 37 after pass 7 and in pass 8: 31 M3 spacing at scan flop SE pins beside VSS via stacks, 4 M4 at SRAM read pins, 2 clock net against VDD | c79f105 and 75fb60f, top-route-3 and top-route-4 |
-| core_clk insertion / skew | 595 / 100 ps | partition 257 to 384 ps at SS before routing; registers on port paths within 44 ps of their mean (limit 44.4 ps); top not routed | 4d68896, lane-cts-3 and lane-signoff-2 |
-| lane_rclk insertion / skew | 350 / 80 ps | 242 to 329 ps at SS before routing; port registers within 24 ps of their mean | 4d68896, lane-cts-3 and lane-signoff-2 |
-| Clock-pin slew at typical | 60 ps | 81.6 ps on 29 of 4,008 partition clock pins | 28ad660, lane-signoff-2 |
-| Gray pointer bits, delay / spread | 500 / 120 ps | 130 to 168 / 34 ps at SS, on global-route parasitics of an older tree | d4fadb1, `make report-gray` on lane-route-1 |
-| SLVT share at each level | at most 25% | 0% in the routed partition; top not routed | 4d68896, `report_slvt.py` on lane-route-3 |
-| No unknown control output after reset | none | none in 400 cycles, top netlist of the frozen RTL with the routed partition; the netlist with one reset cut is rejected | bd28d35, `make report-xprop` and `report-xprop-fault` on top-place-16 and lane-route-3 |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 24eded7, lane-signoff-4 |
+| Setup and hold in both modes, SS and FF, top | met | func: setup -20.6 ps (SS, 13 endpoints into `deskew_pop`), hold -7.2 ps (FF, 9 endpoints at a replay macro's write data); shift: hold -153 ps (FF, 1,265 endpoints from the partitions, whose `scan_clk` arrives 470 ps before the top's) | b5acfa6, top-signoff-1 |
+| Detailed route marks, top | none | 37 router marks after pass 7; sign-off's routing check counts 36 spacing marks (32 M3, 4 M4), 31 of them at scan flop SE pins beside VSS via stacks | f7f11ce and b5acfa6, top-route-5 and top-signoff-1 |
+| core_clk insertion / skew | 595 / 100 ps | 430 to 605 ps at SS over the top and all partitions, skew 174.7 ps (135.9 at FF); insertion over the limit at `u_front.u_host_credit.returned_out[7]` | b5acfa6, `make report-clocks` on top-final-2 and lane-route-4 |
+| lane_rclk insertion / skew | 350 / 80 ps | 279 to 354.5 ps at SS, skew 74 ps, over the insertion limit at `aligner.capture_data[45]` in each partition; 164 to 211 ps at FF | b5acfa6, `make report-clocks` on lane-route-4 |
+| Clock-pin slew at typical | 60 ps | partition 50.8 ps; the top's clock slew items pass | 24eded7 and b5acfa6, lane-signoff-4 and top-signoff-1 |
+| Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses: 133 to 167 / 30 ps at SS, 61 to 77 / 14 ps at FF | b5acfa6, `make report-gray` on top-final-2 and lane-route-4 |
+| SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,216 LVT of 19,323 cells, top 4,259 of 66,996) | b5acfa6, `make report-slvt` on top-final-2 and lane-route-4 |
+| Flat timing of both levels, every mode and corner | met | func: setup -32.4 ps (SS, 41 endpoints), hold -12.0 ps (FF, 425 endpoints inside the lane-route-4 partitions); shift: hold -169.2 ps (FF, 1,902 endpoints) | b5acfa6, `make report-flat-timing` on top-final-2 and lane-route-4 |
+| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | b5acfa6, `make report-xprop` and `report-xprop-fault` on lane-route-4 |
 | Scan shift through every chain | every chain | all 24 chains pass: the top's 8 on its placed netlist, the partitions' 16 on the routed netlist | bd28d35, `make report-scan SCAN_TOP=atu` on top-place-16 and lane-route-3 |
-| Static IR drop, top / partition | 2% / 1% | partition 0.92% (VDD), 0.86% (VSS); top not routed | 28ad660, lane-signoff-2 |
-| DRC and LVS, partition | clean | drc and lvs pass | 28ad660, lane-signoff-2 |
+| Static IR drop, top / partition | 2% / 1% | top 2.56% (VDD), 2.10% (VSS) at the south replay macros; partition 0.92% | b5acfa6 and 24eded7, top-signoff-1 and lane-signoff-4 |
+| DRC and LVS, partition | clean | drc and lvs pass | 24eded7, lane-signoff-4 |
+| DRC and LVS, top | clean | lvs passes; drc: 63,444 V6 spacing markers in the grid's M2-to-M7 via stacks and 140 M5 bends; routing: 36 spacing marks | b5acfa6, top-signoff-1 |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
 and the clock uncertainty, with ideal clocks. The Gray-bus figures are
@@ -132,14 +138,16 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing | global routing of top-grt-3 found no overflow and left setup at -14.9 ps and hold at -6.0 ps, where the hold repair stopped at its limit of 1% of the cells; the detailed route's passes took 46, 65, 42 and 24 minutes on eight threads and then held 37 marks from pass 6 on (top-route-3, as top-route-1), 31 of them at scan flop SE pins beside the M3 bars of the M2-to-M7 VSS via stacks (3,828 of the 11,947 SE pins lie within 50 nm of such a bar, so the condition that singles out these 31 is not known; narrower stacks are the change to try at the next floorplan); the route now stops after pass 7, and its marks want a mending stage; the threshold-voltage ECO (`make eco-top`) took setup from -14.9 to -7.5 ps on global-route parasitics but found no LVT cell on the one hold miss, and has not run on a routed top |
+| Top routing and clocks | top-route-5 wrote the layout with 37 router marks after pass 7 (sign-off counts 36 spacing marks), 31 of them at scan flop SE pins beside the M3 bars of the M2-to-M7 VSS via stacks; sign-off's deck also finds 63,444 V6 spacing markers in those stacks, which have no -cut_pitch, and 140 M5 bends: the next floorplan wants narrower stacks with a cut pitch; the partitions' `scan_clk` pins hang on the port buffer, so in shift mode every path from a partition into the top misses hold by up to 153 ps: the clock structure has to bring `scan_clk` to the partitions at the tree's latency; the threshold-voltage ECO (`make eco-top`) has not run on a routed top |
 | Top placement | placed against the partition's global-route views (top-place-17); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
-| Partition sign-off misses | slack, clocks, electrical and sdc items in `signoff/pending`: shift mode is not timed by the flow, so its hold and the `scan_clk` and `scan_en` slews are not repaired; 54 chain links miss hold at FF by up to 12 ps; 29 clock pins exceed 60 ps of slew; the lane inputs' second minimum delay is read into their budget |
-| ECO on the routed partition | holding unchanged nets as special wiring did not converge (lane-eco-2); routed again in full from its guides (2 hours 18 minutes on six threads), the ECO cleared the slew, clock-slew, functional hold and shift removal misses, but its sign-off run found setup -10.6 ps from `core_rst_n` to one deskew head register, -0.2 ps on the `deskew_data[38]` output and -4.9 ps of shift hold at FF from `core_rst_n` (lane-eco-3), because the ECO was judged on the parasitics of the layout before it; a second round on the new layout is wanted before it joins the chain, and the top must then be clocked and routed again against its views |
+| Partition sign-off | SIGNOFF OPEN with the lane input budget (sdc) alone open: the lane inputs' second minimum delay is read into their budget |
+| Partition in the chain | the build that ran `make vt-lane` reproduced lane-eco-3 and lane-eco-4, but its final stage and views have not run there; the top was built against lane-route-4 and must be clocked and routed again against the new views, whose clock tree has two LVT leaves |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | not yet run to its end from a clean checkout: on one machine the partition took 2 hours 20 minutes to its views, the top's stages to its global route 74 minutes more, of which its synthesis and placement ran beside the partition's detailed route (lane-route-4, top-place-17 to top-grt-3), and the top's detailed route takes about three hours more |
-| Flat timing, clock and Gray-bus reports | need both final levels, so not run on final netlists |
-| Lane views at the top | with both corners loaded, the flow's fast-corner check at the top subtracts the slow view's clock tree path from the lane inputs, which reads -44 ps; sign-off loads one corner a run |
+| `make signoff` | not yet run to its end from a clean checkout: on one machine the partition took 2 hours 20 minutes to its views and its ECO 2 hours 8 minutes more, the top's stages to its global route 74 minutes, its detailed route 2 hours 33 minutes and its final stage 17 minutes; the top's sign-off run takes about 50 minutes |
+| Flat timing and clock reports | run on top-final-2 with the lane-route-4 partitions: flat setup -32.4 ps and shift hold -169.2 ps; `core_clk` skew 174.7 ps and insertion 605 ps against 100 and 595; each `lane_rclk` 354.5 ps against 350 |
+| Top IR drop | 2.56% on VDD and 2.10% on VSS at the south replay macros, against 2% |
+| Top RTL comparison | eight walk table waiter registers have no proved partner, since the synthesized names of the two-dimensional array (`waiters[0][7]` to `[13]`) do not match the RTL's; not proved equivalent |
+| Top functional timing | setup -20.6 ps into `deskew_pop` from the partitions, hold -7.2 ps at a replay macro's write data, and `core_clk` port skew 94 ps at the host credit outputs (44 allowed) |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
