@@ -11,6 +11,8 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 ![Placed top level, run top-place-16: partition column on the west under a placement keep-out that ends at lane 7, cache macros north, replay macros south](runs/atu_place.png)
 
+![Routed top level, run top-final-2, drawn by make image-top IMAGE_DB=6_final: the M7 to M9 grid over the partition column on the west and the cache and replay logic on the east](runs/atu_route.png)
+
 ## Status
 
 The design is not signed off. Both levels are routed to GDS with their
@@ -33,19 +35,28 @@ layout (lane-route-4), and taken to GDS (top-route-5, top-final-2). The
 detailed route ends after pass 7 with 37 router marks, 31 of them at scan
 flop SE pins beside the M3 bars of the VSS via stacks. Its full `signoff`
 run (top-signoff-1) ends in SIGNOFF FAIL; the misses are listed with their
-figures in `signoff/pending`: setup -20.6 ps and hold -7.2 ps in the
+figures in `signoff/pending`, and its second run with those rows
+(top-signoff-2) ends in SIGNOFF FAIL with 21 checks passing, six open under
+their rows and two failing: rtl, which compares more registers as
+different than a run of it alone did, and levels, since the partition
+layout that the top merges (lane-route-4) is not the one whose report
+stands now. The misses are setup -20.6 ps and hold -7.2 ps in the
 functional mode, shift-mode hold of every path from a partition into the
 top (up to -153 ps, because the partitions' `scan_clk` pins are fed
 straight from the port while the top's registers see the balanced tree),
-four slews, IR drop of 2.56% against 2%, the 36 spacing marks, and eight
-walk table registers that the RTL comparison does not match by name. The
+four slews, IR drop of 2.56% against 2%, the 36 spacing marks, 63,444 V6
+spacing markers in the grid's via stacks, 94 ps of `core_clk` port skew,
+and registers that the RTL comparison does not prove (eight walk table
+waiter counts whose names do not match, and in the full run also lookup
+LRU, fill-way and SRAM enable points). The
 top must now be clocked and routed again against the partition's new
 views, with the `scan_clk` fix and narrower via stacks. The project's own
 reports ran on both final netlists: flat timing and the clock report fail
 (see the table), the Gray-bus and SLVT reports pass. CI runs the `lock`,
 `design`, `bench`, `coverage` and `mutants` checks and the early
 constraint checks. Each figure below names the commit and run behind it;
-the runs are described in `runs/runs.rst`.
+the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds
+both levels' recorded sign-off figures (lane-signoff-4, top-signoff-2).
 
 The RTL is frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -75,8 +86,8 @@ or a failing test.
 | Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses: 133 to 167 / 30 ps at SS, 61 to 77 / 14 ps at FF | b5acfa6, `make report-gray` on top-final-2 and lane-route-4 |
 | SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,216 LVT of 19,323 cells, top 4,259 of 66,996) | b5acfa6, `make report-slvt` on top-final-2 and lane-route-4 |
 | Flat timing of both levels, every mode and corner | met | func: setup -32.4 ps (SS, 41 endpoints), hold -12.0 ps (FF, 425 endpoints inside the lane-route-4 partitions); shift: hold -169.2 ps (FF, 1,902 endpoints) | b5acfa6, `make report-flat-timing` on top-final-2 and lane-route-4 |
-| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | b5acfa6, `make report-xprop` and `report-xprop-fault` on lane-route-4 |
-| Scan shift through every chain | every chain | all 24 chains pass: the top's 8 on its placed netlist, the partitions' 16 on the routed netlist | bd28d35, `make report-scan SCAN_TOP=atu` on top-place-16 and lane-route-3 |
+| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | 24eded7, `make report-xprop` and `report-xprop-fault` on lane-route-4 |
+| Scan shift through every chain | every chain | all 24 chains pass on the final netlists, 43,963 scan flops: the top's 8 chains of 1,489 to 1,494 flops and the partitions' 16 of 1,796 and 2,206 | 24eded7, `make report-scan SCAN_TOP=atu` on top-final-2 and lane-route-4 |
 | Static IR drop, top / partition | 2% / 1% | top 2.56% (VDD), 2.10% (VSS) at the south replay macros; partition 0.92% | b5acfa6 and 24eded7, top-signoff-1 and lane-signoff-4 |
 | DRC and LVS, partition | clean | drc and lvs pass | 24eded7, lane-signoff-4 |
 | DRC and LVS, top | clean | lvs passes; drc: 63,444 V6 spacing markers in the grid's M2-to-M7 via stacks and 140 M5 bends; routing: 36 spacing marks | b5acfa6, top-signoff-1 |
