@@ -494,21 +494,21 @@ All counters saturate at their maximum and clear only on a core reset.
 Lane i's counters sit in partition i's core domain and occupy line bits
 [48i+47:48i] of a status put. The top's counters follow.
 
-=============  ===========================  =======================================================
-Line bits      Counter                      Counts
-=============  ===========================  =======================================================
-[48i+15:48i]   lane i BIP errors            markers whose BIP-8 check failed
-[48i+31:48i+16]  lane i PRBS errors         training payload words with a PRBS error
-[48i+39:48i+32]  lane i lock losses         losses of lock
-[48i+47:48i+40]  lane i deskew flushes      deskew FIFO overflows
-[399:384]      CRC errors                   flits dropped for a bad CRC
-[415:400]      sequence gaps                gaps seen (not flits lost)
-[431:416]      walk fault drops             stores dropped on a faulting walk
-[447:432]      permission drops             stores dropped for lack of write permission
-[455:448]      deskew losses                alignments of the eight lanes lost
-[463:456]      protocol errors              reserved flit types and unlisted register writes
-[471:464]      queue overflow drops         stores dropped with the queue full
-=============  ===========================  =======================================================
+=================  ===========================  =======================================================
+Line bits          Counter                      Counts
+=================  ===========================  =======================================================
+[48i+15:48i]       lane i BIP errors            markers whose BIP-8 check failed
+[48i+31:48i+16]    lane i PRBS errors           training payload words with a PRBS error
+[48i+39:48i+32]    lane i lock losses           losses of lock
+[48i+47:48i+40]    lane i deskew flushes        deskew FIFO overflows
+[399:384]          CRC errors                   flits dropped for a bad CRC
+[415:400]          sequence gaps                gaps seen (not flits lost)
+[431:416]          walk fault drops             stores dropped on a faulting walk
+[447:432]          permission drops             stores dropped for lack of write permission
+[455:448]          deskew losses                alignments of the eight lanes lost
+[463:456]          protocol errors              reserved flit types and unlisted register writes
+[471:464]          queue overflow drops         stores dropped with the queue full
+=================  ===========================  =======================================================
 
 8 Lane partition ``atu_lane``
 =============================
@@ -537,7 +537,7 @@ Port                   Dir    Width   Clock         Function
 ``deskew_flush``       out    1       core_clk      one-cycle pulse: the deskew FIFO overflowed
 ``lane_up``            out    1       core_clk      lane in lock and out of reset
 ``lane_counts``        out    48      core_clk      counters, as line bits [48i+47:48i] of section 7
-``scan_clk``           in     1       own           scan shift clock
+``scan_clk``           in     1       own           scan shift clock; the top's muxed core clock
 ``scan_mode``          in     1       static        selects scan_clk at both clock roots
 ``scan_en``            in     1       scan_clk      shift enable
 ``scan_in``            in     2       scan_clk      [0] lane domain chain, [1] core domain chain

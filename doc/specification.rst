@@ -63,7 +63,10 @@ There are two modes. In ``func`` the core and lane clocks run. In ``shift``
 ``scan_mode`` is held at 1, ``scan_clk`` reaches every clock root through a
 test clock mux (one for ``core_clk`` at the top, one for ``core_clk`` and
 one for ``lane_rclk`` in each partition), and ``scan_en`` is timed against
-``scan_clk``.
+``scan_clk``. Each partition's ``scan_clk`` pin takes the top's core clock
+after the top's test clock mux, so that in ``shift`` the partitions'
+registers are clocked through the same balanced tree as the top's; the
+partition's own muxes then pass that clock to both of its domains.
 
 2.3 Resets
 ----------

@@ -53,6 +53,12 @@ endef
 
 check = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/$(2).tcl RUN_LOG_NAME_STEM=$(3)
 
+# One session of a threshold-voltage round (route_vt.tcl), with one corner
+# and one mode's constraints loaded
+# $(call vt_pass,COMMAND,LOG NAME,CORNER,PASS,SDC NAME,LAYOUT IN[,LAYOUT OUT])
+vt_pass = $(1) RUN_LOG_NAME_STEM=5_5_vt_$(2) CORNERS=$(3) ECO_PASS=$(4) \
+          ECO_SDC=$(FLOW_ROOT)/constraints/$(5).sdc ECO_DB_IN=$(6)$(if $(7), ECO_DB_OUT=$(7))
+
 # Layout picture, about 1200 pixels wide, of the placed database unless
 # IMAGE_DB names another stage
 # $(call image,BLOCK,HEIGHT IN PIXELS,EXTRA LEF FILES)

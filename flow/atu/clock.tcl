@@ -97,3 +97,23 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
+
+# ============================================================================
+# Partition scan clock pins
+# ============================================================================
+
+# Each partition's scan_clk pin shares the core clock net with its core_clk
+# pin, but the functional view gives it no clock, so the tree builder would
+# leave it on the root. The pins leave the net for the build and join
+# their partition's core_clk trunk in eco.tcl.
+set ::lane_scan_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "atu_lane"} {
+        set iterm [$inst findITerm scan_clk]
+        if {[$iterm getNet] ne "NULL"} {
+            lappend ::lane_scan_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+utl::info FLW 949 "[llength $::lane_scan_clock_pins] partition scan_clk pins taken off the core clock."

@@ -90,6 +90,13 @@ foreach group [fanout_tree_halves $lanes 4] {
     incr g
 }
 
+# Each partition's scan_clk pin joins its core_clk pin on the trunk, so
+# that in shift mode the partitions see scan_clk at the same latency as in
+# the functional mode they see core_clk.
+foreach iterm $::lane_scan_clock_pins {
+    $iterm connect [[[$iterm getInst] findITerm core_clk] getNet]
+}
+
 # The partitions' old branch now drives nothing.
 set changed 1
 while {$changed} {
@@ -198,6 +205,12 @@ foreach insert $inserts {
 # Buffers for the clock ports, held back until the tree stood
 unset -nocomplain port_buffer_skip
 source $::env(FLOW_LIB)/port_buffers.tcl
+
+# Repeaters from the scan_clk port buffer to the test clock mux by the
+# core_clk pin on the other edge, and from the chain ports to their far
+# flops
+source $::env(FLOW_LIB)/repeaters.tcl
+repeat_port_nets {scan_clk scan_in* scan_out*} 60 BUFx4f_ASAP7_75t_R
 
 # ============================================================================
 # Root hubs

@@ -217,7 +217,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4  -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to the M7 straps: pdngen's own V6 cuts stand
+# 34 nm apart, under the deck's 45 nm (63,444 markers in top-signoff-2),
+# and a stack as wide as the strap puts a 0.5 um M3 bar across the tracks
+# beside it, where 31 of the detailed route's 37 marks lay at scan flop SE
+# pins (top-route-5). Four cuts a row at the M6 to M7 pitch keep the
+# stack under 0.3 um wide.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 4
 add_pdn_connect -grid top -layers {M7 M8}
 
 # pdngen's own M8 to M9 vias break the via spacing rule.

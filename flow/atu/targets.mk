@@ -28,7 +28,9 @@ place-top: floorplan-top
 # database holds the abstract it was floorplanned with, so the routed
 # partition's abstract must be the same file, or the top is laid against
 # the wrong blockages and pins.
-TOP_CLOCK_INPUTS := $(call CLOCK_INPUTS,atu) flow/atu/config.mk \
+TOP_CLOCK_INPUTS := $(call CLOCK_INPUTS,atu) flow/atu/config.mk flow/atu/clock_balance.tcl \
+                    flow/lib/port_buffers.tcl flow/lib/fanout_tree.tcl flow/lib/gate_tree.tcl \
+                    flow/lib/repeaters.tcl \
                     $(LANE_FINAL_DIR)/atu_lane_slow.lib $(LANE_FINAL_DIR)/atu_lane_fast.lib
 
 cts-top: place-top views-lane
@@ -56,27 +58,29 @@ route-top: cts-top
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Threshold-voltage ECO on the routed layout (route_vt.tcl): extraction in
-# a session of its own, then setup at the slow corner and hold at the fast
-# corner, each with one corner loaded as in sign-off. It writes
-# 5_route.odb, the final stage's input, from the detailed route's
-# 5_3_fillcell.odb. The margins cover the few picoseconds by which
-# sign-off and flat timing read worse than the flow. The final stage reads
-# it with TOP_FINAL_FROM=eco; by default it reads the detailed route, until
-# the ECO has been run on a routed top (it was tried on top-grt-3's
-# global-route parasitics only).
-TOP_FINAL_FROM ?= route
-TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/route_vt.tcl
+# a session of its own, then functional setup at the slow corner, and hold
+# at the fast corner in each mode, each with one corner and one mode loaded
+# as in sign-off; a path that still misses hold after its data cells are
+# RVT gets an LVT capture leaf. It writes 5_route.odb, the final stage's
+# input, from the detailed route's 5_3_fillcell.odb. The margins cover the
+# few picoseconds by which sign-off and flat timing read worse than the
+# flow. With TOP_FINAL_FROM=route the final stage reads the detailed route
+# alone.
+TOP_FINAL_FROM ?= eco
+TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/route_vt.tcl \
+                  constraints/atu_func.sdc constraints/atu_shift.sdc
 TOP_ECO        := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
-                  RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+                  RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+                  ECO_HOLD_LEAVES=1
 
 eco-top: route-top
 	$(call stage,atu,eco,$(TOP_ECO_INPUTS),atu/route,\
 	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_rcx \
 	        ECO_PASS=rcx ECO_DB_IN=5_3_fillcell.odb,\
-	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_5_vt_setup CORNERS=slow ECO_PASS=setup \
-	        ECO_DB_IN=5_3_fillcell.odb ECO_DB_OUT=5_5_vt_1.odb && \
-	    $(TOP_ECO) RUN_LOG_NAME_STEM=5_5_vt_hold CORNERS=fast ECO_PASS=hold \
-	        ECO_DB_IN=5_5_vt_1.odb ECO_DB_OUT=5_route.odb)
+	    $(call vt_pass,$(TOP_ECO),setup,slow,setup,atu_func,5_3_fillcell.odb,5_5_vt_1.odb) && \
+	    $(call vt_pass,$(TOP_ECO),hold_func,fast,hold,atu_func,5_5_vt_1.odb,5_5_vt_2.odb) && \
+	    $(call vt_pass,$(TOP_ECO),hold_shift,fast,hold,atu_shift,5_5_vt_2.odb,5_route.odb) && \
+	    $(call vt_pass,$(TOP_ECO),check_func,slow,check,atu_func,5_route.odb))
 
 final-top: $(TOP_FINAL_FROM)-top
 	$(call stage,atu,final,$(FINAL_INPUTS),atu/$(TOP_FINAL_FROM),\

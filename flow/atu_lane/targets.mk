@@ -97,16 +97,11 @@ vt-lane: eco-lane
 	$(call stage,atu_lane,vt,$(LANE_VT_INPUTS),atu_lane/eco,\
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_rcx ECO_PASS=rcx \
 	        ECO_DB_IN=5_4_eco_route.odb,\
-	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_hold_shift CORNERS=fast ECO_PASS=hold \
-	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_shift.sdc ECO_DB_IN=5_4_eco_route.odb ECO_DB_OUT=5_5_vt_1.odb && \
-	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_hold_func CORNERS=fast ECO_PASS=hold \
-	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_func.sdc ECO_DB_IN=5_5_vt_1.odb ECO_DB_OUT=5_5_vt_2.odb && \
-	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_setup_func CORNERS=slow ECO_PASS=setup \
-	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_func.sdc ECO_DB_IN=5_5_vt_2.odb ECO_DB_OUT=5_route.odb && \
-	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_check_shift CORNERS=fast ECO_PASS=check \
-	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_shift.sdc ECO_DB_IN=5_route.odb && \
-	    $(LANE_VT) RUN_LOG_NAME_STEM=5_5_vt_check_func CORNERS=fast ECO_PASS=check \
-	        ECO_SDC=$(FLOW_ROOT)/constraints/atu_lane_func.sdc ECO_DB_IN=5_route.odb)
+	    $(call vt_pass,$(LANE_VT),hold_shift,fast,hold,atu_lane_shift,5_4_eco_route.odb,5_5_vt_1.odb) && \
+	    $(call vt_pass,$(LANE_VT),hold_func,fast,hold,atu_lane_func,5_5_vt_1.odb,5_5_vt_2.odb) && \
+	    $(call vt_pass,$(LANE_VT),setup_func,slow,setup,atu_lane_func,5_5_vt_2.odb,5_route.odb) && \
+	    $(call vt_pass,$(LANE_VT),check_shift,fast,check,atu_lane_shift,5_route.odb) && \
+	    $(call vt_pass,$(LANE_VT),check_func,fast,check,atu_lane_func,5_route.odb))
 
 # Fill, extraction and final report (6_final.odb, .v, .spef), the GDS, and
 # each mode's constraints resolved on the routed tree. It reads the ECO and

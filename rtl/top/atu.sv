@@ -97,6 +97,13 @@ module atu (
     // Lane partitions
     // ------------------------------------------------------------------------
 
+    // Each partition's scan_clk pin takes the core clock after the top's
+    // test clock mux, which in shift mode is scan_clk, so that the
+    // partitions' registers are clocked through the same balanced tree as
+    // the top's in both modes. Fed from the scan_clk port, they were
+    // clocked up to 470 ps ahead of the top's registers in shift mode, and
+    // every path from a partition into the top missed hold.
+
     atu_lane u_lane_0 (
         .lane_rclk     (lane_rclk[0]),
         .lane_rst_n    (lane_rst_n[0]),
@@ -113,7 +120,7 @@ module atu (
         .deskew_flush  (deskew_flush[0]),
         .lane_up       (lane_up[0]),
         .lane_counts   (lane_counts[47:0]),
-        .scan_clk      (scan_clk),
+        .scan_clk      (core_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[1:0]),
@@ -136,7 +143,7 @@ module atu (
         .deskew_flush  (deskew_flush[1]),
         .lane_up       (lane_up[1]),
         .lane_counts   (lane_counts[95:48]),
-        .scan_clk      (scan_clk),
+        .scan_clk      (core_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[3:2]),
@@ -159,7 +166,7 @@ module atu (
         .deskew_flush  (deskew_flush[2]),
         .lane_up       (lane_up[2]),
         .lane_counts   (lane_counts[143:96]),
-        .scan_clk      (scan_clk),
+        .scan_clk      (core_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[5:4]),
@@ -182,7 +189,7 @@ module atu (
         .deskew_flush  (deskew_flush[3]),
         .lane_up       (lane_up[3]),
         .lane_counts   (lane_counts[191:144]),
-        .scan_clk      (scan_clk),
+        .scan_clk      (core_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[7:6]),
@@ -205,7 +212,7 @@ module atu (
         .deskew_flush  (deskew_flush[4]),
         .lane_up       (lane_up[4]),
         .lane_counts   (lane_counts[239:192]),
-        .scan_clk      (scan_clk),
+        .scan_clk      (core_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[9:8]),
@@ -228,7 +235,7 @@ module atu (
         .deskew_flush  (deskew_flush[5]),
         .lane_up       (lane_up[5]),
         .lane_counts   (lane_counts[287:240]),
-        .scan_clk      (scan_clk),
+        .scan_clk      (core_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[11:10]),
@@ -251,7 +258,7 @@ module atu (
         .deskew_flush  (deskew_flush[6]),
         .lane_up       (lane_up[6]),
         .lane_counts   (lane_counts[335:288]),
-        .scan_clk      (scan_clk),
+        .scan_clk      (core_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[13:12]),
@@ -274,7 +281,7 @@ module atu (
         .deskew_flush  (deskew_flush[7]),
         .lane_up       (lane_up[7]),
         .lane_counts   (lane_counts[383:336]),
-        .scan_clk      (scan_clk),
+        .scan_clk      (core_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[15:14]),
