@@ -102,18 +102,33 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Partition scan clock pins
 # ============================================================================
 
-# Each partition's scan_clk pin shares the core clock net with its core_clk
-# pin, but the functional view gives it no clock, so the tree builder would
-# leave it on the root. The pins leave the net for the build and join
-# their partition's core_clk trunk in eco.tcl.
+# Each partition's scan_clk pin takes the core clock gated by scan_mode,
+# from a gate that synthesis may build from any point of the test clock
+# mux. The pins and their gate leave the netlist for the tree build, and
+# eco.tcl gives each partition trunk a gate of its own, fed from the trunk
+# net, so that the partitions see scan_clk at the latency at which they
+# see core_clk.
+set block [ord::get_db_block]
 set ::lane_scan_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+set gates {}
+foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "atu_lane"} {
         set iterm [$inst findITerm scan_clk]
-        if {[$iterm getNet] ne "NULL"} {
-            lappend ::lane_scan_clock_pins $iterm
-            $iterm disconnect
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend ::lane_scan_clock_pins $iterm
+        $iterm disconnect
+        if {[$net getFirstOutput] ne "NULL"} {
+            dict set gates [[[$net getFirstOutput] getInst] getName] $net
         }
     }
 }
-utl::info FLW 949 "[llength $::lane_scan_clock_pins] partition scan_clk pins taken off the core clock."
+set removed 0
+dict for {name net} $gates {
+    if {![llength [$net getITerms]] || [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+utl::info FLW 949 "[llength $::lane_scan_clock_pins] partition scan_clk pins taken off their gate, $removed gates removed."

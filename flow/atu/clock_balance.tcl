@@ -4,9 +4,11 @@
 
 namespace eval clock_balance {}
 
+# The trunks' scan_clk gates count as dummies: their partitions' pins
+# count through the core_clk pins beside them.
 proc clock_balance::kind {inst} {
     set master [[$inst getMaster] getName]
-    if {[string match clkload* [$inst getName]]} {
+    if {[string match clkload* [$inst getName]] || [string match *_scan_gate [$inst getName]]} {
         return dummy
     } elseif {[string match BUF* $master]} {
         return buffer

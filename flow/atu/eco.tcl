@@ -90,12 +90,34 @@ foreach group [fanout_tree_halves $lanes 4] {
     incr g
 }
 
-# Each partition's scan_clk pin joins its core_clk pin on the trunk, so
-# that in shift mode the partitions see scan_clk at the same latency as in
-# the functional mode they see core_clk.
-foreach iterm $::lane_scan_clock_pins {
-    $iterm connect [[[$iterm getInst] findITerm core_clk] getNet]
+# Each trunk gets a gate beside its buffer that passes the trunk's clock
+# to its partitions' scan_clk pins while scan_mode is high, so that in
+# shift mode the partitions see scan_clk one gate after the point where
+# they see core_clk in the functional mode.
+set mode_net [[$block findBTerm scan_mode] getNet]
+set mode_loads [$mode_net getITerms]
+if {[llength $mode_loads] == 1 &&
+    [string match BUF* [[[[lindex $mode_loads 0] getInst] getMaster] getName]]} {
+    set mode_net [[[[lindex $mode_loads 0] getInst] findITerm Y] getNet]
 }
+set scan_nets {}
+foreach iterm $::lane_scan_clock_pins {
+    set trunk_net [[[$iterm getInst] findITerm core_clk] getNet]
+    set name [$trunk_net getName]_scan
+    if {![dict exists $scan_nets $name]} {
+        set gate   [odb::dbInst_create $block [$db findMaster AND2x4_ASAP7_75t_L] ${name}_gate]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$gate findITerm A] connect $trunk_net
+        [$gate findITerm B] connect $mode_net
+        [$gate findITerm Y] connect $output
+        $gate setLocation {*}[[[$trunk_net getFirstOutput] getInst] getLocation]
+        $gate setPlacementStatus PLACED
+        dict set scan_nets $name $output
+    }
+    $iterm connect [dict get $scan_nets $name]
+}
+utl::info FLW 951 "[llength $::lane_scan_clock_pins] partition scan_clk pins behind [dict size $scan_nets] trunk gates."
 
 # The partitions' old branch now drives nothing.
 set changed 1

@@ -56,6 +56,7 @@ module atu (
     logic         lost_flush;
     logic [39:0]  front_counts;
     logic [1:0]   slot_return;
+    logic         lane_scan_clock;
 
     // ------------------------------------------------------------------------
     // Core clock and reset
@@ -102,7 +103,10 @@ module atu (
     // partitions' registers are clocked through the same balanced tree as
     // the top's in both modes. Fed from the scan_clk port, they were
     // clocked up to 470 ps ahead of the top's registers in shift mode, and
-    // every path from a partition into the top missed hold.
+    // every path from a partition into the top missed hold. scan_mode
+    // holds the pins low in the functional mode, where the partitions do
+    // not select them.
+    assign lane_scan_clock = core_clock & scan_mode;
 
     atu_lane u_lane_0 (
         .lane_rclk     (lane_rclk[0]),
@@ -120,7 +124,7 @@ module atu (
         .deskew_flush  (deskew_flush[0]),
         .lane_up       (lane_up[0]),
         .lane_counts   (lane_counts[47:0]),
-        .scan_clk      (core_clock),
+        .scan_clk      (lane_scan_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[1:0]),
@@ -143,7 +147,7 @@ module atu (
         .deskew_flush  (deskew_flush[1]),
         .lane_up       (lane_up[1]),
         .lane_counts   (lane_counts[95:48]),
-        .scan_clk      (core_clock),
+        .scan_clk      (lane_scan_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[3:2]),
@@ -166,7 +170,7 @@ module atu (
         .deskew_flush  (deskew_flush[2]),
         .lane_up       (lane_up[2]),
         .lane_counts   (lane_counts[143:96]),
-        .scan_clk      (core_clock),
+        .scan_clk      (lane_scan_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[5:4]),
@@ -189,7 +193,7 @@ module atu (
         .deskew_flush  (deskew_flush[3]),
         .lane_up       (lane_up[3]),
         .lane_counts   (lane_counts[191:144]),
-        .scan_clk      (core_clock),
+        .scan_clk      (lane_scan_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[7:6]),
@@ -212,7 +216,7 @@ module atu (
         .deskew_flush  (deskew_flush[4]),
         .lane_up       (lane_up[4]),
         .lane_counts   (lane_counts[239:192]),
-        .scan_clk      (core_clock),
+        .scan_clk      (lane_scan_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[9:8]),
@@ -235,7 +239,7 @@ module atu (
         .deskew_flush  (deskew_flush[5]),
         .lane_up       (lane_up[5]),
         .lane_counts   (lane_counts[287:240]),
-        .scan_clk      (core_clock),
+        .scan_clk      (lane_scan_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[11:10]),
@@ -258,7 +262,7 @@ module atu (
         .deskew_flush  (deskew_flush[6]),
         .lane_up       (lane_up[6]),
         .lane_counts   (lane_counts[335:288]),
-        .scan_clk      (core_clock),
+        .scan_clk      (lane_scan_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[13:12]),
@@ -281,7 +285,7 @@ module atu (
         .deskew_flush  (deskew_flush[7]),
         .lane_up       (lane_up[7]),
         .lane_counts   (lane_counts[383:336]),
-        .scan_clk      (core_clock),
+        .scan_clk      (lane_scan_clock),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[15:14]),

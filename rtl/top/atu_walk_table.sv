@@ -62,7 +62,10 @@ module atu_walk_table (
     logic [7:0]  requested;
     logic [7:0]  arrived;
     logic [7:0]  fault;
-    logic [6:0]  waiters     [8];
+    // Packed, since synthesis maps an unpacked counter array to memory
+    // words of four entries each, whose register names the RTL comparison
+    // of sign-off could not pair with the RTL's (top-signoff-2).
+    logic [7:0][6:0] waiters;
     logic [7:0]  window      [8];
     logic [26:0] page        [8];
     logic [63:0] translation [8];

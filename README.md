@@ -58,9 +58,13 @@ constraint checks. Each figure below names the commit and run behind it;
 the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds
 both levels' recorded sign-off figures (lane-signoff-4, top-signoff-2).
 
-The RTL is frozen at commit e477caf, whose host credit output register was
+The RTL was frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. Two such changes followed, both from top-signoff-2: the
+partitions' `scan_clk` pins take the top's core clock after its test clock
+mux, gated by `scan_mode` (the shift-mode hold misses of up to -153 ps),
+and the walk table's waiter counts are a packed array (the RTL comparison
+could not pair the registers that synthesis made of the unpacked one).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
