@@ -18,45 +18,38 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 The design is not signed off. Both levels are routed to GDS with their
 hand-off views.
 
-The lane partition's chain now ends in the clock and timing ECO on its
-routed layout, routed again in full, and a threshold-voltage round with no
-new wiring (`make vt-lane`). Its full `signoff` run ends in SIGNOFF OPEN:
-25 checks pass, among them slack (setup +5.2 ps at SS, hold +3.3 ps at FF
-in both modes), clocks, electrical, drc, lvs, routing, ir, equiv,
-crossings, gatesim, coverage and mutants, and only the lane input budget
-(sdc) stays open in `signoff/pending` (lane-signoff-4, whose figures
-`runs/signoff.csv` holds). The build that made the partition's ECO and
-threshold-voltage round gave the same router counts and the same swaps as
-the copy that was signed off; its final stage and views were not yet run
-in that build.
+Both levels were rebuilt from an empty build folder on commit 7bd9b79
+(runs lane-route-5 to top-signoff-3 in `runs/runs.rst`). The lane
+partition's chain ends in the clock and timing ECO on its routed layout,
+routed again in full, and a threshold-voltage round with no new wiring
+(`make vt-lane`); its router counts and swaps repeat lane-eco-4's. Its full
+`signoff` run (lane-signoff-5) ends in SIGNOFF OPEN: 25 checks pass, among
+them slack (setup +5.2 ps at SS, hold +3.3 ps at FF in both modes),
+clocks, electrical, drc, lvs, routing, ir, equiv, crossings, gatesim,
+coverage and mutants, and only the lane input budget (sdc) stays open in
+`signoff/pending`.
 
-The top was placed, clocked and routed against the earlier partition
-layout (lane-route-4), and taken to GDS (top-route-5, top-final-2). The
-detailed route ends after pass 7 with 37 router marks, 31 of them at scan
-flop SE pins beside the M3 bars of the VSS via stacks. Its full `signoff`
-run (top-signoff-1) ends in SIGNOFF FAIL; the misses are listed with their
-figures in `signoff/pending`, and its second run with those rows
-(top-signoff-2) ends in SIGNOFF FAIL with 21 checks passing, six open under
-their rows and two failing: rtl, which compares more registers as
-different than a run of it alone did, and levels, since the partition
-layout that the top merges (lane-route-4) is not the one whose report
-stands now. The misses are setup -20.6 ps and hold -7.2 ps in the
-functional mode, shift-mode hold of every path from a partition into the
-top (up to -153 ps, because the partitions' `scan_clk` pins are fed
-straight from the port while the top's registers see the balanced tree),
-four slews, IR drop of 2.56% against 2%, the 36 spacing marks, 63,444 V6
-spacing markers in the grid's via stacks, 94 ps of `core_clk` port skew,
-and registers that the RTL comparison does not prove (eight walk table
-waiter counts whose names do not match, and in the full run also lookup
-LRU, fill-way and SRAM enable points). The
-top must now be clocked and routed again against the partition's new
-views, with the `scan_clk` fix and narrower via stacks. The project's own
-reports ran on both final netlists: flat timing and the clock report fail
-(see the table), the Gray-bus and SLVT reports pass. CI runs the `lock`,
-`design`, `bench`, `coverage` and `mutants` checks and the early
-constraint checks. Each figure below names the commit and run behind it;
-the runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds
-both levels' recorded sign-off figures (lane-signoff-4, top-signoff-2).
+The top was placed, clocked and routed against those partition views, with
+the partitions' `scan_clk` taken from the top's tree and gated by
+`scan_mode`, and with the M2-to-M7 via stacks at a 78 nm cut pitch
+(top-route-6), then taken through its threshold-voltage ECO and final
+stage (top-final-3). The detailed route leaves 5 marks after pass 7. Its
+full `signoff` run (top-signoff-3) ends in SIGNOFF FAIL with 20 checks
+passing: functional setup is met (+4.7 ps at SS), the RTL comparison and
+equivalence pass, and the V6 and M5 markers are gone; it fails on hold
+(-11.5 ps at FF in the functional mode, -47.4 ps in shift mode from the
+`scan_in[1]` port into lane 0), on the merged GDS, which draws `atu_lane`
+otherwise than its library so that lvs is not traced, on 2,080 new M4
+markers, and on three pending rows that no longer match a miss (rtl,
+functional setup, shift output hold), which are now removed. Slew (the
+`scan_en` tree, 378 ps), IR drop (2.56%), 5 routing marks, `core_clk`
+port skew (141 ps at the host credit outputs) and the levels check (the
+partition's report says OPEN) stay open. The project's own reports were
+not run on these final netlists. CI runs the `lock`, `design`, `bench`,
+`coverage` and `mutants` checks and the early constraint checks; on a
+clean clone of 7bd9b79 it passed in 464 s. Each figure below names the
+commit and run behind it; `runs/signoff.csv` holds both levels' recorded
+sign-off figures (lane-signoff-5, top-signoff-3).
 
 The RTL was frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -81,9 +74,9 @@ could not pair the registers that synthesis made of the unpacked one).
 | Partition utilization | 58% | 58.0% at the floorplan, 67.5% after the ECO (2,926.8 of 4,337.8 um2 of cells) | 24eded7, lane-signoff-4 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 24eded7, lane-signoff-4 |
-| Setup and hold in both modes, SS and FF, top | met | func: setup -20.6 ps (SS, 13 endpoints into `deskew_pop`), hold -7.2 ps (FF, 9 endpoints at a replay macro's write data); shift: hold -153 ps (FF, 1,265 endpoints from the partitions, whose `scan_clk` arrives 470 ps before the top's) | b5acfa6, top-signoff-1 |
-| Detailed route marks, top | none | 37 router marks after pass 7; sign-off's routing check counts 36 spacing marks (32 M3, 4 M4), 31 of them at scan flop SE pins beside VSS via stacks | f7f11ce and b5acfa6, top-route-5 and top-signoff-1 |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 7bd9b79, lane-signoff-5 |
+| Setup and hold in both modes, SS and FF, top | met | func: setup +4.7 ps (SS), hold -11.5 ps (FF, 8 endpoints at a walk table scan input); shift: hold -47.4 ps (SS, from the `scan_in[1]` port into lane 0) | 7bd9b79, top-signoff-3 |
+| Detailed route marks, top | none | 5 router marks after pass 7 (1 M3 at a `scan_en` tree leaf, 4 M4 at SRAM read pins) | 7bd9b79, top-route-6 and top-signoff-3 |
 | core_clk insertion / skew | 595 / 100 ps | 430 to 605 ps at SS over the top and all partitions, skew 174.7 ps (135.9 at FF); insertion over the limit at `u_front.u_host_credit.returned_out[7]` | b5acfa6, `make report-clocks` on top-final-2 and lane-route-4 |
 | lane_rclk insertion / skew | 350 / 80 ps | 279 to 354.5 ps at SS, skew 74 ps, over the insertion limit at `aligner.capture_data[45]` in each partition; 164 to 211 ps at FF | b5acfa6, `make report-clocks` on lane-route-4 |
 | Clock-pin slew at typical | 60 ps | partition 50.8 ps; the top's clock slew items pass | 24eded7 and b5acfa6, lane-signoff-4 and top-signoff-1 |
@@ -92,9 +85,9 @@ could not pair the registers that synthesis made of the unpacked one).
 | Flat timing of both levels, every mode and corner | met | func: setup -32.4 ps (SS, 41 endpoints), hold -12.0 ps (FF, 425 endpoints inside the lane-route-4 partitions); shift: hold -169.2 ps (FF, 1,902 endpoints) | b5acfa6, `make report-flat-timing` on top-final-2 and lane-route-4 |
 | No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | 24eded7, `make report-xprop` and `report-xprop-fault` on lane-route-4 |
 | Scan shift through every chain | every chain | all 24 chains pass on the final netlists, 43,963 scan flops: the top's 8 chains of 1,489 to 1,494 flops and the partitions' 16 of 1,796 and 2,206 | 24eded7, `make report-scan SCAN_TOP=atu` on top-final-2 and lane-route-4 |
-| Static IR drop, top / partition | 2% / 1% | top 2.56% (VDD), 2.10% (VSS) at the south replay macros; partition 0.92% | b5acfa6 and 24eded7, top-signoff-1 and lane-signoff-4 |
-| DRC and LVS, partition | clean | drc and lvs pass | 24eded7, lane-signoff-4 |
-| DRC and LVS, top | clean | lvs passes; drc: 63,444 V6 spacing markers in the grid's M2-to-M7 via stacks and 140 M5 bends; routing: 36 spacing marks | b5acfa6, top-signoff-1 |
+| Static IR drop, top / partition | 2% / 1% | top 2.56% (VDD), 2.11% (VSS) at the south replay macros; partition 0.92% | 7bd9b79, top-signoff-3 and lane-signoff-5 |
+| DRC and LVS, partition | clean | drc and lvs pass | 7bd9b79, lane-signoff-5 |
+| DRC and LVS, top | clean | the merged GDS draws `atu_lane` otherwise than its library, so lvs is not traced; drc: 526 M4.S.1, 1,502 M4.W.3 and 52 M4.AUX.3 markers, not read further; the V6 and M5 markers of top-signoff-1 are gone | 7bd9b79, top-signoff-3 |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
 and the clock uncertainty, with ideal clocks. The Gray-bus figures are
@@ -153,16 +146,16 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing and clocks | top-route-5 wrote the layout with 37 router marks after pass 7 (sign-off counts 36 spacing marks), 31 of them at scan flop SE pins beside the M3 bars of the M2-to-M7 VSS via stacks; sign-off's deck also finds 63,444 V6 spacing markers in those stacks, which have no -cut_pitch, and 140 M5 bends: the next floorplan wants narrower stacks with a cut pitch; the partitions' `scan_clk` pins hang on the port buffer, so in shift mode every path from a partition into the top misses hold by up to 153 ps: the clock structure has to bring `scan_clk` to the partitions at the tree's latency; the threshold-voltage ECO (`make eco-top`) has not run on a routed top |
+| Top routing and clocks | top-route-6 leaves 5 router marks after pass 7; the merged GDS draws `atu_lane` otherwise than its library (lvs not traced) and 2,080 M4 markers appear, neither read yet; shift hold misses by 47.4 ps from the `scan_in[1]` port into lane 0; slew of 378 ps on the `scan_en` tree |
 | Top placement | placed against the partition's global-route views (top-place-17); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off | SIGNOFF OPEN with the lane input budget (sdc) alone open: the lane inputs' second minimum delay is read into their budget |
-| Partition in the chain | the build that ran `make vt-lane` reproduced lane-eco-3 and lane-eco-4, but its final stage and views have not run there; the top was built against lane-route-4 and must be clocked and routed again against the new views, whose clock tree has two LVT leaves |
+| Partition in the chain | rebuilt from an empty build folder (lane-route-5): the same router counts and swaps as lane-eco-4, and lane-signoff-5 gives lane-signoff-4's figures |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | not yet run to its end from a clean checkout: on one machine the partition took 2 hours 20 minutes to its views and its ECO 2 hours 8 minutes more, the top's stages to its global route 74 minutes, its detailed route 2 hours 33 minutes and its final stage 17 minutes; the top's sign-off run takes about 50 minutes |
-| Flat timing and clock reports | run on top-final-2 with the lane-route-4 partitions: flat setup -32.4 ps and shift hold -169.2 ps; `core_clk` skew 174.7 ps and insertion 605 ps against 100 and 595; each `lane_rclk` 354.5 ps against 350 |
+| `make signoff` | not run as one command: its stages and both sign-off runs ran one by one from an empty build folder on commit 7bd9b79 (lane-route-5 to top-signoff-3), the partition 1 hour 56 minutes to its views and the top 1 hour 44 minutes from synthesis to its final stage on this machine; the project's reports and simulations of its recipe did not run on these netlists |
+| Flat timing and clock reports | last run on top-final-2 with the lane-route-4 partitions (flat setup -32.4 ps, shift hold -169.2 ps; `core_clk` skew 174.7 ps); not yet run on top-final-3 |
 | Top IR drop | 2.56% on VDD and 2.10% on VSS at the south replay macros, against 2% |
-| Top RTL comparison | eight walk table waiter registers have no proved partner, since the synthesized names of the two-dimensional array (`waiters[0][7]` to `[13]`) do not match the RTL's; not proved equivalent |
-| Top functional timing | setup -20.6 ps into `deskew_pop` from the partitions, hold -7.2 ps at a replay macro's write data, and `core_clk` port skew 94 ps at the host credit outputs (44 allowed) |
+| Top RTL comparison | passes in top-signoff-3 with the packed waiter array; its pending row is removed |
+| Top functional timing | setup met (+4.7 ps); hold -11.5 ps at FF on 8 endpoints at a walk table scan input; `core_clk` port skew 141 ps at the host credit outputs (44 allowed) |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
