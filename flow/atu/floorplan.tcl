@@ -239,7 +239,13 @@ define_pdn_grid -name rams -macro -cells {fakeram7_256x32 fakeram_256x64 fakereg
     -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid rams -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.54
-add_pdn_connect -grid rams -layers {M4 M5}
+# The partition's grid has a via of the same name, VIA45_1_2_58_58, with
+# less M4 around its cuts (read from both floorplan databases). The GDS
+# merge joins cells of one name, so every partition in the merged GDS took
+# the top's larger M4 enclosure, and top-signoff-3's GDS check found
+# atu_lane drawn otherwise than its library. A 60 nm cut pitch gives the
+# top's via a name of its own and its cuts 2 nm more space.
+add_pdn_connect -grid rams -layers {M4 M5} -cut_pitch 0.06
 add_pdn_connect -grid rams -layers {M5 M6}
 add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
 pdngen

@@ -57,27 +57,39 @@ route-top: cts-top
 	    LANE_VIEWS=$(LANE_FINAL_DIR) PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/atu/route_detail.tcl \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Threshold-voltage ECO on the routed layout (route_vt.tcl): extraction in
-# a session of its own, then functional setup at the slow corner, and hold
-# at the fast corner in each mode, each with one corner and one mode loaded
-# as in sign-off; a path that still misses hold after its data cells are
-# RVT gets an LVT capture leaf. It writes 5_route.odb, the final stage's
-# input, from the detailed route's 5_3_fillcell.odb. The margins cover the
+# ECO on the routed layout. route_eco.tcl repairs slew with scan_en free and
+# hold in each mode, with both corners and the partitions' view of both
+# modes loaded, and routes the changed nets beside the old wiring
+# (5_4_eco_route.odb). A threshold-voltage round (route_vt.tcl) follows:
+# extraction in a session of its own, then functional setup at the slow
+# corner, and hold at the fast corner in each mode, each with one corner
+# and one mode loaded as in sign-off; a path that still misses hold after
+# its data cells are RVT gets an LVT capture leaf. It writes 5_route.odb,
+# the final stage's input. The margins cover the
 # few picoseconds by which sign-off and flat timing read worse than the
 # flow. With TOP_FINAL_FROM=route the final stage reads the detailed route
 # alone.
 TOP_FINAL_FROM ?= eco
 TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/route_vt.tcl \
+                  flow/lib/read_views.tcl flow/atu/route_eco.tcl \
                   constraints/atu_func.sdc constraints/atu_shift.sdc
 TOP_ECO        := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
                   RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
                   ECO_HOLD_LEAVES=1
 
+TOP_ROUTE_ECO  := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
+                  RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/route_eco.tcl CORNERS='slow fast' ECO_HOLD_MARGIN=5
+
 eco-top: route-top
 	$(call stage,atu,eco,$(TOP_ECO_INPUTS),atu/route,\
-	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_rcx \
+	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx \
 	        ECO_PASS=rcx ECO_DB_IN=5_3_fillcell.odb,\
-	    $(call vt_pass,$(TOP_ECO),setup,slow,setup,atu_func,5_3_fillcell.odb,5_5_vt_1.odb) && \
+	    $(TOP_ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_eco_shift STEP=shift && \
+	    $(TOP_ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_eco_func STEP=func && \
+	    $(TOP_ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_eco_route STEP=route && \
+	    $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl \
+	        RUN_LOG_NAME_STEM=5_5_vt_rcx ECO_PASS=rcx ECO_DB_IN=5_4_eco_route.odb && \
+	    $(call vt_pass,$(TOP_ECO),setup,slow,setup,atu_func,5_4_eco_route.odb,5_5_vt_1.odb) && \
 	    $(call vt_pass,$(TOP_ECO),hold_func,fast,hold,atu_func,5_5_vt_1.odb,5_5_vt_2.odb) && \
 	    $(call vt_pass,$(TOP_ECO),hold_shift,fast,hold,atu_shift,5_5_vt_2.odb,5_route.odb) && \
 	    $(call vt_pass,$(TOP_ECO),check_func,slow,check,atu_func,5_route.odb))

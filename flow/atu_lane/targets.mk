@@ -89,7 +89,7 @@ eco-lane: route-lane
 # report only. It writes 5_route.odb, the final stage's input. lane-eco-3's layout missed by 11 ps or less after its
 # full route, where the ECO had been judged on the parasitics before it.
 LANE_VT_INPUTS := $(LIB_INPUTS) flow/atu_lane/config.mk flow/atu_lane/setup.tcl \
-                  flow/lib/route_vt.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
+                  flow/lib/route_vt.tcl flow/lib/read_views.tcl constraints/atu_lane_func.sdc constraints/atu_lane_shift.sdc
 LANE_VT        := $(call orfs,atu_lane) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl \
                   ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=2 ECO_PROTECT=6 ECO_HOLD_LEAVES=1
 

@@ -19,7 +19,8 @@
 # there again. With ECO_PROTECT set, a hold pass also lists, as kept, the
 # data cells of every hold path below that slack after its swaps, so that
 # a later setup pass leaves them slow. ECO_DB_IN and ECO_DB_OUT name
-# layouts in the results folder. ECO_SDC names the mode's constraints;
+# layouts in the results folder. ECO_SDC names the mode's constraints, and
+# then partitions are read by their view of both modes (read_views.tcl);
 # without it the stage's own 5_route.sdc is read. With ECO_PARASITICS=grt,
 # a pass reads global-route parasitics instead of 5_5_vt.spef, to try it on
 # the globally routed layout.
@@ -45,7 +46,7 @@ if {$pass eq "rcx"} {
 # clock arrival, so the parasitics are read first, as sign-off does.
 set grt [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "grt"}]
 if {[info exists ::env(ECO_SDC)]} {
-    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    source $::env(FLOW_LIB)/read_views.tcl
     read_db $::env(RESULTS_DIR)/$::env(ECO_DB_IN)
     source $::env(LAYER_PARASITICS_FILE)
 } else {

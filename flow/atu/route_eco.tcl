@@ -1,0 +1,190 @@
+# ============================================================================
+# route_eco.tcl: top level hold and slew ECO on the routed layout
+# ============================================================================
+
+# The flow times the partitions by their functional view, where the chain
+# ports have no arcs from scan_clk, and reads the functional constraints
+# alone, which hold scan_en by case analysis. So shift-mode hold at the
+# partitions' chain inputs (-47.4 ps at SS from the scan_in[1] port into
+# lane 0 in top-signoff-3) and the slew on the scan_en tree (378 ps) are
+# not seen before the layout is routed, and the functional hold repair of
+# the clock stage stops at its buffer limit (-11.5 ps at FF on 8 endpoints
+# in top-signoff-3). Each session here loads the partitions' view of both
+# modes, both corners and one mode's constraints, as sign-off times them:
+#   STEP=shift  slew repair with scan_en free, then hold repair, on the
+#               detailed route's 5_3_fillcell.odb; writes 5_4_eco_shift.odb
+#   STEP=func   hold repair on 5_4_eco_shift.odb; writes 5_4_eco_func.odb
+#   STEP=route  detailed route of the changed nets beside the old wiring,
+#               fill; writes 5_4_eco_route.odb
+# The edit sessions read 5_5_vt.spef, the extraction of 5_3_fillcell.odb
+# (route_vt.tcl, ECO_PASS=rcx). Nets made in either session have no
+# parasitics there and are timed by their placement estimate.
+set step $::env(STEP)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_LIB)/read_views.tcl
+
+if {$step eq "route"} {
+    read_db $::env(RESULTS_DIR)/5_4_eco_func.odb
+    set block [ord::get_db_block]
+
+    # The router stopped with a segmentation fault in
+    # dbITerm::setAccessPoint while writing its access points over those of
+    # an earlier route (in the partition's ECO), so the old ones are
+    # cleared first.
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach access_point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+    }
+
+    # Router arguments as the flow's detail_route.tcl builds them, ending
+    # with pass 7 as the detailed route does (route_detail.tcl)
+    set ::env(DETAILED_ROUTE_END_ITERATION) 7
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route {*}$route_args
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+    exit
+}
+
+if {$step eq "shift"} {
+    read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+} elseif {$step eq "func"} {
+    read_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
+} else {
+    utl::error FLW 960 "STEP must be shift, func or route, not $step."
+}
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# One extraction for both corners, since the kit has one set of rules. A
+# SPEF read once applies to one corner only.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_vt.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/atu_$step.sdc
+set_propagated_clock [all_clocks]
+
+proc report_state {label} {
+    foreach delay {max min} {
+        set paths [find_timing_paths -path_delay $delay -group_path_count 100000 \
+                       -endpoint_path_count 1 -slack_max 0]
+        set worst [expr {[sta::worst_slack_cmd $delay] < 1e20 ? [sta::time_sta_ui [sta::worst_slack_cmd $delay]] : 0}]
+        utl::info FLW 961 [format "ECO %s %s: worst %s slack %.1f ps, %d endpoints below 0." \
+                               $::step $label [expr {$delay eq "max" ? "setup" : "hold"}] \
+                               $worst [llength $paths]]
+    }
+    set slews [sta::max_slew_violation_count]
+    utl::info FLW 962 "ECO $::step $label: $slews slew violations."
+}
+
+# Net contents, cell places and cells before the edits
+set before {}
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set before [$net getName] [lsort $pins]
+}
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+report_state before
+remove_fillers
+global_route -start_incremental
+
+# The kit's delay cells (HB*xp67) fall under the platform's bar on weak
+# cells, though they give more delay than BUFx2 in the same area or less.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
+# Sign-off has read hold a few picoseconds below the flow's figure on the
+# same layout; the margin covers that.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+if {$step eq "shift"} {
+    # Slew and capacitance with scan_en switching, as in shift mode. The
+    # functional constraints held it by case analysis, so the flow's
+    # repairs never saw its tree.
+    repair_design -verbose
+}
+report_state "after slew repair"
+
+# Hold with both corners loaded, so that no repair costs setup at SS. The
+# buffer limit bounds the run where a path cannot be mended.
+if {[catch {repair_timing_helper -hold -hold_margin $hold_margin -max_buffer_percent 1} message]} {
+    utl::warn FLW 963 "Hold repair stopped: $message"
+}
+report_state "after hold repair"
+
+# Old cells of unchanged size are locked, so that only new and resized
+# cells move.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement -max_displacement {2000 400}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ============================================================================
+# Nets to route again
+# ============================================================================
+
+# Each net whose pins changed, or whose cells moved or changed size, loses
+# its wiring; the incremental global route gives it new guides.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        if {![dict exists $places [$inst getName]]} {
+            set moved 1
+            continue
+        }
+        lassign [dict get $places [$inst getName]] location master
+        if {$location ne [$inst getLocation] || [regsub {_[A-Z]+$} $master ""] ne
+            [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]} {
+            set moved 1
+        }
+    }
+    if {$moved || ![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+utl::info FLW 964 "ECO $step: $rerouted nets to route again."
+
+global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$step.odb
