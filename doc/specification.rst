@@ -502,12 +502,9 @@ Over the partitions only M7 runs north to south, and the straps take most
 of it, so a cell placed in a channel between partitions cannot be reached.
 The column is therefore a placement keep-out from the core's south edge to
 the top of lane 7, channels included. The eight rows above lane 7 stay
-open, because the ``host_credit`` outputs cross the column there. The
-count, the sum of returns, the output register and the ready bit stay in
-the top region just east of the column, and only the port buffers sit in
-the west strip. With the output register in the strip (to top-signoff-3),
-its clock crossed the column and reached it 141 ps after the mean of the
-port registers.
+open, because the ``host_credit`` count and the clock of the west strip
+cross the column there. The count and the sum of returns stay in the top
+region, and only the output register and the ready bit sit in the strip.
 
 7.2 Top region
 --------------

@@ -11,16 +11,17 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # With the column kept free of cells, global placement pulled the register
 # that sums the credit returns into the west strip beside the count, so
-# every return crossed the column. The sum register and the count with
-# their adders are set just east of the column at the height of the
-# host_credit pins, and the output register and the ready bit beside them
-# nearer the column. All are held for global placement only. Left free, the
-# count's adder spread along the open rows above the column. With the
-# output register in the 5 um strip west of the column, its clock crossed
-# the 204 um column and came 141 ps after the mean of the core_clk port
-# registers at SS (top-signoff-3, 44 ps allowed), so the column is now
-# crossed between the output register and its port buffer, inside the
-# output budget.
+# every return crossed the column. The output register and the ready bit
+# are set in the strip by the host_credit pins, and the sum register and
+# the count with their adders just east of the column at the same height.
+# All are held for global placement only, so that the column is crossed
+# between the count and the output register. Left free, the count's adder
+# spread along the open rows above the column. Held east of the column
+# beside the sum register (top-grt-4), the output register's port path
+# crossed the column unbuffered, since no cell stands on it, and missed
+# its output budget by 329 ps at SS after global routing; in the strip,
+# the clock crosses instead, and comes 141 ps after the mean of the port
+# registers (top-signoff-3).
 
 # Cells of a register and of its D cone back to the nearest flops. Nets
 # of more than eight loads, such as the reset tree, are not followed.
@@ -94,7 +95,7 @@ foreach inst [concat [register_cone u_front.u_host_credit.increment*] \
         lappend sum_cells $inst
     }
 }
-hold_cells $sum_cells [expr {$column_x_max + round(12.0 * $dbu)}] [expr {round(8.0 * $dbu)}] $credit_y
+hold_cells $sum_cells [expr {$column_x_max + round(3.0 * $dbu)}] [expr {round(8.0 * $dbu)}] $credit_y
 
 set output_cells {}
 foreach inst [concat [register_cone u_front.u_host_credit.returned_out*] \
@@ -103,8 +104,8 @@ foreach inst [concat [register_cone u_front.u_host_credit.returned_out*] \
         lappend output_cells $inst
     }
 }
-hold_cells $output_cells [expr {$column_x_max + round(3.0 * $dbu)}] [expr {round(8.0 * $dbu)}] $credit_y
+hold_cells $output_cells [$core xMin] [expr {$column_x_min - [$core xMin]}] $credit_y
 
-utl::info FLW 914 [format "Host credit: %d output cells held east of x %.3f um, %d sum cells east of x %.3f um." \
-                       [llength $output_cells] [expr {$column_x_max / double($dbu) + 3.0}] \
-                       [llength $sum_cells] [expr {$column_x_max / double($dbu) + 12.0}]]
+utl::info FLW 914 [format "Host credit: %d output cells held west of x %.3f um, %d sum cells east of x %.3f um." \
+                       [llength $output_cells] [expr {$column_x_min / double($dbu)}] \
+                       [llength $sum_cells] [expr {$column_x_max / double($dbu)}]]

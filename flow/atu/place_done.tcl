@@ -17,9 +17,8 @@ foreach name $::held_cells {
 # ============================================================================
 
 # A net's length does not depend on where its driver sits inside it, so
-# with the host credit registers held in the west strip (as they were until
-# top-signoff-3) the placer left the front's reset copy there, across the
-# column from nearly all its loads.
+# with the host credit registers held in the west strip the placer left the
+# front's reset copy there, across the column from nearly all its loads.
 # Each reset copy and the buffer tree behind it move to the median of the
 # loads that the tree reaches, and the next stage buffers the tree again.
 foreach inst [$block getInsts] {
