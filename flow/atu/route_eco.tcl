@@ -120,11 +120,63 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 # same layout; the margin covers that.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Loads beyond the midpoint between a net's driver and its farthest load
+# move to a repeater at that midpoint, which halves the longest wire.
+proc repeat_far_half {net_name cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[[$block findNet $net_name] getFirstOutput] getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y \
+                           [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    lassign [lindex [lsort -integer -decreasing -index 0 $loads] 0] reach far_x far_y
+    set pins {}
+    foreach load $loads {
+        lassign $load distance x y pin
+        if {2 * $distance > $reach} {
+            lappend pins $pin
+        }
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [expr {($driver_x + $far_x) / 2.0 / $dbu}] [expr {($driver_y + $far_y) / 2.0 / $dbu}]] \
+        -buffer_name ${net_name}_repeater -net_name ${net_name}_far
+    utl::info FLW 965 "Repeater on $net_name: [llength $pins] of [llength $loads] loads."
+}
+
 if {$step eq "shift"} {
     # Slew and capacitance with scan_en switching, as in shift mode. The
     # functional constraints held it by case analysis, so the flow's
     # repairs never saw its tree.
     repair_design -verbose
+
+    # scan_mode is held by case analysis in both modes, so no repair sees
+    # its net, and the gated scan_clk is a clock net, which repair leaves
+    # alone. A BUFx4f by the scan_mode port on the south edge drives the eight
+    # partitions' pins, the trunk gates and the test clock mux's inverter
+    # up the column's east edge, about 190 um, and gave the inverter 417
+    # ps at SS on the clock tree's layout. The gated scan_clk runs the same
+    # way from its AND2x2 by the port to the test clock mux by core_clk
+    # (369 ps). Each driver is sized up and the far half of each net gets
+    # a repeater.
+    set mode_buffer [[lindex [[[$block findBTerm scan_mode] getNet] getITerms] 0] getInst]
+    set mode_net [[$mode_buffer findITerm Y] getNet]
+    replace_cell [$mode_buffer getName] BUFx12f_ASAP7_75t_R
+    foreach iterm [$mode_net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [string match AND2* $master] &&
+            ![string match core_clock_lanes_* [[$iterm getInst] getName]]} {
+            set scan_gate [$iterm getInst]
+        }
+    }
+    repeat_far_half [$mode_net getName] BUFx12f_ASAP7_75t_R
+    if {[info exists scan_gate]} {
+        replace_cell [$scan_gate getName] AND2x4_ASAP7_75t_R
+        repeat_far_half [[[$scan_gate findITerm Y] getNet] getName] BUFx12f_ASAP7_75t_R
+    }
 }
 report_state "after slew repair"
 
@@ -134,6 +186,7 @@ if {[catch {repair_timing_helper -hold -hold_margin $hold_margin -max_buffer_per
     utl::warn FLW 963 "Hold repair stopped: $message"
 }
 report_state "after hold repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Old cells of unchanged size are locked, so that only new and resized
 # cells move.
