@@ -61,11 +61,15 @@ route-top: cts-top
 # hold in each mode, with both corners and the partitions' view of both
 # modes loaded, and routes the changed nets beside the old wiring
 # (5_4_eco_route.odb). A threshold-voltage round (route_vt.tcl) follows:
-# extraction in a session of its own, then functional setup at the slow
-# corner, and hold at the fast corner in each mode, each with one corner
-# and one mode loaded as in sign-off; a path that still misses hold after
-# its data cells are RVT gets an LVT capture leaf. It writes 5_route.odb,
-# the final stage's input. The margins cover the
+# extraction in a session of its own, then hold at the fast corner in each
+# mode, then functional setup at the slow corner, each with one corner and
+# one mode loaded as in sign-off, and each mode's hold once more as a
+# report. A path that still misses hold after its data cells are RVT gets
+# an LVT capture leaf, and the hold passes keep the data cells of every
+# hold path under 20 ps from the setup pass: in top-final-3, setup ran
+# first and its LVT cells left a walk table scan input at -11.5 ps at FF,
+# which no swap could mend. It writes 5_route.odb, the final stage's
+# input. The margins cover the
 # few picoseconds by which sign-off and flat timing read worse than the
 # flow. With TOP_FINAL_FROM=route the final stage reads the detailed route
 # alone.
@@ -75,7 +79,7 @@ TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/r
                   constraints/atu_func.sdc constraints/atu_shift.sdc
 TOP_ECO        := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
                   RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-                  ECO_HOLD_LEAVES=1
+                  ECO_HOLD_LEAVES=1 ECO_PROTECT=20
 
 TOP_ROUTE_ECO  := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
                   RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/route_eco.tcl CORNERS='slow fast' ECO_HOLD_MARGIN=5
@@ -89,10 +93,11 @@ eco-top: route-top
 	    $(TOP_ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_eco_route STEP=route && \
 	    $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl \
 	        RUN_LOG_NAME_STEM=5_5_vt_rcx ECO_PASS=rcx ECO_DB_IN=5_4_eco_route.odb && \
-	    $(call vt_pass,$(TOP_ECO),setup,slow,setup,atu_func,5_4_eco_route.odb,5_5_vt_1.odb) && \
-	    $(call vt_pass,$(TOP_ECO),hold_func,fast,hold,atu_func,5_5_vt_1.odb,5_5_vt_2.odb) && \
-	    $(call vt_pass,$(TOP_ECO),hold_shift,fast,hold,atu_shift,5_5_vt_2.odb,5_route.odb) && \
-	    $(call vt_pass,$(TOP_ECO),check_func,slow,check,atu_func,5_route.odb))
+	    $(call vt_pass,$(TOP_ECO),hold_func,fast,hold,atu_func,5_4_eco_route.odb,5_5_vt_1.odb) && \
+	    $(call vt_pass,$(TOP_ECO),hold_shift,fast,hold,atu_shift,5_5_vt_1.odb,5_5_vt_2.odb) && \
+	    $(call vt_pass,$(TOP_ECO),setup,slow,setup,atu_func,5_5_vt_2.odb,5_route.odb) && \
+	    $(call vt_pass,$(TOP_ECO),check_func,fast,check,atu_func,5_route.odb) && \
+	    $(call vt_pass,$(TOP_ECO),check_shift,fast,check,atu_shift,5_route.odb))
 
 final-top: $(TOP_FINAL_FROM)-top
 	$(call stage,atu,final,$(FINAL_INPUTS),atu/$(TOP_FINAL_FROM),\

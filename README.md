@@ -128,7 +128,7 @@ package `rumur`.
 | `make grt-views-lane` | the partition's slow and fast views from its global route, which the top's synthesis and placement read, so that the top is placed beside the partition's detailed route; from the clock tree on the top reads the routed views, and `cts-top` stops unless the routed abstract is the file the top was placed with |
 | `make eco-lane` | the clock and timing ECO on the routed partition: edits and global route of what changed, then a detailed route of the whole partition from its guides, kept only if the router's last pass leaves no violation; `vt-lane` follows it on the way to `final-lane` |
 | `make vt-lane` | a threshold-voltage round on the partition ECO's layout, with no new wiring (`flow/lib/route_vt.tcl`): hold in each mode at the fast corner (LVT data cells on missing paths become RVT, then the capture leaf of a path that still misses becomes LVT), then functional setup at the slow corner (RVT cells become LVT, except those on near-critical hold paths); `final-lane` reads it with `LANE_FINAL_FROM=vt` |
-| `make eco-top` | the same threshold-voltage script on the routed top: setup at the slow corner, then hold at the fast corner; `final-top` reads its result with `TOP_FINAL_FROM=eco`, and otherwise the detailed route, since the ECO has not yet run on a routed top |
+| `make eco-top` | the ECO on the routed top (`flow/atu/route_eco.tcl`): slew repair with `scan_en` switching and repeaters on the `scan_mode` and gated `scan_clk` nets, hold repair in each mode with both corners and the partitions' view of both modes loaded, and a detailed route of the changed nets beside the old wiring; then the threshold-voltage script: hold at the fast corner in each mode, keeping the cells of near-critical hold paths, then setup at the slow corner; `final-top` reads its result (`TOP_FINAL_FROM=eco`, the default) |
 | `make cts-top`, `route-top`, `final-top` | the top's clock tree, routing, and its GDS and hand-off views |
 | `make`, `make signoff` | both levels to GDS; with `signoff`, also the full sign-off run of each level and every report below |
 | `make early-lane`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
