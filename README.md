@@ -11,45 +11,48 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 ![Placed top level, run top-place-16: partition column on the west under a placement keep-out that ends at lane 7, cache macros north, replay macros south](runs/atu_place.png)
 
-![Routed top level, run top-final-2, drawn by make image-top IMAGE_DB=6_final: the M7 to M9 grid over the partition column on the west and the cache and replay logic on the east](runs/atu_route.png)
+![Routed top level, run top-final-4, drawn by make image-top IMAGE_DB=6_final: the M7 to M9 grid over the partition column on the west and the cache and replay logic on the east](runs/atu_route.png)
 
 ## Status
 
 The design is not signed off. Both levels are routed to GDS with their
 hand-off views.
 
-Both levels were rebuilt from an empty build folder on commit 7bd9b79
-(runs lane-route-5 to top-signoff-3 in `runs/runs.rst`). The lane
-partition's chain ends in the clock and timing ECO on its routed layout,
-routed again in full, and a threshold-voltage round with no new wiring
-(`make vt-lane`); its router counts and swaps repeat lane-eco-4's. Its full
-`signoff` run (lane-signoff-5) ends in SIGNOFF OPEN: 25 checks pass, among
-them slack (setup +5.2 ps at SS, hold +3.3 ps at FF in both modes),
-clocks, electrical, drc, lvs, routing, ir, equiv, crossings, gatesim,
-coverage and mutants, and only the lane input budget (sdc) stays open in
+Both levels were rebuilt from an empty build folder again on a new
+machine (runs lane-route-6 to top-signoff-4 in `runs/runs.rst`). The
+partition (commit 7916ba5, its inputs as in 7bd9b79) gave the same router
+counts, swaps and figures as before, and its full `signoff` run
+(lane-signoff-6) ends in SIGNOFF OPEN: 25 checks pass, among them slack
+(setup +5.2 ps at SS, hold +3.3 ps at FF in both modes), clocks,
+electrical, drc, lvs, routing, ir, equiv, crossings, gatesim, coverage
+and mutants, and only the lane input budget (sdc) stays open in
 `signoff/pending`.
 
-The top was placed, clocked and routed against those partition views, with
-the partitions' `scan_clk` taken from the top's tree and gated by
-`scan_mode`, and with the M2-to-M7 via stacks at a 78 nm cut pitch
-(top-route-6), then taken through its threshold-voltage ECO and final
-stage (top-final-3). The detailed route leaves 5 marks after pass 7. Its
-full `signoff` run (top-signoff-3) ends in SIGNOFF FAIL with 20 checks
-passing: functional setup is met (+4.7 ps at SS), the RTL comparison and
-equivalence pass, and the V6 and M5 markers are gone; it fails on hold
-(-11.5 ps at FF in the functional mode, -47.4 ps in shift mode from the
-`scan_in[1]` port into lane 0), on the merged GDS, which draws `atu_lane`
-otherwise than its library so that lvs is not traced, on 2,080 new M4
-markers, and on three pending rows that no longer match a miss (rtl,
-functional setup, shift output hold), which are now removed. Slew (the
-`scan_en` tree, 378 ps), IR drop (2.56%), 5 routing marks, `core_clk`
-port skew (141 ps at the host credit outputs) and the levels check (the
-partition's report says OPEN) stay open. The project's own reports were
-not run on these final netlists. CI runs the `lock`, `design`, `bench`,
-`coverage` and `mutants` checks and the early constraint checks; on a
-clean clone of 7bd9b79 it passed in 464 s. Each figure below names the
-commit and run behind it; `runs/signoff.csv` holds both levels' recorded
-sign-off figures (lane-signoff-5, top-signoff-3).
+The top (commits 07030bb and d95ae51) was placed, clocked and routed
+against those views (top-route-7), then taken through a new ECO on the
+routed layout (`flow/atu/route_eco.tcl`: slew repair with `scan_en`
+switching, repeaters on the `scan_mode` and gated `scan_clk` nets, hold
+repair in each mode with the partitions' view of both modes, and a route
+of the changed nets), a threshold-voltage round that takes hold before
+setup, and its final stage (top-final-4). The SRAMs' M4-to-M5 vias now
+have a name of their own: the partition's grid had a smaller via of the
+same name, which the GDS merge had joined into one cell. Its full
+`signoff` run (top-signoff-4) ends in SIGNOFF FAIL with 21 checks
+passing, and fails only on pending rows that no longer matched a miss
+(hold in both modes, drc, lvs), which are now removed: setup is met
+(+5.1 ps at SS), hold is met in both modes (+5.8 ps functional, +2.4 ps
+shift, at FF), lvs traces every pin and drc finds no marker. Slew (6 pins
+on the `scan_en` fanout tree, worst 465 ps), IR drop (2.56%), 5 routing
+marks, `core_clk` port skew (139 ps at the host credit output register)
+and the levels check (the partition's report says OPEN) stay open. A
+placement with that register east of the partition column (top-grt-4)
+missed its port budget by 329 ps and was dropped. The project's reports
+ran on these final netlists: flat timing and the clock report fail (see
+the table). CI runs the `lock`, `design`, `bench`, `coverage` and
+`mutants` checks and the early constraint checks; on a clean clone of
+7916ba5 it passed in 463 s. Each figure below names the commit and run
+behind it; `runs/signoff.csv` holds both levels' recorded sign-off
+figures (lane-signoff-6, top-signoff-4).
 
 The RTL was frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -74,25 +77,25 @@ could not pair the registers that synthesis made of the unpacked one).
 | Partition utilization | 58% | 58.0% at the floorplan, 67.5% after the ECO (2,926.8 of 4,337.8 um2 of cells) | 24eded7, lane-signoff-4 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 7bd9b79, lane-signoff-5 |
-| Setup and hold in both modes, SS and FF, top | met | func: setup +4.7 ps (SS), hold -11.5 ps (FF, 8 endpoints at a walk table scan input); shift: hold -47.4 ps (SS, from the `scan_in[1]` port into lane 0) | 7bd9b79, top-signoff-3 |
-| Detailed route marks, top | none | 5 router marks after pass 7 (1 M3 at a `scan_en` tree leaf, 4 M4 at SRAM read pins) | 7bd9b79, top-route-6 and top-signoff-3 |
-| core_clk insertion / skew | 595 / 100 ps | 430 to 605 ps at SS over the top and all partitions, skew 174.7 ps (135.9 at FF); insertion over the limit at `u_front.u_host_credit.returned_out[7]` | b5acfa6, `make report-clocks` on top-final-2 and lane-route-4 |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 7916ba5, lane-signoff-6 |
+| Setup and hold in both modes, SS and FF, top | met | met: func setup +5.1 ps (SS), hold +5.8 ps (FF); shift hold +2.4 ps (FF) | d95ae51, top-signoff-4 |
+| Detailed route marks, top | none | 5 router marks after pass 7 and after the routed ECO (1 M3 at a `scan_en` tree leaf, 4 M4 at SRAM read pins) | d95ae51, top-route-7 and top-signoff-4 |
+| core_clk insertion / skew | 595 / 100 ps | up to 634.8 ps at SS, at the host credit output register `u_front.u_host_credit.returned_out[1]` in the west strip; skew 204.3 ps at SS and 159.1 ps at FF over the top and all partitions; port skew in sign-off 139 ps at SS (44 allowed) | d95ae51, `make report-clocks` on top-final-4 and lane-route-6, top-signoff-4 |
 | lane_rclk insertion / skew | 350 / 80 ps | 279 to 354.5 ps at SS, skew 74 ps, over the insertion limit at `aligner.capture_data[45]` in each partition; 164 to 211 ps at FF | b5acfa6, `make report-clocks` on lane-route-4 |
-| Clock-pin slew at typical | 60 ps | partition 50.8 ps; the top's clock slew items pass | 24eded7 and b5acfa6, lane-signoff-4 and top-signoff-1 |
-| Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses: 133 to 167 / 30 ps at SS, 61 to 77 / 14 ps at FF | b5acfa6, `make report-gray` on top-final-2 and lane-route-4 |
-| SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,216 LVT of 19,323 cells, top 4,259 of 66,996) | b5acfa6, `make report-slvt` on top-final-2 and lane-route-4 |
-| Flat timing of both levels, every mode and corner | met | func: setup -32.4 ps (SS, 41 endpoints), hold -12.0 ps (FF, 425 endpoints inside the lane-route-4 partitions); shift: hold -169.2 ps (FF, 1,902 endpoints) | b5acfa6, `make report-flat-timing` on top-final-2 and lane-route-4 |
+| Clock-pin slew at typical | 60 ps | partition 50.8 ps; top 51.7 ps, its clock slew items pass | 7916ba5 and d95ae51, lane-signoff-6 and top-signoff-4 |
+| Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses pass: 154.2 to 291.1 ps with spreads up to 106.3 ps at SS, 72.7 to 133.6 / 46.3 ps at FF | d95ae51, `make report-gray` on top-final-4 and lane-route-6 |
+| SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,230 LVT of 19,536 cells, top 4,170 of 69,795) | d95ae51, `make report-slvt` on top-final-4 and lane-route-6 |
+| Flat timing of both levels, every mode and corner | met | func: setup -20.3 ps (SS, 14 endpoints), hold -3.3 ps (FF, 5 endpoints); shift: setup -178.8 ps (SS, 520 endpoints), hold -28.6 ps (SS, 37 endpoints) and -36.3 ps (FF, 146 endpoints); not read further | d95ae51, `make report-flat-timing` on top-final-4 and lane-route-6 |
 | No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | 24eded7, `make report-xprop` and `report-xprop-fault` on lane-route-4 |
 | Scan shift through every chain | every chain | all 24 chains pass on the final netlists, 43,963 scan flops: the top's 8 chains of 1,489 to 1,494 flops and the partitions' 16 of 1,796 and 2,206 | 24eded7, `make report-scan SCAN_TOP=atu` on top-final-2 and lane-route-4 |
-| Static IR drop, top / partition | 2% / 1% | top 2.56% (VDD), 2.11% (VSS) at the south replay macros; partition 0.92% | 7bd9b79, top-signoff-3 and lane-signoff-5 |
-| DRC and LVS, partition | clean | drc and lvs pass | 7bd9b79, lane-signoff-5 |
-| DRC and LVS, top | clean | the merged GDS draws `atu_lane` otherwise than its library, so lvs is not traced; drc: 526 M4.S.1, 1,502 M4.W.3 and 52 M4.AUX.3 markers, not read further; the V6 and M5 markers of top-signoff-1 are gone | 7bd9b79, top-signoff-3 |
+| Static IR drop, top / partition | 2% / 1% | top 2.56% (VDD), 2.11% (VSS) at the south replay macros; partition 0.92% | d95ae51, top-signoff-4 and lane-signoff-6 |
+| DRC and LVS, partition | clean | drc and lvs pass | 7916ba5, lane-signoff-6 |
+| DRC and LVS, top | clean | drc finds no marker outside the kit's stock rules on the 160 windows it reads; lvs traces every pin of the merged GDS, `atu_lane` drawn as its library | d95ae51, top-signoff-4 |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
-and the clock uncertainty, with ideal clocks. The Gray-bus figures are
-from an earlier database, not from a final layout, and the flat timing and
-clock reports have not run on final netlists.
+and the clock uncertainty, with ideal clocks. The flat timing, clock,
+Gray and SLVT figures are from the final netlists and extracted parasitics
+of top-final-4 and lane-route-6.
 
 ## Layout of the repository
 
@@ -138,7 +141,9 @@ package `rumur`.
 
 Builds go to `build/`, which is not committed. Each flow stage is rerun
 when the content of its inputs changes, and `BUILD_FLOW` moves the build to
-another folder. `make signoff` has not yet been run to its end.
+another folder. `make signoff` has not yet been run to its end. A stage's
+inputs must not be edited while it runs, since its digest is taken when it
+starts.
 
 ## Open items
 
@@ -146,16 +151,16 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing and clocks | top-route-6 leaves 5 router marks after pass 7; the merged GDS draws `atu_lane` otherwise than its library (lvs not traced) and 2,080 M4 markers appear, neither read yet; shift hold misses by 47.4 ps from the `scan_in[1]` port into lane 0; slew of 378 ps on the `scan_en` tree |
-| Top placement | placed against the partition's global-route views (top-place-17); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
+| Top routing and clocks | top-route-7 leaves 5 router marks after pass 7, and the routed ECO's route the same 5; slew of 465 ps on the `scan_en` fanout tree at SS (6 pins over 320 ps), which the routed ECO's own session did not see, probably because it timed the nets it had changed without parasitics; `core_clk` port skew 139 ps at the host credit output register, whose clock crosses the partition column to the west strip (placed east of the column, its port path missed by 329 ps) |
+| Top placement | placed against the partition's global-route views (top-route-7); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off | SIGNOFF OPEN with the lane input budget (sdc) alone open: the lane inputs' second minimum delay is read into their budget |
-| Partition in the chain | rebuilt from an empty build folder (lane-route-5): the same router counts and swaps as lane-eco-4, and lane-signoff-5 gives lane-signoff-4's figures |
+| Partition in the chain | rebuilt from an empty build folder twice on new machines (lane-route-5 and -6), with the same router counts and swaps as lane-eco-4; once the top's `make` ran the partition's last three stages again, since their digest differed from the one written by the partition's own `make`, for a reason not yet found |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | not run as one command: its stages and both sign-off runs ran one by one from an empty build folder on commit 7bd9b79 (lane-route-5 to top-signoff-3), the partition 1 hour 56 minutes to its views and the top 1 hour 44 minutes from synthesis to its final stage on this machine; the project's reports and simulations of its recipe did not run on these netlists |
-| Flat timing and clock reports | last run on top-final-2 with the lane-route-4 partitions (flat setup -32.4 ps, shift hold -169.2 ps; `core_clk` skew 174.7 ps); not yet run on top-final-3 |
-| Top IR drop | 2.56% on VDD and 2.10% on VSS at the south replay macros, against 2% |
-| Top RTL comparison | passes in top-signoff-3 with the packed waiter array; its pending row is removed |
-| Top functional timing | setup met (+4.7 ps); hold -11.5 ps at FF on 8 endpoints at a walk table scan input; `core_clk` port skew 141 ps at the host credit outputs (44 allowed) |
+| `make signoff` | not run as one command: its stages, both sign-off runs and its reports ran one by one from an empty build folder (lane-route-6 to top-signoff-4); the top's ECO stage was stopped and its new threshold-voltage order run by hand with the recipe's commands (top-final-4) |
+| Flat timing and clock reports | on top-final-4 and lane-route-6: flat setup -20.3 ps (func, SS) and -178.8 ps (shift, SS), flat hold -3.3 ps (func, FF) and -36.3 ps (shift, FF), `core_clk` insertion 634.8 ps and skew 204.3 ps; the paths were not read |
+| Top IR drop | 2.56% on VDD and 2.11% on VSS at the south replay macros, against 2% (top-signoff-4); the drop map was not read |
+| Top RTL comparison | passes in top-signoff-3 and top-signoff-4 with the packed waiter array |
+| Top timing | met in sign-off in both modes (top-signoff-4); the routed ECO and the threshold-voltage round took shift hold from -50.3 to +2.4 ps and functional setup from -24.8 to +5.1 ps |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
