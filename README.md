@@ -86,8 +86,8 @@ could not pair the registers that synthesis made of the unpacked one).
 | Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses pass: 154.2 to 291.1 ps with spreads up to 106.3 ps at SS, 72.7 to 133.6 / 46.3 ps at FF | d95ae51, `make report-gray` on top-final-4 and lane-route-6 |
 | SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,230 LVT of 19,536 cells, top 4,170 of 69,795) | d95ae51, `make report-slvt` on top-final-4 and lane-route-6 |
 | Flat timing of both levels, every mode and corner | met | func: setup -20.3 ps (SS, 14 endpoints), hold -3.3 ps (FF, 5 endpoints); shift: setup -178.8 ps (SS, 520 endpoints), hold -28.6 ps (SS, 37 endpoints) and -36.3 ps (FF, 146 endpoints); not read further | d95ae51, `make report-flat-timing` on top-final-4 and lane-route-6 |
-| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | 24eded7, `make report-xprop` and `report-xprop-fault` on lane-route-4 |
-| Scan shift through every chain | every chain | all 24 chains pass on the final netlists, 43,963 scan flops: the top's 8 chains of 1,489 to 1,494 flops and the partitions' 16 of 1,796 and 2,206 | 24eded7, `make report-scan SCAN_TOP=atu` on top-final-2 and lane-route-4 |
+| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | 1b05e39, `make report-xprop` and `report-xprop-fault` on lane-route-6 |
+| Scan shift through every chain | every chain | all 24 chains pass on the final netlists, 43,963 scan flops: the top's 8 chains of 1,489 to 1,494 flops and the partitions' 16 of 1,796 and 2,206; the cut-link bad input had not finished when this was written | 1b05e39, `make report-scan SCAN_TOP=atu` on top-final-4 and lane-route-6 |
 | Static IR drop, top / partition | 2% / 1% | top 2.56% (VDD), 2.11% (VSS) at the south replay macros; partition 0.92% | d95ae51, top-signoff-4 and lane-signoff-6 |
 | DRC and LVS, partition | clean | drc and lvs pass | 7916ba5, lane-signoff-6 |
 | DRC and LVS, top | clean | drc finds no marker outside the kit's stock rules on the 160 windows it reads; lvs traces every pin of the merged GDS, `atu_lane` drawn as its library | d95ae51, top-signoff-4 |
