@@ -51,11 +51,6 @@ for {set i 0} {$i < 8} {incr i} {
     set_input_delay {*}[at_mean_arrival lane_rclk_$i] -max 350 $lane_inputs
     set_input_delay {*}[at_mean_arrival lane_rclk_$i] -min 0   $lane_inputs
 
-    # The PHY launches data and clock together at the pin, and the input
-    # flops see the clock only after the top and partition trees. This
-    # copy of the early edge counts from the pin, so hold pays for both.
-    set_input_delay -clock lane_rclk_$i -min 0 -add_delay $lane_inputs
-
     set_input_delay -clock lane_rclk_$i 0 [get_ports "lane_rst_n\[$i\]"]
 }
 

@@ -38,13 +38,14 @@ set lane_inputs [get_ports {lane_data[*] lane_valid}]
 
 # The top feeds the lane words through one port buffer, which matches the
 # buffer ahead of the lane clock pin, so the top's 350 ps carries over.
+# Both delays count from the mean clock arrival, as the specification's
+# budgets do. A second, pin-referenced -min with -add_delay is not used:
+# the timer then read the -max from the pin as well, 280 ps short of the
+# budget. The inputs are captured on the falling edge, so a window counted
+# from the pin (0 to 350 ps) lies inside this one for setup and leaves hold
+# half a period.
 set_input_delay {*}[at_mean_arrival lane_rclk] -max 350 $lane_inputs
 set_input_delay {*}[at_mean_arrival lane_rclk] -min 0   $lane_inputs
-
-# The PHY launches data and clock together at the lane_rclk pin, while the
-# input flops see the clock only after the partition tree. This copy of the
-# early edge counts from the pin itself, so hold pays for that insertion.
-set_input_delay -clock lane_rclk -min 0 -add_delay $lane_inputs
 
 set_input_delay -clock lane_rclk 0 [get_ports lane_rst_n]
 
