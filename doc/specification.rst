@@ -530,7 +530,7 @@ on the east edge.
 
 The partitions route signals on M1 to M6, with M1 and M2 rails and M5 and
 M6 straps, and their supply pins on M6. The top routes signals on M1 to M7, and carries
-power on M7 straps at a 5.4 um pitch and M8 and M9 straps at 21.6 um. The
+power on M7 straps at a 5.4 um pitch and M8 and M9 straps at 10.8 um. The
 partitions' M6 pins join the M7 straps, and each macro's M4 pins reach M7
 through M5 and M6 straps of its own. The via arrays between M6 and M7 and
 between M8 and M9 use a set cut pitch, because the default arrays break the

@@ -235,6 +235,24 @@ source $::env(FLOW_LIB)/repeaters.tcl
 repeat_port_nets {scan_clk scan_in* scan_out*} 60 BUFx4f_ASAP7_75t_R
 
 # ============================================================================
+# West strip
+# ============================================================================
+
+# The strip's leaf buffers become branches of the root (clock_strip.tcl),
+# before the root's branches are grouped on hubs and balanced.
+source $::env(BLOCK_DIR)/clock_balance.tcl
+source $::env(BLOCK_DIR)/clock_strip.tcl
+set column_x_min inf
+set column_x_max -inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "atu_lane"} {
+        set column_x_min [expr {min($column_x_min, [[$inst getBBox] xMin])}]
+        set column_x_max [expr {max($column_x_max, [[$inst getBBox] xMax])}]
+    }
+}
+set strip_buffers [clock_strip::split $root $column_x_min $column_x_max]
+
+# ============================================================================
 # Root hubs
 # ============================================================================
 
@@ -315,7 +333,8 @@ foreach iterm [concat [$launch findITerm A] {*}[lmap hub $hubs {$hub getITerms}]
             }
         }
         dict set gates $iterm $members
-    } elseif {![string match core_clock_lanes* $name] && $register_branch eq ""} {
+    } elseif {![string match core_clock_lanes* $name] && ![string match clock_strip_* $name] &&
+              $register_branch eq ""} {
         set register_branch $iterm
     }
 }

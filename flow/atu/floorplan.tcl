@@ -214,8 +214,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The pitch leaves a VDD and a VSS strap over every macro's 6.6 um of M6
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4  -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
+# M8 and M9 carry no signals (MAX_ROUTING_LAYER is M7). At a 21.6 um pitch
+# the replay macros on the south edge, 7.2 mW each, saw 2.56% of drop on
+# VDD and 2.11% on VSS (top-signoff-4). The same layout with this grid
+# rebuilt at 10.8 um on both, solved with the sign-off's own power and
+# sources, gave 1.43% and 1.69%; the M8 pitch alone gave 1.73% and 1.83%.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6  -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6  -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the rails to the M7 straps: pdngen's own V6 cuts stand
 # 34 nm apart, under the deck's 45 nm (63,444 markers in top-signoff-2),

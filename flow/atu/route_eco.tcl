@@ -112,10 +112,6 @@ report_state before
 remove_fillers
 global_route -start_incremental
 
-# The kit's delay cells (HB*xp67) fall under the platform's bar on weak
-# cells, though they give more delay than BUFx2 in the same area or less.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-
 # Sign-off has read hold a few picoseconds below the flow's figure on the
 # same layout; the margin covers that.
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -150,8 +146,16 @@ proc repeat_far_half {net_name cell} {
 if {$step eq "shift"} {
     # Slew and capacitance with scan_en switching, as in shift mode. The
     # functional constraints held it by case analysis, so the flow's
-    # repairs never saw its tree.
+    # repairs never saw its tree. The nets that repair makes have no
+    # parasitics in this session, so a repeater looks as strong as its
+    # load's pins alone ask: in top-final-4 an HB1xp67 and a BUFx2 that it
+    # had put on the scan_en tree drove 150 um and 38 fF, and sign-off read
+    # 465 ps at SS behind them. Repair therefore uses no buffer below
+    # BUFx4f, and the delay cells are let in only for hold repair.
+    set weak [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+    set_dont_use $weak
     repair_design -verbose
+    unset_dont_use $weak
 
     # scan_mode is held by case analysis in both modes, so no repair sees
     # its net, and the gated scan_clk is a clock net, which repair leaves
@@ -179,6 +183,10 @@ if {$step eq "shift"} {
     }
 }
 report_state "after slew repair"
+
+# The kit's delay cells (HB*xp67) fall under the platform's bar on weak
+# cells, though they give more delay than BUFx2 in the same area or less.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 # Hold with both corners loaded, so that no repair costs setup at SS. The
 # buffer limit bounds the run where a path cannot be mended.

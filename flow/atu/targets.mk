@@ -28,7 +28,7 @@ place-top: floorplan-top
 # database holds the abstract it was floorplanned with, so the routed
 # partition's abstract must be the same file, or the top is laid against
 # the wrong blockages and pins.
-TOP_CLOCK_INPUTS := $(call CLOCK_INPUTS,atu) flow/atu/config.mk flow/atu/clock_balance.tcl \
+TOP_CLOCK_INPUTS := $(call CLOCK_INPUTS,atu) flow/atu/config.mk flow/atu/clock_balance.tcl flow/atu/clock_strip.tcl \
                     flow/lib/port_buffers.tcl flow/lib/fanout_tree.tcl flow/lib/gate_tree.tcl \
                     flow/lib/repeaters.tcl \
                     $(LANE_FINAL_DIR)/atu_lane_slow.lib $(LANE_FINAL_DIR)/atu_lane_fast.lib
