@@ -238,26 +238,50 @@ report-scan-fault: $(SIM_CELLS) $(SCAN_NETLIST)
 # Sign-off
 # ============================================================================
 
-# Both levels to GDS, the full sign-off run of each, then the project's own
-# reports on the final netlists. Every step runs, and the target fails if
-# any of them failed.
+# Both levels to GDS, the full sign-off run of each, and the project's own
+# reports on the final netlists. The four parts are targets of their own,
+# so that under make -j the partition's sign-off runs beside the top's
+# stages and the rest beside each other. Each part runs to its end whatever
+# the others do, and leaves a mark in build/signoff/failed/ if it failed;
+# the target fails if any part did.
 FINAL_LANE := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
 FINAL_TOP  := $(BUILD_FLOW)/atu/results/asap7/atu/base
+LANE_THREADS ?= $(THREADS)
+TOP_THREADS  ?= $(THREADS)
+FAILED       := build/signoff/failed
 
 # make runs a recipe line that names $(MAKE) itself even under make -n,
 # which would start the sign-off runs below for real; through SUBMAKE the
 # line is only printed.
 SUBMAKE = $(MAKE)
 
-signoff: views-lane final-top
-	@status=0; \
-	signoff run signoff/atu_lane.toml -D build=$(BUILD_FLOW) -j $(THREADS) --out build/signoff/atu_lane || status=1; \
-	signoff run signoff/atu.toml -D build=$(BUILD_FLOW) -j $(THREADS) --out build/signoff/atu || status=1; \
-	$(SUBMAKE) -k reports faults || status=1; \
+.PHONY: signoff-lane signoff-top signoff-reports signoff-sims
+
+signoff: signoff-lane signoff-top signoff-reports signoff-sims
+	@if ls $(FAILED)/* > /dev/null 2>&1; then \
+	    echo "make signoff: failed: $$(cd $(FAILED) && echo *)"; exit 1; \
+	fi
+	@echo "make signoff: every part passed"
+
+signoff-lane: views-lane
+	@mkdir -p $(FAILED); rm -f $(FAILED)/lane
+	signoff run signoff/atu_lane.toml -D build=$(BUILD_FLOW) -j $(LANE_THREADS) --record \
+	    --out build/signoff/atu_lane || touch $(FAILED)/lane
+
+signoff-top: views-lane final-top
+	@mkdir -p $(FAILED); rm -f $(FAILED)/top
+	signoff run signoff/atu.toml -D build=$(BUILD_FLOW) -j $(TOP_THREADS) --record \
+	    --out build/signoff/atu || touch $(FAILED)/top
+
+signoff-reports: views-lane final-top
+	@mkdir -p $(FAILED); rm -f $(FAILED)/reports
+	$(SUBMAKE) -k reports faults || touch $(FAILED)/reports
+
+signoff-sims: views-lane final-top
+	@mkdir -p $(FAILED); rm -f $(FAILED)/sims
 	$(SUBMAKE) -k report-xprop report-xprop-fault report-scan report-scan-fault SCAN_TOP=atu \
 	    SIM_LANE_ODB=$(FINAL_LANE)/6_final.odb SIM_TOP_ODB=$(FINAL_TOP)/6_final.odb \
-	    'SCAN_NETLIST=$(SIM_BUILD)/netlists/atu.v $(SIM_BUILD)/netlists/atu_lane.v' || status=1; \
-	exit $$status
+	    'SCAN_NETLIST=$(SIM_BUILD)/netlists/atu.v $(SIM_BUILD)/netlists/atu_lane.v' || touch $(FAILED)/sims
 
 # ============================================================================
 # Continuous integration

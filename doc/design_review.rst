@@ -168,10 +168,16 @@ column.
      - high
      - The lane inputs are captured on the falling edge of the lane clock,
        in the middle of the data eye, and retimed on the next rising edge.
-       They are timed from the edge at the lane_rclk port with real
-       insertion and a minimum delay of 0.
+       They are timed against the specification's budget, 0 to 350 ps from
+       the mean clock arrival. A window counted from the edge at the
+       lane_rclk port instead (0 to 350 ps) lies inside that one for setup
+       and leaves hold half a period; a second, port-referenced minimum
+       delay is not used, because the timer then read the maximum from the
+       port too.
      - Partition constraints; setup and hold at the lane inputs after the
-       partition's clock tree, at both corners.
+       partition's clock tree, at both corners, in the partition's
+       sign-off. In one timer session on lane-route-6 the port-referenced
+       window left 151.6 ps of hold and 332.8 ps of setup at SS.
    * - R2
      - After a core reset alone, the host still sends idle flits with its
        old sequence number. A marker in that interval aligns the lanes, and

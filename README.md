@@ -133,7 +133,7 @@ package `rumur`.
 | `make vt-lane` | a threshold-voltage round on the partition ECO's layout, with no new wiring (`flow/lib/route_vt.tcl`): hold in each mode at the fast corner (LVT data cells on missing paths become RVT, then the capture leaf of a path that still misses becomes LVT), then functional setup at the slow corner (RVT cells become LVT, except those on near-critical hold paths); `final-lane` reads it with `LANE_FINAL_FROM=vt` |
 | `make eco-top` | the ECO on the routed top (`flow/atu/route_eco.tcl`): slew repair with `scan_en` switching and repeaters on the `scan_mode` and gated `scan_clk` nets, hold repair in each mode with both corners and the partitions' view of both modes loaded, and a detailed route of the changed nets beside the old wiring; then the threshold-voltage script: hold at the fast corner in each mode, keeping the cells of near-critical hold paths, then setup at the slow corner; `final-top` reads its result (`TOP_FINAL_FROM=eco`, the default) |
 | `make cts-top`, `route-top`, `final-top` | the top's clock tree, routing, and its GDS and hand-off views |
-| `make`, `make signoff` | both levels to GDS; with `signoff`, also the full sign-off run of each level and every report below |
+| `make`, `make signoff` | both levels to GDS; with `signoff`, also the full sign-off run of each level (recorded in `runs/signoff.csv`), every report below and the two simulations; `make -j4 signoff LANE_THREADS=3 TOP_THREADS=10` runs the partition's sign-off beside the top's stages and the rest side by side, and every part runs whatever the others do |
 | `make early-lane`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make reports`, `make faults` | flat timing, clock, Gray-bus and SLVT reports over both levels' final netlists, and each one's deliberately bad input |
