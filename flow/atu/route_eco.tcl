@@ -184,6 +184,29 @@ if {$step eq "shift"} {
 }
 report_state "after slew repair"
 
+if {$step eq "func"} {
+    # A clock gate's enable path has the gate's early clock pin and its
+    # 72 ps setup time at SS against it. In top-route-8 the walk table's
+    # entry gate 3 stayed at -25.7 ps after every data cell on its path had
+    # become LVT, and reached +0.6 ps with its gate LVT too (global route
+    # parasitics). Gates on enable paths that fail setup take their LVT
+    # twin, same footprint and pins, before hold repair, which then sees
+    # the faster gated clock.
+    set gates 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set end [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$end eq "NULL" || $end eq ""} continue
+        set inst [$end getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match ICG*_ASAP7_75t_R $master]} continue
+        replace_cell [$inst getName] [regsub {_R$} $master _L]
+        incr gates
+    }
+    utl::info FLW 966 "ECO func: $gates clock gates on failing enable paths made LVT."
+    report_state "after clock gate swaps"
+}
+
 # The kit's delay cells (HB*xp67) fall under the platform's bar on weak
 # cells, though they give more delay than BUFx2 in the same area or less.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
