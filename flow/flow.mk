@@ -20,7 +20,11 @@ LANE_VIEWS_STAGE ?= grt-views
 LANE_FINAL_DIR   := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
 LANE_VIEW_DIR     = $(if $(filter views,$(LANE_VIEWS_STAGE)),$(LANE_FINAL_DIR),$(BUILD_FLOW)/atu_lane/$(LANE_VIEWS_STAGE))
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The platform's targets of one stage have no order among themselves, so
+# its make runs one job at a time even under make -j: under make -j4 signoff
+# the top's fill-cell step started beside its detailed route and found no
+# routed database.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
        WORK_HOME=$(BUILD_FLOW)/$(1) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE)' \
