@@ -150,9 +150,12 @@ if {$step eq "shift"} {
     # parasitics in this session, so a repeater looks as strong as its
     # load's pins alone ask: in top-final-4 an HB1xp67 and a BUFx2 that it
     # had put on the scan_en tree drove 150 um and 38 fF, and sign-off read
-    # 465 ps at SS behind them. Repair therefore uses no buffer below
-    # BUFx4f, and the delay cells are let in only for hold repair.
-    set weak [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+    # 465 ps at SS behind them. This session does not read the platform's
+    # list of cells not to use, so the delay cells are barred here by name
+    # (in top-route-8 two HB1xp67 isolated a 20 fF load on a functional
+    # path and cost it 140 ps). Repair uses no buffer below BUFx4f, and the
+    # delay cells are let in only for hold repair.
+    set weak [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* HB*xp67_ASAP7_75t_*}]
     set_dont_use $weak
     repair_design -verbose
     unset_dont_use $weak
@@ -180,6 +183,16 @@ if {$step eq "shift"} {
     if {[info exists scan_gate]} {
         replace_cell [$scan_gate getName] AND2x4_ASAP7_75t_R
         repeat_far_half [[[$scan_gate findITerm Y] getNet] getName] BUFx12f_ASAP7_75t_R
+    }
+
+    # The west strip's clock branch (clock_strip.tcl) crosses the partition
+    # column, 204 um, from one BUFx16f, and its leaf buffer's input read
+    # 342 ps of slew at SS on top-route-8's layout. A repeater of the same
+    # size halves the wire.
+    foreach net [$block getNets] {
+        if {[string match clock_strip_* [$net getName]]} {
+            repeat_far_half [$net getName] BUFx16f_ASAP7_75t_L
+        }
     }
 }
 report_state "after slew repair"
