@@ -143,6 +143,20 @@ proc repeat_far_half {net_name cell} {
     utl::info FLW 965 "Repeater on $net_name: [llength $pins] of [llength $loads] loads."
 }
 
+# Slew and capacitance repair with the platform's list of cells not to
+# use, the delay cells and buffers below BUFx4f barred (see below), which
+# this session does not read otherwise. The functional session repairs too:
+# with scan_en high, shift mode disables the flops' data arcs, so slew on
+# a data cone is not seen there (3 pins over 320 ps in top-route-8's
+# functional session after the shift session's repair).
+proc repair_slew {} {
+    set weak [concat [get_lib_cells -quiet [split $::env(DONT_USE_CELLS)]] \
+                  [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* HB*xp67_ASAP7_75t_*}]]
+    set_dont_use $weak
+    repair_design -verbose
+    unset_dont_use $weak
+}
+
 if {$step eq "shift"} {
     # Slew and capacitance with scan_en switching, as in shift mode. The
     # functional constraints held it by case analysis, so the flow's
@@ -155,10 +169,7 @@ if {$step eq "shift"} {
     # (in top-route-8 two HB1xp67 isolated a 20 fF load on a functional
     # path and cost it 140 ps). Repair uses no buffer below BUFx4f, and the
     # delay cells are let in only for hold repair.
-    set weak [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* HB*xp67_ASAP7_75t_*}]
-    set_dont_use $weak
-    repair_design -verbose
-    unset_dont_use $weak
+    repair_slew
 
     # scan_mode is held by case analysis in both modes, so no repair sees
     # its net, and the gated scan_clk is a clock net, which repair leaves
@@ -198,6 +209,8 @@ if {$step eq "shift"} {
 report_state "after slew repair"
 
 if {$step eq "func"} {
+    repair_slew
+
     # A clock gate's enable path has the gate's early clock pin and its
     # 72 ps setup time at SS against it. In top-route-8 the walk table's
     # entry gate 3 stayed at -25.7 ps after every data cell on its path had
