@@ -11,48 +11,43 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 ![Placed top level, run top-place-16: partition column on the west under a placement keep-out that ends at lane 7, cache macros north, replay macros south](runs/atu_place.png)
 
-![Routed top level, run top-final-4, drawn by make image-top IMAGE_DB=6_final: the M7 to M9 grid over the partition column on the west and the cache and replay logic on the east](runs/atu_route.png)
+![Routed top level, run top-final-5, drawn by make image-top IMAGE_DB=6_final: the M7 to M9 grid over the partition column on the west and the cache and replay logic on the east](runs/atu_route.png)
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS with their
-hand-off views.
+The partition is signed off: its full `signoff` run on lane-route-7
+(commit 279c4eb) ends in SIGNOFF PASS with 26 checks passing
+(lane-signoff-7). The top is not signed off. Both levels are routed to
+GDS with their hand-off views.
 
-Both levels were rebuilt from an empty build folder again on a new
-machine (runs lane-route-6 to top-signoff-4 in `runs/runs.rst`). The
-partition (commit 7916ba5, its inputs as in 7bd9b79) gave the same router
-counts, swaps and figures as before, and its full `signoff` run
-(lane-signoff-6) ends in SIGNOFF OPEN: 25 checks pass, among them slack
-(setup +5.2 ps at SS, hold +3.3 ps at FF in both modes), clocks,
-electrical, drc, lvs, routing, ir, equiv, crossings, gatesim, coverage
-and mutants, and only the lane input budget (sdc) stays open in
-`signoff/pending`.
+The lane inputs' constraints at both levels now count both delays from
+the mean clock arrival: a second, pin-referenced minimum delay had made
+the timer count the maximum from the pin too, 280 ps short of the
+budget, which was the partition's last open item. The partition was
+rebuilt from an empty build folder and came out byte for byte as
+lane-route-6, apart from the GDS header.
 
-The top (commits 07030bb and d95ae51) was placed, clocked and routed
-against those views (top-route-7), then taken through a new ECO on the
-routed layout (`flow/atu/route_eco.tcl`: slew repair with `scan_en`
-switching, repeaters on the `scan_mode` and gated `scan_clk` nets, hold
-repair in each mode with the partitions' view of both modes, and a route
-of the changed nets), a threshold-voltage round that takes hold before
-setup, and its final stage (top-final-4). The SRAMs' M4-to-M5 vias now
-have a name of their own: the partition's grid had a smaller via of the
-same name, which the GDS merge had joined into one cell. Its full
-`signoff` run (top-signoff-4) ends in SIGNOFF FAIL with 21 checks
-passing, and fails only on pending rows that no longer matched a miss
-(hold in both modes, drc, lvs), which are now removed: setup is met
-(+5.1 ps at SS), hold is met in both modes (+5.8 ps functional, +2.4 ps
-shift, at FF), lvs traces every pin and drc finds no marker. Slew (6 pins
-on the `scan_en` fanout tree, worst 465 ps), IR drop (2.56%), 5 routing
-marks, `core_clk` port skew (139 ps at the host credit output register)
-and the levels check (the partition's report says OPEN) stay open. A
-placement with that register east of the partition column (top-grt-4)
-missed its port budget by 329 ps and was dropped. The project's reports
-ran on these final netlists: flat timing and the clock report fail (see
-the table). CI runs the `lock`, `design`, `bench`, `coverage` and
-`mutants` checks and the early constraint checks; on a clean clone of
-7916ba5 it passed in 463 s. Each figure below names the commit and run
-behind it; `runs/signoff.csv` holds both levels' recorded sign-off
-figures (lane-signoff-6, top-signoff-4).
+The top was rebuilt against it (top-route-8, top-final-5) with M8 and M9
+straps at twice the density, the west strip's clock leaf as a branch of
+the root, and an ECO on the routed layout that bars the delay cells from
+slew repair, repairs slew in both modes, repeats the strip's clock across
+the partition column, and makes LVT the clock gates whose enable paths
+fail. `make -j4 signoff` ran the top's stages from its clock tree to the
+end (with one stage finished by hand, see top-route-8), both sign-off
+runs, every report and both simulations. The top's full run
+(top-signoff-5) ends in SIGNOFF FAIL: 25 checks pass, among them IR drop
+(1.43% VDD, 1.56% VSS), electrical, drc, lvs and levels; functional
+setup misses by 3.7 ps at SS on 3 endpoints and the routing check finds
+4 M4 marks at SRAM read pins, both on the pending list; the port skew
+item misses by 1.3 ps (45.8 ps at a walk response register, 44.4
+allowed), and the slew row of the pending list had nothing under it.
+Both are corrected in `signoff/pending`; a re-check of those groups is
+recorded in `runs/runs.rst`. The project's reports on these final
+netlists: flat timing and the clock report fail (see the table), the
+others pass. CI runs the `lock`, `design`, `bench`, `coverage` and
+`mutants` checks and the early constraint checks. Each figure below names
+the commit and run behind it; `runs/signoff.csv` holds both levels'
+recorded sign-off figures (lane-signoff-7, top-signoff-5).
 
 The RTL was frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -77,25 +72,25 @@ could not pair the registers that synthesis made of the unpacked one).
 | Partition utilization | 58% | 58.0% at the floorplan, 67.5% after the ECO (2,926.8 of 4,337.8 um2 of cells) | 24eded7, lane-signoff-4 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 7916ba5, lane-signoff-6 |
-| Setup and hold in both modes, SS and FF, top | met | met: func setup +5.1 ps (SS), hold +5.8 ps (FF); shift hold +2.4 ps (FF) | d95ae51, top-signoff-4 |
-| Detailed route marks, top | none | 5 router marks after pass 7 and after the routed ECO (1 M3 at a `scan_en` tree leaf, 4 M4 at SRAM read pins) | d95ae51, top-route-7 and top-signoff-4 |
-| core_clk insertion / skew | 595 / 100 ps | up to 634.8 ps at SS, at the host credit output register `u_front.u_host_credit.returned_out[1]` in the west strip; skew 204.3 ps at SS and 159.1 ps at FF over the top and all partitions; port skew in sign-off 139 ps at SS (44 allowed) | d95ae51, `make report-clocks` on top-final-4 and lane-route-6, top-signoff-4 |
-| lane_rclk insertion / skew | 350 / 80 ps | 279 to 354.5 ps at SS, skew 74 ps, over the insertion limit at `aligner.capture_data[45]` in each partition; 164 to 211 ps at FF | b5acfa6, `make report-clocks` on lane-route-4 |
-| Clock-pin slew at typical | 60 ps | partition 50.8 ps; top 51.7 ps, its clock slew items pass | 7916ba5 and d95ae51, lane-signoff-6 and top-signoff-4 |
-| Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses pass: 154.2 to 291.1 ps with spreads up to 106.3 ps at SS, 72.7 to 133.6 / 46.3 ps at FF | d95ae51, `make report-gray` on top-final-4 and lane-route-6 |
-| SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,230 LVT of 19,536 cells, top 4,170 of 69,795) | d95ae51, `make report-slvt` on top-final-4 and lane-route-6 |
-| Flat timing of both levels, every mode and corner | met | func: setup -20.3 ps (SS, 14 endpoints), hold -3.3 ps (FF, 5 endpoints); shift: setup -178.8 ps (SS, 520 endpoints), hold -28.6 ps (SS, 37 endpoints) and -36.3 ps (FF, 146 endpoints); not read further | d95ae51, `make report-flat-timing` on top-final-4 and lane-route-6 |
-| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | 1b05e39, `make report-xprop` and `report-xprop-fault` on lane-route-6 |
-| Scan shift through every chain | every chain | all 24 chains pass on the final netlists, 43,963 scan flops: the top's 8 chains of 1,489 to 1,494 flops and the partitions' 16 of 1,796 and 2,206; the cut-link bad input had not finished when this was written | 1b05e39, `make report-scan SCAN_TOP=atu` on top-final-4 and lane-route-6 |
-| Static IR drop, top / partition | 2% / 1% | top 2.56% (VDD), 2.11% (VSS) at the south replay macros; partition 0.92% | d95ae51, top-signoff-4 and lane-signoff-6 |
-| DRC and LVS, partition | clean | drc and lvs pass | 7916ba5, lane-signoff-6 |
-| DRC and LVS, top | clean | drc finds no marker outside the kit's stock rules on the 160 windows it reads; lvs traces every pin of the merged GDS, `atu_lane` drawn as its library | d95ae51, top-signoff-4 |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 279c4eb, lane-signoff-7 |
+| Setup and hold in both modes, SS and FF, top | met | not met: functional setup -3.7 ps at SS on 3 endpoints; hold met, +0.6 ps (shift, SS), +3.3 ps (shift, FF), +6.1 ps (func, FF) | fd1ae65, top-signoff-5 |
+| Detailed route marks, top | none | 4 M4 marks after pass 7 and after the routed ECO, all at SRAM read pins of ways 2 and 3 | 4211cb3 and fd1ae65, top-route-8 and top-signoff-5 |
+| core_clk insertion / skew | 595 / 100 ps | insertion up to 559.7 ps at SS; skew 141.8 ps at SS and 106.3 ps at FF over the top and all partitions, from a walk response register (417.9 ps) to partition 0's elastic buffer; port skew in sign-off 45.8 ps at SS (44.4 allowed) | fd1ae65, `make report-clocks` on top-final-5 and lane-route-7, top-signoff-5 |
+| lane_rclk insertion / skew | 350 / 80 ps | 272.9 to 348.4 ps at SS with skew up to 73.8 ps in each partition; 161.2 to 206.1 ps at FF, skew 45.0 ps (lane 0) | 279c4eb and fd1ae65, `make report-clocks` on top-final-5 and lane-route-7 |
+| Clock-pin slew at typical | 60 ps | partition 50.8 ps (lane-signoff-6, same layout as lane-route-7); top 38.2 ps | fd1ae65, top-signoff-5 |
+| Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses pass: 154.2 to 291.1 ps with spreads up to 106.3 ps at SS | fd1ae65, `make report-gray` on top-final-5 and lane-route-7 |
+| SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,230 LVT of 19,536 cells, top 4,303 of 70,196) | fd1ae65, `make report-slvt` on top-final-5 and lane-route-7 |
+| Flat timing of both levels, every mode and corner | met | func: setup -22.0 ps (SS, 535 endpoints), hold +3.3 ps (FF); shift: setup +274.8 ps (SS), hold -37.9 ps (SS, 68 endpoints) and -39.7 ps (FF, 166 endpoints); the paths were not read | fd1ae65, `make report-flat-timing` on top-final-5 and lane-route-7 |
+| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | fd1ae65, `make report-xprop` and `report-xprop-fault` in `make -j4 signoff` |
+| Scan shift through every chain | every chain | all 24 chains pass on the final netlists (the top's 8 and the partitions' 16); the netlist with one cut link is rejected | fd1ae65, `make report-scan` and `report-scan-fault` in `make -j4 signoff`, on top-final-5 and lane-route-7 |
+| Static IR drop, top / partition | 2% / 1% | top 1.43% (VDD, at a replay macro), 1.56% (VSS); partition 0.92% | fd1ae65, top-signoff-5; partition from lane-signoff-6, whose layout lane-route-7 repeats |
+| DRC and LVS, partition | clean | drc and lvs pass | 279c4eb, lane-signoff-7 |
+| DRC and LVS, top | clean | drc finds no marker outside the kit's stock rules on the windows it reads; lvs traces every pin of the merged GDS | fd1ae65, top-signoff-5 |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
 and the clock uncertainty, with ideal clocks. The flat timing, clock,
 Gray and SLVT figures are from the final netlists and extracted parasitics
-of top-final-4 and lane-route-6.
+of top-final-5 and lane-route-7.
 
 ## Layout of the repository
 
@@ -141,7 +136,7 @@ package `rumur`.
 
 Builds go to `build/`, which is not committed. Each flow stage is rerun
 when the content of its inputs changes, and `BUILD_FLOW` moves the build to
-another folder. `make signoff` has not yet been run to its end. A stage's
+another folder. `make signoff` has not yet been run from an empty build folder as one command. A stage's
 inputs must not be edited while it runs, since its digest is taken when it
 starts.
 
@@ -151,16 +146,16 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing and clocks | top-route-7 leaves 5 router marks after pass 7, and the routed ECO's route the same 5; slew of 465 ps on the `scan_en` fanout tree at SS (6 pins over 320 ps), which the routed ECO's own session did not see, probably because it timed the nets it had changed without parasitics; `core_clk` port skew 139 ps at the host credit output register, whose clock crosses the partition column to the west strip (placed east of the column, its port path missed by 329 ps) |
+| Top routing and clocks | top-route-8 leaves 4 M4 router marks at the tag and entry SRAM read pins of ways 2 and 3 (y = 152.4 um) after pass 7 and after the routed ECO; `core_clk` port skew 45.8 ps at a walk response register (44.4 allowed, 5 of 742 port registers over), and skew over both levels 141.8 ps at SS |
 | Top placement | placed against the partition's global-route views (top-route-7); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
-| Partition sign-off | SIGNOFF OPEN with the lane input budget (sdc) alone open: the lane inputs' second minimum delay is read into their budget |
+| Partition sign-off | SIGNOFF PASS (lane-signoff-7); the first run of `make -j4 signoff` read a pending row that had nothing under it and ended in FAIL, the run after its removal passed |
 | Partition in the chain | rebuilt from an empty build folder twice on new machines (lane-route-5 and -6), with the same router counts and swaps as lane-eco-4; once the top's `make` ran the partition's last three stages again, since their digest differed from the one written by the partition's own `make`, for a reason not yet found |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | not run as one command: its stages, both sign-off runs and its reports ran one by one from an empty build folder (lane-route-6 to top-signoff-4); the top's ECO stage was stopped and its new threshold-voltage order run by hand with the recipe's commands (top-final-4) |
-| Flat timing and clock reports | on top-final-4 and lane-route-6: flat setup -20.3 ps (func, SS) and -178.8 ps (shift, SS), flat hold -3.3 ps (func, FF) and -36.3 ps (shift, FF), `core_clk` insertion 634.8 ps and skew 204.3 ps; the paths were not read |
-| Top IR drop | 2.56% on VDD and 2.11% on VSS at the south replay macros, against 2% (top-signoff-4); the drop map was not read |
+| `make signoff` | not yet run from an empty build folder as one command: `make -j4 signoff` took the top from its clock tree to the end with both sign-off runs, every report and both simulations (ending in failure: the top's sign-off and the reports), after the partition and the top's placement had been built from an empty folder by earlier `make` calls; its fill-cell step was finished by hand after make -j ran it beside the detailed route (top-route-8), and its ECO stage was started three times |
+| Flat timing and clock reports | on top-final-5 and lane-route-7: flat setup -22.0 ps (func, SS, 535 endpoints), flat shift hold -37.9 ps (SS) and -39.7 ps (FF); `core_clk` skew 141.8 ps (SS) and 106.3 ps (FF); the paths were not read |
+| Top IR drop | met in top-signoff-5 (1.43% VDD, 1.56% VSS) with M8 and M9 at a 10.8 um pitch |
 | Top RTL comparison | passes in top-signoff-3 and top-signoff-4 with the packed waiter array |
-| Top timing | met in sign-off in both modes (top-signoff-4); the routed ECO and the threshold-voltage round took shift hold from -50.3 to +2.4 ps and functional setup from -24.8 to +5.1 ps |
+| Top timing | functional setup -3.7 ps at SS on 3 endpoints (top-signoff-5), worst from partition 0's `deskew_marker` to the deskew pop register; global route left -47.2 ps and the routed ECO -41.8 ps before its threshold-voltage round; SLVT cells, which would stay far under the 25% share, are not in the flow's libraries |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
