@@ -41,8 +41,10 @@ setup misses by 3.7 ps at SS on 3 endpoints and the routing check finds
 4 M4 marks at SRAM read pins, both on the pending list; the port skew
 item misses by 1.3 ps (45.8 ps at a walk response register, 44.4
 allowed), and the slew row of the pending list had nothing under it.
-Both are corrected in `signoff/pending`; a re-check of those groups is
-recorded in `runs/runs.rst`. The project's reports on these final
+Both are corrected in `signoff/pending`: a run of `--only
+lock,design,electrical,clocks` then passed electrical and left clocks
+open on the port skew row alone, so every remaining miss of the top is
+on the pending list. The project's reports on these final
 netlists: flat timing and the clock report fail (see the table), the
 others pass. CI runs the `lock`, `design`, `bench`, `coverage` and
 `mutants` checks and the early constraint checks. Each figure below names
