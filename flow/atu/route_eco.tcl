@@ -143,6 +143,112 @@ proc repeat_far_half {net_name cell} {
     utl::info FLW 965 "Repeater on $net_name: [llength $pins] of [llength $loads] loads."
 }
 
+# Sign-off holds each register on a port path to within 5% of the period
+# of the clock's mean arrival over all its registers, at every corner. In
+# top-signoff-5 five walk response registers (response_translation) came
+# 45.8 ps before the mean at SS, with 44.4 ps allowed. Each register on a
+# port path whose arrival at the corner lies more than KEEP times the
+# allowed skew before the mean moves, with the others of its leaf net that
+# qualify, to a buffer of its own at their centre, which delays their clock
+# by the buffer's delay. The arrivals and the mean come from the same
+# helper that the constraints use for the port budgets (sdc.tcl, read by
+# the constraints), macros and clock gates aside. Registers on port paths
+# are those whose data pins the inputs reach, and those from whose clock
+# pins paths start that reach the outputs. A register whose clock path
+# crosses a net without wires is left alone, since that net has no
+# parasitics here: on top-route-8's layout the functional session put the
+# west strip's host credit registers 62 ps before the mean behind the
+# shift session's new repeater net, where top-final-5 had them at the mean.
+proc clock_path_routed {iterm} {
+    for {set level 0} {$level < 64} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 1
+        }
+        if {[$net getWire] eq "NULL"} {
+            return 0
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set next ""
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" &&
+                [[$input getNet] getSigType] eq "CLOCK"} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} {
+            return 1
+        }
+        set iterm $next
+    }
+    return 1
+}
+
+proc delay_early_port_registers {clock corner keep cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+    set clock_pins {}
+    set sum 0.0
+    dict for {pin corners} $arrivals {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+        dict set clock_pins [get_full_name [$pin instance]] $pin
+    }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set limit [expr {0.05 * [get_property [get_clocks $clock] period] * 1e-12}]
+
+    set port_registers {}
+    foreach {side ports} [list to [all_inputs -no_clocks] from [all_outputs]] {
+        set paths [find_timing_paths -[expr {$side eq "to" ? "from" : "to"}] $ports -path_delay max \
+                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach path $paths {
+            set pin [get_property $path [expr {$side eq "to" ? "endpoint" : "startpoint"}]]
+            if {[$pin instance] ne "NULL" && [$pin instance] ne ""} {
+                dict set port_registers [get_full_name [$pin instance]] 1
+            }
+        }
+    }
+    set counted 0
+    set early {}
+    foreach name [dict keys $port_registers] {
+        if {![dict exists $clock_pins $name]} continue
+        incr counted
+        set pin [dict get $clock_pins $name]
+        set offset [expr {[dict get $arrivals $pin $corner] - $mean}]
+        if {$offset < -$keep * $limit} {
+            if {![clock_path_routed [sta::sta_to_db_pin $pin]]} {
+                utl::info FLW 970 [format "Port register %s: clock %.1f ps from the mean behind a net without wires, left alone." \
+                                       $name [expr {$offset * 1e12}]]
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict lappend early [$net getName] $pin
+            utl::info FLW 968 [format "Port register %s: clock %.1f ps from the mean." $name [expr {$offset * 1e12}]]
+        }
+    }
+    utl::info FLW 969 [format "%d registers on port paths of %s, mean arrival %.1f ps at %s, %d leaf nets to split." \
+                           $counted $clock [expr {$mean * 1e12}] $corner [dict size $early]]
+    set index 0
+    dict for {net_name pins} $early {
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set count [llength $pins]
+        insert_buffer -buffer_cell $cell -load_pins $pins \
+            -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+            -buffer_name port_register_delay_$index -net_name port_register_delay_$index
+        incr index
+    }
+}
+
 # Slew and capacitance repair with the platform's list of cells not to
 # use, the delay cells and buffers below BUFx4f barred (see below), which
 # this session does not read otherwise. The functional session repairs too:
@@ -231,6 +337,27 @@ if {$step eq "func"} {
     }
     utl::info FLW 966 "ECO func: $gates clock gates on failing enable paths made LVT."
     report_state "after clock gate swaps"
+
+    # Registers more than 0.7 of the allowed skew early move. In a timer
+    # session on this session's output for top-route-8, the BUFx4f moved
+    # 74 walk response registers from 39 to 45 ps early at SS to 12 to
+    # 19 ps early, with placement estimates for the new nets.
+    delay_early_port_registers core_clk slow 0.7 BUFx4f_ASAP7_75t_R
+    report_state "after port register delays"
+
+    # The threshold-voltage round that follows swaps cells only, so a path
+    # whose delay is in its wire is not mended there: in top-signoff-5 the
+    # deskew marker of partition 0 drove 17.9 fF from the partition's pin
+    # (544 ps from its clock pin, 149 ps of slew) and three deskew pop
+    # registers missed by up to 3.7 ps after the round. Setup repair here
+    # may buffer and size; its cells are placed and routed below. Its
+    # margin of 10 ps covers the wires of its new nets, which this session
+    # times by their placement.
+    if {[catch {repair_timing -setup -setup_margin 10 -skip_pin_swap \
+                    -skip_gate_cloning -max_buffer_percent 1} message]} {
+        utl::warn FLW 967 "Setup repair stopped: $message"
+    }
+    report_state "after setup repair"
 }
 
 # The kit's delay cells (HB*xp67) fall under the platform's bar on weak
