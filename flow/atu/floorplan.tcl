@@ -76,19 +76,26 @@ set region_x [expr {$lane_x + $lane_width + $channel}]
 
 # Two rows of two way pairs against the north edge. The tag macro is
 # mirrored so that its pins face the entry macro's across an 8 um channel
-# for the read flops, the compare and the hold buffers.
+# for the read flops, the compare and the hold buffers. The rows stand
+# apart by a cell row's height, which place_macro makes 0.24 um on its
+# grid: each macro's lowest read pin lies 48 nm above its bottom edge,
+# and with the rows abutting, the router found it 48 nm from the
+# obstruction of the macro below, where M4 asks 72 nm beside wide metal
+# (four marks in top-route-8, ways 0 and 1 against ways 2 and 3). The
+# taps' halo leaves no row in the gap.
 set tags    [instances_of fakeram7_256x32]
 set entries [instances_of fakeram_256x64]
 set pair_channel 8.1
 set tag_width    [um [[[lindex $tags 0] getMaster] getWidth]]
 set entry_width  [um [[[lindex $entries 0] getMaster] getWidth]]
 set ram_height   [um [[[lindex $entries 0] getMaster] getHeight]]
+set ram_gap      0.27
 set pair_width   [expr {$tag_width + $pair_channel + $entry_width}]
 set cache_x      [expr {$width - $edge - 6.0 - 2 * $pair_width}]
 
 for {set way 0} {$way < 4} {incr way} {
     set x [expr {$cache_x + ($way % 2) * $pair_width}]
-    set y [expr {$height - $edge - (1 + $way / 2) * $ram_height}]
+    set y [expr {$height - $edge - (1 + $way / 2) * $ram_height - ($way / 2) * $ram_gap}]
     place_macro -macro_name [[lindex $tags $way] getName] -location [list $x $y] -orientation MY
     place_macro -macro_name [[lindex $entries $way] getName] \
         -location [list [expr {$x + $tag_width + $pair_channel}] $y] -orientation R0
