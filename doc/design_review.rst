@@ -177,7 +177,11 @@ column.
      - Partition constraints; setup and hold at the lane inputs after the
        partition's clock tree, at both corners, in the partition's
        sign-off. In one timer session on lane-route-6 the port-referenced
-       window left 151.6 ps of hold and 332.8 ps of setup at SS.
+       window left 151.6 ps of hold and 332.8 ps of setup at SS. Open: flat
+       timing of top-final-5 with lane-route-7 misses setup on these inputs
+       by 14.7 to 22.0 ps at SS, since the partition counts its 350 ps from
+       the mean at its own pin and leaves out the top's port and port
+       buffer, about 40 ps.
    * - R2
      - After a core reset alone, the host still sends idle flits with its
        old sequence number. A marker in that interval aligns the lanes, and

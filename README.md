@@ -15,41 +15,54 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 ## Status
 
-The partition is signed off: its full `signoff` run on lane-route-7
-(commit 279c4eb) ends in SIGNOFF PASS with 26 checks passing
-(lane-signoff-7). The top is not signed off. Both levels are routed to
-GDS with their hand-off views.
+The partition is signed off: its full `signoff` run ends in SIGNOFF PASS
+in lane-signoff-7 (commit 279c4eb) and again in lane-signoff-8. The top
+is not signed off: its full run ends in SIGNOFF OPEN, with every miss on
+the pending list (top-signoff-5 and -6). Both levels are routed to GDS
+with their hand-off views.
 
-The lane inputs' constraints at both levels now count both delays from
-the mean clock arrival: a second, pin-referenced minimum delay had made
-the timer count the maximum from the pin too, 280 ps short of the
-budget, which was the partition's last open item. The partition was
-rebuilt from an empty build folder and came out byte for byte as
-lane-route-6, apart from the GDS header.
+`make signoff` has run from a clean checkout of commit 4fa2722 in an
+empty build folder as one command, `make -j4 signoff NUM_CORES=12
+LANE_THREADS=3 TOP_THREADS=10 CHECK_THREADS=2` (run clean-1, 4 h 23 min
+on this machine's 15 cores). It rebuilt both levels to GDS with their
+views, and the partition's netlist, DEF, LEF and views and the top's
+netlist and DEF came out byte for byte as lane-route-7 and top-final-5,
+so the figures below hold for both. Its outcome: the partition's
+sign-off passes; the top's is open on functional setup (-3.7 ps at SS on
+3 endpoints), `core_clk` port skew (45.8 ps at a walk response register,
+44.4 ps allowed) and 4 M4 router marks at SRAM read pins; the flat
+timing and clock reports fail, every other report and both simulations
+pass, and each report rejects its deliberately bad input. The target
+ended with "failed: reports".
 
-The top was rebuilt against it (top-route-8, top-final-5) with M8 and M9
-straps at twice the density, the west strip's clock leaf as a branch of
-the root, and an ECO on the routed layout that bars the delay cells from
-slew repair, repairs slew in both modes, repeats the strip's clock across
-the partition column, and makes LVT the clock gates whose enable paths
-fail. `make -j4 signoff` ran the top's stages from its clock tree to the
-end (with one stage finished by hand, see top-route-8), both sign-off
-runs, every report and both simulations. The top's full run
-(top-signoff-5) ends in SIGNOFF FAIL: 25 checks pass, among them IR drop
-(1.43% VDD, 1.56% VSS), electrical, drc, lvs and levels; functional
-setup misses by 3.7 ps at SS on 3 endpoints and the routing check finds
-4 M4 marks at SRAM read pins, both on the pending list; the port skew
-item misses by 1.3 ps (45.8 ps at a walk response register, 44.4
-allowed), and the slew row of the pending list had nothing under it.
-Both are corrected in `signoff/pending`: a run of `--only
-lock,design,electrical,clocks` then passed electrical and left clocks
-open on the port skew row alone, so every remaining miss of the top is
-on the pending list. The project's reports on these final
-netlists: flat timing and the clock report fail (see the table), the
-others pass. CI runs the `lock`, `design`, `bench`, `coverage` and
-`mutants` checks and the early constraint checks. Each figure below names
-the commit and run behind it; `runs/signoff.csv` holds both levels'
-recorded sign-off figures (lane-signoff-7, top-signoff-5).
+Each remaining miss of the top now has a cause, and two commits after
+4fa2722 address three of them; neither has yet been through a routed
+run, so `make` at the current commit rebuilds the top from its
+floorplan with results not yet seen:
+
+- The 4 router marks lie between each upper cache macro's lowest read
+  pin, 48 nm above its edge, and the obstruction of the macro below it,
+  which abutted; M4 asks 72 nm beside wide metal. The two rows of cache
+  macros now stand 0.24 um apart (65c79b5), checked at the floorplan
+  only.
+- The routed ECO (abe5333) moves port registers more than 0.7 of the
+  allowed skew early to a delay buffer of their own, and repairs setup
+  with a 10 ps margin before hold. In its functional session on
+  top-route-8's layout setup went from -41.8 to +10.1 ps and the 74
+  early walk response registers came to 12 to 19 ps before the mean,
+  with the new nets timed by placement estimates (top-eco-trial-1, which
+  was stopped in its ECO route's last pass). A second trial on the same
+  layout, top-final-7, had not ended when this state was recorded.
+
+The flat timing misses were read path by path (see the open items and
+`runs/runs.rst`): the lane inputs' budget in the partition leaves out the
+top's port and port buffer, and the partition's timing view carries no
+hold arc at `core_rst_n`. Both need the partition's constraints changed
+and both levels rebuilt. CI runs the `lock`, `design`, `bench`,
+`coverage` and `mutants` checks and the early constraint checks. Each
+figure below names the commit and run behind it; `runs/signoff.csv`
+holds both levels' recorded sign-off figures, written again by clean-1
+with the same values.
 
 The RTL was frozen at commit e477caf, whose host credit output register was
 the last change. A later RTL change needs a reason from a report, a review
@@ -74,15 +87,15 @@ could not pair the registers that synthesis made of the unpacked one).
 | Partition utilization | 58% | 58.0% at the floorplan, 67.5% after the ECO (2,926.8 of 4,337.8 um2 of cells) | 24eded7, lane-signoff-4 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 279c4eb, lane-signoff-7 |
-| Setup and hold in both modes, SS and FF, top | met | not met: functional setup -3.7 ps at SS on 3 endpoints; hold met, +0.6 ps (shift, SS), +3.3 ps (shift, FF), +6.1 ps (func, FF) | fd1ae65, top-signoff-5 |
-| Detailed route marks, top | none | 4 M4 marks after pass 7 and after the routed ECO, all at SRAM read pins of ways 2 and 3 | 4211cb3 and fd1ae65, top-route-8 and top-signoff-5 |
-| core_clk insertion / skew | 595 / 100 ps | insertion up to 559.7 ps at SS; skew 141.8 ps at SS and 106.3 ps at FF over the top and all partitions, from a walk response register (417.9 ps) to partition 0's elastic buffer; port skew in sign-off 45.8 ps at SS (44.4 allowed) | fd1ae65, `make report-clocks` on top-final-5 and lane-route-7, top-signoff-5 |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 279c4eb, lane-signoff-7; 4fa2722, lane-signoff-8 (clean-1) |
+| Setup and hold in both modes, SS and FF, top | met | not met: functional setup -3.7 ps at SS on 3 endpoints; hold met, +0.6 ps (shift, SS), +3.3 ps (shift, FF), +6.1 ps (func, FF) | fd1ae65, top-signoff-5; 4fa2722, top-signoff-6 (clean-1), same figures |
+| Detailed route marks, top | none | 4 M4 marks after pass 7 and after the routed ECO, each between an upper cache macro's lowest read pin and the abutting macro below | 4211cb3 and fd1ae65, top-route-8 and top-signoff-5; 4fa2722, top-signoff-6 (clean-1) |
+| core_clk insertion / skew | 595 / 100 ps | insertion up to 559.7 ps at SS; skew 141.8 ps at SS and 106.3 ps at FF over the top and all partitions, from a walk response register (417.9 ps) to partition 0's elastic buffer; port skew in sign-off 45.8 ps at SS (44.4 allowed) | fd1ae65, `make report-clocks` on top-final-5 and lane-route-7, top-signoff-5; 4fa2722, clean-1, same figures |
 | lane_rclk insertion / skew | 350 / 80 ps | 272.9 to 348.4 ps at SS with skew up to 73.8 ps in each partition; 161.2 to 206.1 ps at FF, skew 45.0 ps (lane 0) | 279c4eb and fd1ae65, `make report-clocks` on top-final-5 and lane-route-7 |
 | Clock-pin slew at typical | 60 ps | partition 50.8 ps (lane-signoff-6, same layout as lane-route-7); top 38.2 ps | fd1ae65, top-signoff-5 |
 | Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses pass: 154.2 to 291.1 ps with spreads up to 106.3 ps at SS | fd1ae65, `make report-gray` on top-final-5 and lane-route-7 |
 | SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,230 LVT of 19,536 cells, top 4,303 of 70,196) | fd1ae65, `make report-slvt` on top-final-5 and lane-route-7 |
-| Flat timing of both levels, every mode and corner | met | func: setup -22.0 ps (SS, 535 endpoints), hold +3.3 ps (FF); shift: setup +274.8 ps (SS), hold -37.9 ps (SS, 68 endpoints) and -39.7 ps (FF, 166 endpoints); the paths were not read | fd1ae65, `make report-flat-timing` on top-final-5 and lane-route-7 |
+| Flat timing of both levels, every mode and corner | met | func: setup -22.0 ps (SS, 535 endpoints), hold +3.3 ps (FF); shift: setup +274.8 ps (SS), hold -37.9 ps (SS, 68 endpoints) and -39.7 ps (FF, 166 endpoints); causes in the open items | fd1ae65, `make report-flat-timing` on top-final-5 and lane-route-7; 4fa2722, clean-1, same figures |
 | No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | fd1ae65, `make report-xprop` and `report-xprop-fault` in `make -j4 signoff` |
 | Scan shift through every chain | every chain | all 24 chains pass on the final netlists (the top's 8 and the partitions' 16); the netlist with one cut link is rejected | fd1ae65, `make report-scan` and `report-scan-fault` in `make -j4 signoff`, on top-final-5 and lane-route-7 |
 | Static IR drop, top / partition | 2% / 1% | top 1.43% (VDD, at a replay macro), 1.56% (VSS); partition 0.92% | fd1ae65, top-signoff-5; partition from lane-signoff-6, whose layout lane-route-7 repeats |
@@ -138,7 +151,7 @@ package `rumur`.
 
 Builds go to `build/`, which is not committed. Each flow stage is rerun
 when the content of its inputs changes, and `BUILD_FLOW` moves the build to
-another folder. `make signoff` has not yet been run from an empty build folder as one command. A stage's
+another folder. `make signoff` ran from an empty build folder as one command in clean-1. A stage's
 inputs must not be edited while it runs, since its digest is taken when it
 starts.
 
@@ -148,19 +161,19 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing and clocks | top-route-8 leaves 4 M4 router marks at the tag and entry SRAM read pins of ways 2 and 3 (y = 152.4 um) after pass 7 and after the routed ECO; `core_clk` port skew 45.8 ps at a walk response register (44.4 allowed, 5 of 742 port registers over), and skew over both levels 141.8 ps at SS |
+| Top routing and clocks | 4 M4 router marks after pass 7 and after the routed ECO (top-route-8, -9), each between an upper cache macro's lowest read pin, 48 nm above its edge, and the obstruction of the abutting macro below; the floorplan now leaves 0.24 um between the rows (65c79b5), not yet placed or routed. `core_clk` port skew 45.8 ps at a walk response register (44.4 allowed, 5 of 742 port registers over): the routed ECO now delays early port registers (abe5333), seen only in its functional session and a timer session on its output (top-eco-trial-1). Skew over both levels 141.8 ps at SS |
 | Top placement | placed against the partition's global-route views (top-route-7); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
-| Partition sign-off | SIGNOFF PASS (lane-signoff-7); the first run of `make -j4 signoff` read a pending row that had nothing under it and ended in FAIL, the run after its removal passed |
-| Partition in the chain | rebuilt from an empty build folder twice on new machines (lane-route-5 and -6), with the same router counts and swaps as lane-eco-4; once the top's `make` ran the partition's last three stages again, since their digest differed from the one written by the partition's own `make`, for a reason not yet found |
+| Partition sign-off | SIGNOFF PASS (lane-signoff-7, and lane-signoff-8 in clean-1) |
+| Partition in the chain | rebuilt from an empty build folder four times (lane-route-5 to -8), each time with the same router counts and swaps as lane-eco-4; lane-route-8 ran on twelve threads and repeated the eight-thread lane-route-7 byte for byte |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | not yet run from an empty build folder as one command: `make -j4 signoff` took the top from its clock tree to the end with both sign-off runs, every report and both simulations (ending in failure: the top's sign-off and the reports), after the partition and the top's placement had been built from an empty folder by earlier `make` calls; its fill-cell step was finished by hand after make -j ran it beside the detailed route (top-route-8), and its ECO stage was started three times |
-| Flat timing and clock reports | on top-final-5 and lane-route-7: flat setup -22.0 ps (func, SS, 535 endpoints), flat shift hold -37.9 ps (SS) and -39.7 ps (FF); `core_clk` skew 141.8 ps (SS) and 106.3 ps (FF); the paths were not read |
+| `make signoff` | ran from a clean checkout in an empty build folder as one command at 4fa2722 (clean-1, 4 h 23 min): both levels to GDS, both sign-off runs, every report and both simulations, ending in "failed: reports". The commits after it (65c79b5, abe5333) change the top's floorplan and routed ECO and have not been through such a run |
+| Flat timing and clock reports | on top-final-5 and lane-route-7, and the same in clean-1. Functional setup -22.0 ps at SS: the lane inputs into the partitions' falling-edge capture registers (-14.7 to -22.0 ps), since the partition counts the 350 ps budget from the mean at its own pin and leaves out the top's port and BUFx2 port buffer (40 ps at SS on `lane_data[0]`); the top's sign-off times the partition by its view, where no `lane_rclk` register stands, so only flat timing sees it. Fix: the partition's budget takes the top's share, with faster port and input buffers. Also the deskew pop loop, -15.2 ps flat against -3.7 ps in sign-off. Shift hold -37.9 ps (SS) and -39.7 ps (FF), and removal -16.2 ps (FF): the top's `partition_reset_n` registers into partition counters and the lane-side reset synchronizer; the partition's view of both modes is written from its functional constraints, where `core_rst_n` is kept out of hold checks, so its pin has setup arcs and no hold arc and the top's ECO cannot see the paths. Fix: keep the core-side hold check at `core_rst_n` in the partition's constraints. `core_clk` skew 141.8 ps (SS) and 106.3 ps (FF) not yet read |
 | Top IR drop | met in top-signoff-5 (1.43% VDD, 1.56% VSS) with M8 and M9 at a 10.8 um pitch |
 | Top RTL comparison | passes in top-signoff-3 and top-signoff-4 with the packed waiter array |
-| Top timing | functional setup -3.7 ps at SS on 3 endpoints (top-signoff-5), worst from partition 0's `deskew_marker` to the deskew pop register; global route left -47.2 ps and the routed ECO -41.8 ps before its threshold-voltage round; SLVT cells, which would stay far under the 25% share, are not in the flow's libraries |
+| Top timing | functional setup -3.7 ps at SS on 3 endpoints (top-signoff-5 and -6), from partition 0's `deskew_marker`, which drives 17.9 fF from the partition's pin with 149 ps of slew; the routed ECO now repairs setup before hold (abe5333), +10.1 ps in its functional session on top-route-8 with the new nets estimated (top-eco-trial-1), not yet routed and signed off |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
 | Whole-block slip | marker sequences are not compared once the lanes are aligned, so a lane that slips by exactly one block is not detected |
-| Partition `core_rst_n` | described as synchronous in the interface reference, but constrained as a reset input with a 500 ps bound, so its hold inside the partition is checked only in flat timing |
+| Partition `core_rst_n` | described as synchronous in the interface reference, but constrained as a reset input with a 500 ps bound, so its hold inside the partition is checked only in flat timing, which misses it in shift mode by up to 39.7 ps (see flat timing above) |
 | Cell counts | partition 15,187 against 19,000 and top 60,883 against 20,000; neither is padded or cut |
