@@ -52,7 +52,9 @@ floorplan with results not yet seen:
   early walk response registers came to 12 to 19 ps before the mean,
   with the new nets timed by placement estimates (top-eco-trial-1, which
   was stopped in its ECO route's last pass). A second trial on the same
-  layout, top-final-7, had not ended when this state was recorded.
+  layout (top-final-7, twelve threads, to GDS) ended with the flow's own
+  timer at +5.9 ps functional setup at SS and hold +6.0 ps (func) and
+  +3.6 ps (shift) at FF, and 4 router marks; it was not signed off.
 
 The flat timing misses were read path by path (see the open items and
 `runs/runs.rst`): the lane inputs' budget in the partition leaves out the
