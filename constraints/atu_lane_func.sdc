@@ -36,16 +36,22 @@ set_timing_derate -late  1.05
 
 set lane_inputs [get_ports {lane_data[*] lane_valid}]
 
-# The top feeds the lane words through one port buffer, which matches the
-# buffer ahead of the lane clock pin, so the top's 350 ps carries over.
+# The specification's budget, 350 ps after the mean clock arrival, holds at
+# the top's lane ports. Between a port and this pin the top adds its port
+# buffer, one LVT BUFx4f, and the wire on both sides of it: the top's
+# share, 25 ps at the slow corner. Flat timing of clean-1 read 7.6 ps of
+# port and wire and 32.7 ps of the RVT BUFx2 that the top had then, and
+# the inputs 14.7 to 22.0 ps late, which the partition, counting 350 ps
+# at its own pin, could not see.
 # Both delays count from the mean clock arrival, as the specification's
 # budgets do. A second, pin-referenced -min with -add_delay is not used:
 # the timer then read the -max from the pin as well, 280 ps short of the
 # budget. The inputs are captured on the falling edge, so a window counted
-# from the pin (0 to 350 ps) lies inside this one for setup and leaves hold
+# from the pin (0 to 375 ps) lies inside this one for setup and leaves hold
 # half a period.
-set_input_delay {*}[at_mean_arrival lane_rclk] -max 350 $lane_inputs
-set_input_delay {*}[at_mean_arrival lane_rclk] -min 0   $lane_inputs
+set lane_top_share 25
+set_input_delay {*}[at_mean_arrival lane_rclk] -max [expr {350 + $lane_top_share}] $lane_inputs
+set_input_delay {*}[at_mean_arrival lane_rclk] -min 0 $lane_inputs
 
 set_input_delay -clock lane_rclk 0 [get_ports lane_rst_n]
 

@@ -26,11 +26,12 @@ sdc  = ["constraints/atu_lane_shift.sdc"]
 # Port budgets, derived from the top's in the specification
 # ============================================================================
 
-# West: lane words, as at the top
+# West: lane words, the top's 350 ps and the top's 25 ps share from its
+# port, through its port buffer, to this pin
 [[timing.port]]
 name      = ["lane_data*", "lane_valid"]
 modes     = ["func"]
-input_ns  = [0.0, 0.35]
+input_ns  = [0.0, 0.375]
 
 # East: the top's deskew pop register drives deskew_pop
 [[timing.port]]

@@ -57,3 +57,34 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(FLOW_LIB)/scan_stitch.tcl
+
+# ============================================================================
+# Lane input port buffers
+# ============================================================================
+
+# A lane word enters the partition 350 ps after the mean arrival of its
+# lane clock, at the top's port, and the partition's constraints leave the
+# top 25 ps at the slow corner from port to partition pin. The RVT BUFx2
+# that buffer_ports puts at each port took 32.7 ps of it (flat timing of
+# clean-1); each becomes an LVT BUFx4f.
+set lane_port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set swapped 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^lane_(data|valid)\[} [$bterm getName]]} continue
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+        utl::error FLW 971 "[$bterm getName] drives [llength $loads] pins and no single port buffer."
+    }
+    $inst swapMaster $lane_port_buffer
+    incr swapped
+}
+if {$swapped != 520} {
+    utl::error FLW 972 "$swapped lane input port buffers, 520 expected."
+}
+utl::info FLW 973 "Lane input port buffers: $swapped now BUFx4f_ASAP7_75t_L."
