@@ -53,7 +53,45 @@ if {$step eq "route"} {
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    detailed_route {*}$route_args
+
+    # The router can stop at a pin that it finds no access point for
+    # (DRT-1231), on a net that no edit touched: in clean-2 at a scan enable
+    # pin of a cache LRU register, five minutes in. The wires of each such
+    # pin's net are taken away and the route runs again, up to five times.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt == 5 || ![llength $pins]} {
+            error $message
+        }
+        foreach {match name} $pins {
+            set split [string last / $name]
+            set inst_name [string range $name 0 [expr {$split - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                utl::error FLW 976 "No instance $inst_name for the pin without access point."
+            }
+            set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            utl::warn FLW 977 "Route attempt $attempt: no access point at $name, wires of [$net getName] removed."
+        }
+        foreach inst [$block getInsts] {
+            foreach iterm [$inst getITerms] {
+                $iterm clearPrefAccessPoints
+            }
+        }
+        foreach access_point [$block getAccessPoints] {
+            odb::dbAccessPoint_destroy $access_point
+        }
+    }
 
     filler_placement $::env(FILL_CELLS)
     global_connect
