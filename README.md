@@ -35,26 +35,21 @@ timing and clock reports fail, every other report and both simulations
 pass, and each report rejects its deliberately bad input. The target
 ended with "failed: reports".
 
-Each remaining miss of the top now has a cause, and two commits after
-4fa2722 address three of them; neither has yet been through a routed
-run, so `make` at the current commit rebuilds the top from its
-floorplan with results not yet seen:
-
-- The 4 router marks lie between each upper cache macro's lowest read
-  pin, 48 nm above its edge, and the obstruction of the macro below it,
-  which abutted; M4 asks 72 nm beside wide metal. The two rows of cache
-  macros now stand 0.24 um apart (65c79b5), checked at the floorplan
-  only.
-- The routed ECO (abe5333) moves port registers more than 0.7 of the
-  allowed skew early to a delay buffer of their own, and repairs setup
-  with a 10 ps margin before hold. In its functional session on
-  top-route-8's layout setup went from -41.8 to +10.1 ps and the 74
-  early walk response registers came to 12 to 19 ps before the mean,
-  with the new nets timed by placement estimates (top-eco-trial-1, which
-  was stopped in its ECO route's last pass). A second trial on the same
-  layout (top-final-7, twelve threads, to GDS) ended with the flow's own
-  timer at +5.9 ps functional setup at SS and hold +6.0 ps (func) and
-  +3.6 ps (shift) at FF, and 4 router marks; it was not signed off.
+Since clean-1: top-final-7 (the routed ECO of abe5333 on top-route-8)
+passes functional setup (+5.9 ps at SS) and port skew (24.9 ps) in
+sign-off and is open only on the 4 M4 marks (top-signoff-7, not
+recorded). A second clean run, clean-2 (`runs/runs.rst`), built 02fec02
+with the cache rows apart (65c79b5), the lane inputs' 375 ps budget in
+the partition and LVT lane port buffers at the top (c755bf5). The gap
+removed the 4 M4 marks and the lane inputs meet their budget in the
+partition (+3.7 ps), but the partition misses hold at FF by 7.2 ps on 79
+scan chain links after its ECO route (lane-signoff-9, now pending), and
+the top's ECO route stopped on DRT-1231; continued with b77ecaf, which
+reroutes the failing pin's net, it ended with 419 router violations and
+top-signoff-8 fails on one M3 mark, setup -1.0 ps, hold -2.4 ps and port
+skew 47.9 ps. clean-2 does not replace the figures below, which stay
+those of top-final-5/-7 and lane-route-7. `make` at the current commit
+builds what clean-2 built.
 
 The flat timing misses were read path by path (see the open items and
 `runs/runs.rst`): the lane inputs' budget in the partition leaves out the
