@@ -28,6 +28,32 @@ if {$step eq "route"} {
     read_db $::env(RESULTS_DIR)/5_4_eco_func.odb
     set block [ord::get_db_block]
 
+    # The router can stop at a pin that it finds no access point for
+    # (DRT-1231), on a net that no edit touched: in clean-2 at a scan enable
+    # pin of a cache LRU register, five minutes in. Such a pin's net is
+    # written to 5_4_eco_unrouted.txt and the session fails; the stage
+    # (targets.mk) then runs this step again in a new session, which takes
+    # the listed nets' wires away before it routes. A second route in the
+    # session that failed began from the first one's partial state and
+    # ended with 419 violations in clean-2 (b77ecaf).
+    set unrouted_file $::env(RESULTS_DIR)/5_4_eco_unrouted.txt
+    set unrouted {}
+    if {[file exists $unrouted_file]} {
+        set file [open $unrouted_file]
+        set unrouted [split [string trim [read $file]] "\n"]
+        close $file
+    }
+    foreach name $unrouted {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 978 "No net $name, listed in [file tail $unrouted_file]."
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 979 "Wires of $name removed before the route."
+    }
+
     # The router stopped with a segmentation fault in
     # dbITerm::setAccessPoint while writing its access points over those of
     # an earlier route (in the partition's ECO), so the old ones are
@@ -54,19 +80,15 @@ if {$step eq "route"} {
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-    # The router can stop at a pin that it finds no access point for
-    # (DRT-1231), on a net that no edit touched: in clean-2 at a scan enable
-    # pin of a cache LRU register, five minutes in. The wires of each such
-    # pin's net are taken away and the route runs again, up to five times.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} break
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {$attempt == 5 || ![llength $pins]} {
+        if {![llength $pins]} {
             error $message
         }
+        set file [open $unrouted_file a]
         foreach {match name} $pins {
             set split [string last / $name]
             set inst_name [string range $name 0 [expr {$split - 1}]]
@@ -77,20 +99,16 @@ if {$step eq "route"} {
             if {$inst eq "NULL"} {
                 utl::error FLW 976 "No instance $inst_name for the pin without access point."
             }
-            set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            set net_name [[[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet] getName]
+            if {$net_name in $unrouted} {
+                close $file
+                utl::error FLW 980 "No access point at $name, though the wires of $net_name were removed."
             }
-            utl::warn FLW 977 "Route attempt $attempt: no access point at $name, wires of [$net getName] removed."
+            puts $file $net_name
+            utl::warn FLW 977 "No access point at $name: its net $net_name is listed for the next session."
         }
-        foreach inst [$block getInsts] {
-            foreach iterm [$inst getITerms] {
-                $iterm clearPrefAccessPoints
-            }
-        }
-        foreach access_point [$block getAccessPoints] {
-            odb::dbAccessPoint_destroy $access_point
-        }
+        close $file
+        utl::error FLW 981 "Detailed route stopped on a pin without access point; run this step again."
     }
 
     filler_placement $::env(FILL_CELLS)

@@ -84,13 +84,31 @@ TOP_ECO        := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
 TOP_ROUTE_ECO  := $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run \
                   RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/route_eco.tcl CORNERS='slow fast' ECO_HOLD_MARGIN=5
 
+# The ECO's detailed route, in a new session after each stop at a pin
+# without access point (route_eco.tcl lists that pin's net, whose wires the
+# next session removes), at most five sessions. Each stopped session's log
+# is kept as 5_4_eco_route_stop_N.log.
+TOP_RESULTS_DIR := $(BUILD_FLOW)/atu/results/asap7/atu/base
+TOP_LOG_DIR     := $(BUILD_FLOW)/atu/logs/asap7/atu/base
+define TOP_ECO_ROUTE
+( rm -f $(TOP_RESULTS_DIR)/5_4_eco_unrouted.txt; \
+for attempt in 1 2 3 4 5; do \
+    listed=$$(cat $(TOP_RESULTS_DIR)/5_4_eco_unrouted.txt 2>/dev/null | wc -l); \
+    $(TOP_ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_eco_route STEP=route && break; \
+    cp $(TOP_LOG_DIR)/5_4_eco_route.log $(TOP_LOG_DIR)/5_4_eco_route_stop_$$attempt.log; \
+    now=$$(cat $(TOP_RESULTS_DIR)/5_4_eco_unrouted.txt 2>/dev/null | wc -l); \
+    if [ $$now -le $$listed ] || [ $$attempt = 5 ]; then exit 1; fi; \
+    echo "atu eco: route session $$attempt stopped at a pin without access point; again"; \
+done )
+endef
+
 eco-top: route-top
 	$(call stage,atu,eco,$(TOP_ECO_INPUTS),atu/route,\
 	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx \
 	        ECO_PASS=rcx ECO_DB_IN=5_3_fillcell.odb,\
 	    $(TOP_ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_eco_shift STEP=shift && \
 	    $(TOP_ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_eco_func STEP=func && \
-	    $(TOP_ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_eco_route STEP=route && \
+	    $(TOP_ECO_ROUTE) && \
 	    $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl \
 	        RUN_LOG_NAME_STEM=5_5_vt_rcx ECO_PASS=rcx ECO_DB_IN=5_4_eco_route.odb && \
 	    $(call vt_pass,$(TOP_ECO),hold_func,fast,hold,atu_func,5_4_eco_route.odb,5_5_vt_1.odb) && \

@@ -94,10 +94,15 @@ proc repeat_far_loads {net_name cell} {
 # cells, though they give more delay than BUFx2 in the same area or less.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
-# Sign-off read the worst chain link 1.7 ps below this session's figure.
-# A hold margin of 4 ps covers that, where the flow's 8 ps took 769 hold
-# buffers in shift mode alone.
-set hold_margin 4
+# The detailed route of the whole block that follows (route_fresh.tcl)
+# moves hold slack: sign-off read the worst chain link 1.7 ps below this
+# session's figure in lane-eco-3, and 11.2 ps below it in clean-2, where
+# 79 links between deskew FIFO entries, repaired to +4.0 ps here, ended at
+# -7.2 ps at FF. Each entry has a clock gate of its own, and a link between
+# two entries is timed from the early arrival through one gate against the
+# late arrival through the other. The margin covers the loss seen, with
+# 3 ps to spare.
+set hold_margin 14
 
 if {$mode eq "shift"} {
 
