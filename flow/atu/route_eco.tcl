@@ -244,17 +244,30 @@ proc clock_path_routed {iterm} {
     return 1
 }
 
-proc delay_early_port_registers {clock corner keep cell} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+# Registers on port paths whose clock comes earlier than keep times the
+# allowed skew (5% of the period) before the mean get a buffer in front of
+# their clock pins, one leaf net at a time; those still early get another
+# buffer in series, up to four rounds. In clean-2 one BUFx4f left a put
+# line register 92 ps early in this session at 47.9 ps early in sign-off
+# (44.4 ps allowed). This session times the new nets without wires, so
+# each buffer counts for less here than in sign-off.
+proc port_register_offsets {clock corner} {
     set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
-    set clock_pins {}
     set sum 0.0
     dict for {pin corners} $arrivals {
         set sum [expr {$sum + [dict get $corners $corner]}]
-        dict set clock_pins [get_full_name [$pin instance]] $pin
     }
     set mean [expr {$sum / [dict size $arrivals]}]
+    set offsets {}
+    dict for {pin corners} $arrivals {
+        dict set offsets [get_full_name [$pin instance]] [list $pin [expr {[dict get $corners $corner] - $mean}]]
+    }
+    return [list $mean $offsets]
+}
+
+proc delay_early_port_registers {clock corner keep cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set limit [expr {0.05 * [get_property [get_clocks $clock] period] * 1e-12}]
 
     set port_registers {}
@@ -268,40 +281,52 @@ proc delay_early_port_registers {clock corner keep cell} {
             }
         }
     }
-    set counted 0
-    set early {}
-    foreach name [dict keys $port_registers] {
-        if {![dict exists $clock_pins $name]} continue
-        incr counted
-        set pin [dict get $clock_pins $name]
-        set offset [expr {[dict get $arrivals $pin $corner] - $mean}]
-        if {$offset < -$keep * $limit} {
-            if {![clock_path_routed [sta::sta_to_db_pin $pin]]} {
-                utl::info FLW 970 [format "Port register %s: clock %.1f ps from the mean behind a net without wires, left alone." \
-                                       $name [expr {$offset * 1e12}]]
+
+    set index 0
+    set delayed {}
+    for {set round 1} {$round <= 4} {incr round} {
+        lassign [port_register_offsets $clock $corner] mean offsets
+        set counted 0
+        set early {}
+        foreach name [dict keys $port_registers] {
+            if {![dict exists $offsets $name]} continue
+            incr counted
+            lassign [dict get $offsets $name] pin offset
+            if {$offset >= -$keep * $limit} continue
+            # After the first round only the registers already delayed
+            # here: their clock nets are new and have no wires.
+            if {$round == 1} {
+                if {![clock_path_routed [sta::sta_to_db_pin $pin]]} {
+                    utl::info FLW 970 [format "Port register %s: clock %.1f ps from the mean behind a net without wires, left alone." \
+                                           $name [expr {$offset * 1e12}]]
+                    continue
+                }
+            } elseif {![dict exists $delayed $name]} {
                 continue
             }
             set net [[sta::sta_to_db_pin $pin] getNet]
             dict lappend early [$net getName] $pin
-            utl::info FLW 968 [format "Port register %s: clock %.1f ps from the mean." $name [expr {$offset * 1e12}]]
+            dict set delayed $name 1
+            utl::info FLW 968 [format "Port register %s: clock %.1f ps from the mean, round %d." \
+                                   $name [expr {$offset * 1e12}] $round]
         }
-    }
-    utl::info FLW 969 [format "%d registers on port paths of %s, mean arrival %.1f ps at %s, %d leaf nets to split." \
-                           $counted $clock [expr {$mean * 1e12}] $corner [dict size $early]]
-    set index 0
-    dict for {net_name pins} $early {
-        set x 0
-        set y 0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-            incr x $pin_x
-            incr y $pin_y
+        utl::info FLW 969 [format "Round %d: %d registers on port paths of %s, mean arrival %.1f ps at %s, %d leaf nets to split." \
+                               $round $counted $clock [expr {$mean * 1e12}] $corner [dict size $early]]
+        if {![dict size $early]} break
+        dict for {net_name pins} $early {
+            set x 0
+            set y 0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set count [llength $pins]
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+                -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+                -buffer_name port_register_delay_$index -net_name port_register_delay_$index
+            incr index
         }
-        set count [llength $pins]
-        insert_buffer -buffer_cell $cell -load_pins $pins \
-            -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-            -buffer_name port_register_delay_$index -net_name port_register_delay_$index
-        incr index
     }
 }
 
