@@ -16,7 +16,9 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 ## Status
 
 The partition is signed off: its full `signoff` run ends in SIGNOFF PASS
-in lane-signoff-7 (commit 279c4eb) and again in lane-signoff-8. The top
+in lane-signoff-7 (commit 279c4eb), lane-signoff-8 and, at the current
+flow, lane-signoff-10 (run rebuild-1: the flow of 4ac8ce2 with the
+pending list of d5fc51f), whose ECO repairs hold with a 14 ps margin. The top
 is not signed off: its full run ends in SIGNOFF OPEN, with every miss on
 the pending list (top-signoff-5 and -6). Both levels are routed to GDS
 with their hand-off views.
@@ -81,10 +83,10 @@ could not pair the registers that synthesis made of the unpacked one).
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
 | Top's own cells | about 20,000 | 60,883 after scan | e477caf, top-place-16 |
-| Partition utilization | 58% | 58.0% at the floorplan, 67.5% after the ECO (2,926.8 of 4,337.8 um2 of cells) | 24eded7, lane-signoff-4 |
+| Partition utilization | 58% | 58.0% at the floorplan, 70.6% after the ECO (3,063.2 of 4,337.8 um2 of cells) | 24eded7 (floorplan); 4ac8ce2, lane-signoff-10 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | met: setup +5.2 ps (SS), hold +3.3 ps (FF, both modes) | 279c4eb, lane-signoff-7; 4fa2722, lane-signoff-8 (clean-1) |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +2.4 ps (SS), hold +4.9 ps | 4ac8ce2, lane-signoff-10 (rebuild-1) |
 | Setup and hold in both modes, SS and FF, top | met | not met: functional setup -3.7 ps at SS on 3 endpoints; hold met, +0.6 ps (shift, SS), +3.3 ps (shift, FF), +6.1 ps (func, FF) | fd1ae65, top-signoff-5; 4fa2722, top-signoff-6 (clean-1), same figures |
 | Detailed route marks, top | none | 4 M4 marks after pass 7 and after the routed ECO, each between an upper cache macro's lowest read pin and the abutting macro below | 4211cb3 and fd1ae65, top-route-8 and top-signoff-5; 4fa2722, top-signoff-6 (clean-1) |
 | core_clk insertion / skew | 595 / 100 ps | insertion up to 559.7 ps at SS; skew 141.8 ps at SS and 106.3 ps at FF over the top and all partitions, from a walk response register (417.9 ps) to partition 0's elastic buffer; port skew in sign-off 45.8 ps at SS (44.4 allowed) | fd1ae65, `make report-clocks` on top-final-5 and lane-route-7, top-signoff-5; 4fa2722, clean-1, same figures |
