@@ -4,7 +4,7 @@
 
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top image-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top fix-top final-top image-top
 
 # The top is synthesized and placed against the partition's views named by
 # LANE_VIEWS_STAGE (flow.mk), so that it need not wait for the partition's
@@ -68,12 +68,12 @@ route-top: cts-top
 # an LVT capture leaf, and the hold passes keep the data cells of every
 # hold path under 20 ps from the setup pass: in top-final-3, setup ran
 # first and its LVT cells left a walk table scan input at -11.5 ps at FF,
-# which no swap could mend. It writes 5_route.odb, the final stage's
-# input. The margins cover the
-# few picoseconds by which sign-off and flat timing read worse than the
-# flow. With TOP_FINAL_FROM=route the final stage reads the detailed route
-# alone.
-TOP_FINAL_FROM ?= eco
+# which no swap could mend. It writes 5_route.odb, which fix-top reads.
+# The margins cover the few picoseconds by which sign-off and flat timing
+# read worse than the flow. The final stage reads fix-top's layout; with
+# TOP_FINAL_FROM=eco it reads the ECO's, and with TOP_FINAL_FROM=route the
+# detailed route alone.
+TOP_FINAL_FROM ?= fix
 TOP_ECO_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/lib/route_vt.tcl \
                   flow/lib/read_views.tcl flow/atu/route_eco.tcl \
                   constraints/atu_func.sdc constraints/atu_shift.sdc
@@ -116,6 +116,15 @@ eco-top: route-top
 	    $(call vt_pass,$(TOP_ECO),setup,slow,setup,atu_func,5_5_vt_2.odb,5_route.odb) && \
 	    $(call vt_pass,$(TOP_ECO),check_func,fast,check,atu_func,5_route.odb) && \
 	    $(call vt_pass,$(TOP_ECO),check_shift,fast,check,atu_shift,5_route.odb))
+
+# The ECO route's last marks, if any, routed again (route_fix.tcl): the
+# wires of each signal net that a mark names are removed and the block is
+# routed beside the rest. It rewrites 5_route.odb, the final stage's input.
+TOP_FIX_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/route_fix.tcl
+
+fix-top: eco-top
+	$(call stage,atu,fix,$(TOP_FIX_INPUTS),atu/eco,\
+	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/route_fix.tcl RUN_LOG_NAME_STEM=5_6_fix)
 
 final-top: $(TOP_FINAL_FROM)-top
 	$(call stage,atu,final,$(FINAL_INPUTS),atu/$(TOP_FINAL_FROM),\
