@@ -19,9 +19,15 @@ The partition is signed off: its full `signoff` run ends in SIGNOFF PASS
 in lane-signoff-7 (commit 279c4eb), lane-signoff-8 and, at the current
 flow, lane-signoff-10 (run rebuild-1: the flow of 4ac8ce2 with the
 pending list of d5fc51f), whose ECO repairs hold with a 14 ps margin. The top
-is not signed off: its full run ends in SIGNOFF OPEN, with every miss on
-the pending list (top-signoff-5 and -6). Both levels are routed to GDS
-with their hand-off views.
+is not signed off. At the current flow its full run, top-signoff-9
+(rebuild-1, top ECO at 893b010), ends in SIGNOFF FAIL on four items, each
+now on the pending list: functional setup -2.2 ps at SS on one endpoint,
+one M3 router mark, 333.8 ps of slew at one scan enable repeater (320
+allowed) and 114.0 ps of clock-pin slew at TT at one register (60
+allowed); hold (+4.6 ps) and `core_clk` port skew (35.3 ps of 44.4) pass.
+Earlier layouts ended in SIGNOFF OPEN with every miss pending
+(top-signoff-5 and -6). Both levels are routed to GDS with their hand-off
+views.
 
 `make signoff` has run from a clean checkout of commit 4fa2722 in an
 empty build folder as one command, `make -j4 signoff NUM_CORES=12
@@ -49,15 +55,23 @@ scan chain links after its ECO route (lane-signoff-9, now pending), and
 the top's ECO route stopped on DRT-1231; continued with b77ecaf, which
 reroutes the failing pin's net, it ended with 419 router violations and
 top-signoff-8 fails on one M3 mark, setup -1.0 ps, hold -2.4 ps and port
-skew 47.9 ps. clean-2 does not replace the figures below, which stay
-those of top-final-5/-7 and lane-route-7. `make` at the current commit
-builds what clean-2 built.
+skew 47.9 ps. Run rebuild-1 (`runs/runs.rst`) continued clean-2's build
+folder with the partition's ECO hold margin at 14 ps, the top's ECO route
+retried in a new session after DRT-1231 and further port register
+buffers (4ac8ce2, 893b010): the partition reached SIGNOFF PASS and the
+top's four misses above remain. `make` at the current commit builds what
+rebuild-1 built and then the fix-top stage (4f778b3), which routes the
+ECO route's last marked nets again; that stage has not completed a run
+yet. The table gives each figure's run.
 
 The flat timing misses were read path by path (see the open items and
-`runs/runs.rst`): the lane inputs' budget in the partition leaves out the
-top's port and port buffer, and the partition's timing view carries no
-hold arc at `core_rst_n`. Both need the partition's constraints changed
-and both levels rebuilt. CI runs the `lock`, `design`, `bench`,
+`runs/runs.rst`): the partition's timing view carries no hold arc at
+`core_rst_n`, and in rebuild-1 the partition's shift hold repair put two
+delay cells on its reset synchronizer's path, which meets the 500 ps bound
+from the partition's pin alone but not with the top's reset register's
+143 ps of clock-to-output and inverter in front. The partition's
+constraints must carry the top's launch at `core_rst_n`, and both levels
+be rebuilt. CI runs the `lock`, `design`, `bench`,
 `coverage` and `mutants` checks and the early constraint checks. Each
 figure below names the commit and run behind it; `runs/signoff.csv`
 holds both levels' recorded sign-off figures, written again by clean-1
@@ -87,24 +101,26 @@ could not pair the registers that synthesis made of the unpacked one).
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
 | Setup and hold in both modes, SS and FF, partition | met | met: setup +2.4 ps (SS), hold +4.9 ps | 4ac8ce2, lane-signoff-10 (rebuild-1) |
-| Setup and hold in both modes, SS and FF, top | met | not met: functional setup -3.7 ps at SS on 3 endpoints; hold met, +0.6 ps (shift, SS), +3.3 ps (shift, FF), +6.1 ps (func, FF) | fd1ae65, top-signoff-5; 4fa2722, top-signoff-6 (clean-1), same figures |
-| Detailed route marks, top | none | 4 M4 marks after pass 7 and after the routed ECO, each between an upper cache macro's lowest read pin and the abutting macro below | 4211cb3 and fd1ae65, top-route-8 and top-signoff-5; 4fa2722, top-signoff-6 (clean-1) |
-| core_clk insertion / skew | 595 / 100 ps | insertion up to 559.7 ps at SS; skew 141.8 ps at SS and 106.3 ps at FF over the top and all partitions, from a walk response register (417.9 ps) to partition 0's elastic buffer; port skew in sign-off 45.8 ps at SS (44.4 allowed) | fd1ae65, `make report-clocks` on top-final-5 and lane-route-7, top-signoff-5; 4fa2722, clean-1, same figures |
+| Setup and hold in both modes, SS and FF, top | met | not met: functional setup -2.2 ps at SS on 1 endpoint (`u_lane_0/deskew_valid` to a deskew held register); hold met, +4.6 ps | 893b010, top-signoff-9 (rebuild-1) |
+| Detailed route marks, top | none | 1 M3 spacing mark between a scan enable tree net and VSS after the routed ECO (the 4 M4 marks of earlier layouts are gone with the cache rows apart) | 893b010, top-final-9 and top-signoff-9 (rebuild-1) |
+| core_clk insertion / skew | 595 / 100 ps | insertion up to 557.6 ps at SS; skew 132.0 ps at SS and 104.6 ps at FF over the top and all partitions, from an east drain register (425.7 ps) to partition 0's elastic buffer; port skew in sign-off 35.3 ps (44.4 allowed) | 893b010, `make report-clocks` on top-final-9 and lane-route-10, top-signoff-9 (rebuild-1) |
 | lane_rclk insertion / skew | 350 / 80 ps | 272.9 to 348.4 ps at SS with skew up to 73.8 ps in each partition; 161.2 to 206.1 ps at FF, skew 45.0 ps (lane 0) | 279c4eb and fd1ae65, `make report-clocks` on top-final-5 and lane-route-7 |
-| Clock-pin slew at typical | 60 ps | partition 50.8 ps (lane-signoff-6, same layout as lane-route-7); top 38.2 ps | fd1ae65, top-signoff-5 |
+| Clock-pin slew at typical | 60 ps | partition 46.3 ps; top 114.0 ps at one register behind the east drain clock gate, 1 of 11,949 pins | 4ac8ce2, lane-signoff-10; 893b010, top-signoff-9 |
 | Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses pass: 154.2 to 291.1 ps with spreads up to 106.3 ps at SS | fd1ae65, `make report-gray` on top-final-5 and lane-route-7 |
 | SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,230 LVT of 19,536 cells, top 4,303 of 70,196) | fd1ae65, `make report-slvt` on top-final-5 and lane-route-7 |
-| Flat timing of both levels, every mode and corner | met | func: setup -22.0 ps (SS, 535 endpoints), hold +3.3 ps (FF); shift: setup +274.8 ps (SS), hold -37.9 ps (SS, 68 endpoints) and -39.7 ps (FF, 166 endpoints); causes in the open items | fd1ae65, `make report-flat-timing` on top-final-5 and lane-route-7; 4fa2722, clean-1, same figures |
+| Flat timing of both levels, every mode and corner | met | func: setup -91.2 ps (SS, 109 endpoints, the top's partition reset registers into the partitions' reset synchronizers through the partition's shift hold buffers), FF passes; shift: hold -21.7 ps (SS, 23 endpoints) and -33.4 ps (FF, 86 endpoints) | 893b010, `make report-flat-timing` on top-final-9 and lane-route-10 (rebuild-1) |
 | No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | fd1ae65, `make report-xprop` and `report-xprop-fault` in `make -j4 signoff` |
 | Scan shift through every chain | every chain | all 24 chains pass on the final netlists (the top's 8 and the partitions' 16); the netlist with one cut link is rejected | fd1ae65, `make report-scan` and `report-scan-fault` in `make -j4 signoff`, on top-final-5 and lane-route-7 |
-| Static IR drop, top / partition | 2% / 1% | top 1.43% (VDD, at a replay macro), 1.56% (VSS); partition 0.92% | fd1ae65, top-signoff-5; partition from lane-signoff-6, whose layout lane-route-7 repeats |
+| Static IR drop, top / partition | 2% / 1% | top 1.63%; partition 0.86% | 893b010, top-signoff-9; 4ac8ce2, lane-signoff-10 |
 | DRC and LVS, partition | clean | drc and lvs pass | 279c4eb, lane-signoff-7 |
 | DRC and LVS, top | clean | drc finds no marker outside the kit's stock rules on the windows it reads; lvs traces every pin of the merged GDS | fd1ae65, top-signoff-5 |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
-and the clock uncertainty, with ideal clocks. The flat timing, clock,
-Gray and SLVT figures are from the final netlists and extracted parasitics
-of top-final-5 and lane-route-7.
+and the clock uncertainty, with ideal clocks. The flat timing and `core_clk`
+figures are from the final netlists and extracted parasitics of
+top-final-9 and lane-route-10; the `lane_rclk`, Gray and SLVT rows still name
+top-final-5 and lane-route-7 (both reports passed again in rebuild-1,
+whose figures were not copied here).
 
 ## Layout of the repository
 
