@@ -61,8 +61,10 @@ retried in a new session after DRT-1231 and further port register
 buffers (4ac8ce2, 893b010): the partition reached SIGNOFF PASS and the
 top's four misses above remain. `make` at the current commit builds what
 rebuild-1 built and then the fix-top stage (4f778b3), which routes the
-ECO route's last marked nets again; that stage has not completed a run
-yet. The table gives each figure's run.
+ECO route's last marked nets again; run by hand on a copy of
+top-final-9's ECO layout it left the router with no mark
+(top-fix-trial-1), and it has not yet run inside `make` or been read by
+sign-off. The table gives each figure's run.
 
 The flat timing misses were read path by path (see the open items and
 `runs/runs.rst`): the partition's timing view carries no hold arc at
