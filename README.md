@@ -62,9 +62,9 @@ buffers (4ac8ce2, 893b010): the partition reached SIGNOFF PASS and the
 top's four misses above remain. `make` at the current commit builds what
 rebuild-1 built and then the fix-top stage (4f778b3), which routes the
 ECO route's last marked nets again; run by hand on a copy of
-top-final-9's ECO layout it left the router with no mark
-(top-fix-trial-1), and it has not yet run inside `make` or been read by
-sign-off. The table gives each figure's run.
+top-final-9's ECO layout it left the router with no mark and
+sign-off's routing check alone found none (top-fix-trial-1); it has not
+yet run inside `make` or been read by the full sign-off. The table gives each figure's run.
 
 The flat timing misses were read path by path (see the open items and
 `runs/runs.rst`): the partition's timing view carries no hold arc at
