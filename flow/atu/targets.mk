@@ -117,10 +117,14 @@ eco-top: route-top
 	    $(call vt_pass,$(TOP_ECO),check_func,fast,check,atu_func,5_route.odb) && \
 	    $(call vt_pass,$(TOP_ECO),check_shift,fast,check,atu_shift,5_route.odb))
 
-# The ECO route's last marks, if any, routed again (route_fix.tcl): the
-# wires of each signal net that a mark names are removed and the block is
-# routed beside the rest. It rewrites 5_route.odb, the final stage's input.
-TOP_FIX_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/route_fix.tcl
+# The last ECO on the routed layout (route_fix.tcl): cells on functional
+# paths below 3 ps of setup slack, and drivers of pins over their slew
+# limit, take larger cells of their family, timed on the ECO route's
+# extraction; the resized cells are legalized, and their nets and the
+# signal nets that the ECO route's last marks name are routed again beside
+# the rest. It rewrites 5_route.odb, the final stage's input.
+TOP_FIX_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/route_fix.tcl \
+                  flow/lib/read_views.tcl constraints/atu_func.sdc
 
 fix-top: eco-top
 	$(call stage,atu,fix,$(TOP_FIX_INPUTS),atu/eco,\
