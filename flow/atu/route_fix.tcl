@@ -24,7 +24,8 @@
 #      kept if it gains the endpoint at least 0.2 ps, leaves the worst
 #      setup slack no lower and the worst hold slack no lower than the
 #      lesser of hold_floor (5 ps) and its value before;
-#   2. slew: with scan_en free, as in shift mode, the driver of each pin
+#   2. slew: with scan_en free, as in shift mode (its hold bound from
+#      the shift constraints, set against core_clk), the driver of each pin
 #      over its slew limit takes the first larger cell that brings the
 #      pin 10% under its limit (for the wires that its new pins add),
 #      under the same setup and hold terms;
@@ -290,7 +291,12 @@ proc slew_score {pin limit setup_before hold_before master} {
     return [expr {-$slew}]
 }
 
+# scan_en is free as in shift mode, where the tester drives it at 0 ps
+# from the mean clock arrival at the earliest, through the same tree
+# after the test clock mux: that hold bound is set against core_clk
+# here, so that a faster scan enable tree is held to the hold terms.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 report_state "scan_en free"
 set drivers {}
 foreach violation [slew_violations] {
