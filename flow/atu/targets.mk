@@ -122,13 +122,26 @@ eco-top: route-top
 # limit, take larger cells of their family, timed on the ECO route's
 # extraction; the resized cells are legalized, and their nets and the
 # signal nets that the ECO route's last marks name are routed again beside
-# the rest. It rewrites 5_route.odb, the final stage's input.
+# the rest. That route visits the whole block and can move wires that no
+# edit touched: in lane-fix-trial-1 it took hold at FF from +6.2 to -1.8 ps
+# on two scan chain links. So the layout is extracted again and the
+# threshold-voltage round's hold passes run once more, each mode at the
+# fast corner, with reports of both modes after them. It rewrites
+# 5_route.odb, the final stage's input.
 TOP_FIX_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/setup.tcl flow/atu/route_fix.tcl \
-                  flow/lib/read_views.tcl constraints/atu_func.sdc
+                  flow/lib/read_views.tcl flow/lib/route_vt.tcl constraints/atu_func.sdc \
+                  constraints/atu_shift.sdc
 
 fix-top: eco-top
 	$(call stage,atu,fix,$(TOP_FIX_INPUTS),atu/eco,\
-	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/route_fix.tcl RUN_LOG_NAME_STEM=5_6_fix)
+	    LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/route_fix.tcl RUN_LOG_NAME_STEM=5_6_fix,\
+	    $(call orfs,atu) LANE_VIEWS=$(LANE_FINAL_DIR) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_vt.tcl \
+	        RUN_LOG_NAME_STEM=5_6_fix_rcx ECO_PASS=rcx ECO_DB_IN=5_route.odb && \
+	    $(call vt_pass,$(TOP_ECO),fix_hold_func,fast,hold,atu_func,5_route.odb,5_6_fix_vt_1.odb) && \
+	    $(call vt_pass,$(TOP_ECO),fix_hold_shift,fast,hold,atu_shift,5_6_fix_vt_1.odb,5_route.odb) && \
+	    $(call vt_pass,$(TOP_ECO),fix_check_setup,slow,check,atu_func,5_route.odb) && \
+	    $(call vt_pass,$(TOP_ECO),fix_check_func,fast,check,atu_func,5_route.odb) && \
+	    $(call vt_pass,$(TOP_ECO),fix_check_shift,fast,check,atu_shift,5_route.odb))
 
 final-top: $(TOP_FINAL_FROM)-top
 	$(call stage,atu,final,$(FINAL_INPUTS),atu/$(TOP_FINAL_FROM),\

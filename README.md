@@ -18,8 +18,10 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 The partition is signed off: its full `signoff` run ends in SIGNOFF PASS
 in lane-signoff-7 (commit 279c4eb), lane-signoff-8 and, at the current
 flow, lane-signoff-10 (run rebuild-1: the flow of 4ac8ce2 with the
-pending list of d5fc51f), whose ECO repairs hold with a 14 ps margin. The top
-is not signed off. At the current flow its full run, top-signoff-9
+pending list of d5fc51f), whose ECO repairs hold with a 14 ps margin, and
+again in lane-signoff-11 (run clean-3: commit 1675621 from an empty build
+folder on another machine), with every recorded figure the same. The top
+is not signed off. Its last full run, top-signoff-9
 (rebuild-1, top ECO at 893b010), ends in SIGNOFF FAIL on four items, each
 now on the pending list: functional setup -2.2 ps at SS on one endpoint,
 one M3 router mark, 333.8 ps of slew at one scan enable repeater (320
@@ -60,11 +62,22 @@ folder with the partition's ECO hold margin at 14 ps, the top's ECO route
 retried in a new session after DRT-1231 and further port register
 buffers (4ac8ce2, 893b010): the partition reached SIGNOFF PASS and the
 top's four misses above remain. `make` at the current commit builds what
-rebuild-1 built and then the fix-top stage (4f778b3), which routes the
-ECO route's last marked nets again; run by hand on a copy of
-top-final-9's ECO layout it left the router with no mark and
-sign-off's routing check alone found none (top-fix-trial-1); it has not
-yet run inside `make` or been read by the full sign-off. The table gives each figure's run.
+rebuild-1 built and then the fix-top stage, which routes the ECO route's
+last marked nets again (4f778b3; run by hand on a copy of top-final-9's
+ECO layout it left the router with no mark, and sign-off's routing check
+alone found none, top-fix-trial-1) and now first sizes cells on the
+routed layout: cells of functional paths below 3 ps of setup slack, and
+drivers of pins over their slew limit with `scan_en` free, take larger
+cells of their family where setup and hold allow, and their nets are
+routed again (1bd27cf, 94f2e97). That sizing has run only on the
+partition's layout (lane-fix-trial-1), where the stage's whole-block
+route then cost 8 ps of hold at FF on two chain links that no edit
+touched (see the open items); neither part of the stage has run inside
+`make` or been read by the full sign-off. Run clean-3 rebuilt
+commit 1675621 from an empty build folder on a machine about twice as
+slow: the partition came out as in rebuild-1 and passes its sign-off
+again (lane-signoff-11), and the top's global route repeats
+top-route-11's figures; CLEAN3_TOP_STATE The table gives each figure's run.
 
 The flat timing misses were read path by path (see the open items and
 `runs/runs.rst`): the partition's timing view carries no hold arc at
@@ -158,7 +171,8 @@ package `rumur`.
 | `make grt-views-lane` | the partition's slow and fast views from its global route, which the top's synthesis and placement read, so that the top is placed beside the partition's detailed route; from the clock tree on the top reads the routed views, and `cts-top` stops unless the routed abstract is the file the top was placed with |
 | `make eco-lane` | the clock and timing ECO on the routed partition: edits and global route of what changed, then a detailed route of the whole partition from its guides, kept only if the router's last pass leaves no violation; `vt-lane` follows it on the way to `final-lane` |
 | `make vt-lane` | a threshold-voltage round on the partition ECO's layout, with no new wiring (`flow/lib/route_vt.tcl`): hold in each mode at the fast corner (LVT data cells on missing paths become RVT, then the capture leaf of a path that still misses becomes LVT), then functional setup at the slow corner (RVT cells become LVT, except those on near-critical hold paths); `final-lane` reads it with `LANE_FINAL_FROM=vt` |
-| `make eco-top` | the ECO on the routed top (`flow/atu/route_eco.tcl`): slew repair with `scan_en` switching and repeaters on the `scan_mode` and gated `scan_clk` nets, hold repair in each mode with both corners and the partitions' view of both modes loaded, and a detailed route of the changed nets beside the old wiring; then the threshold-voltage script: hold at the fast corner in each mode, keeping the cells of near-critical hold paths, then setup at the slow corner; `final-top` reads its result (`TOP_FINAL_FROM=eco`, the default) |
+| `make eco-top` | the ECO on the routed top (`flow/atu/route_eco.tcl`): slew repair with `scan_en` switching and repeaters on the `scan_mode` and gated `scan_clk` nets, hold repair in each mode with both corners and the partitions' view of both modes loaded, and a detailed route of the changed nets beside the old wiring; then the threshold-voltage script: hold at the fast corner in each mode, keeping the cells of near-critical hold paths, then setup at the slow corner; `fix-top` reads its result |
+| `make fix-top` | the last ECO on the routed top (`flow/atu/route_fix.tcl`), on the ECO's extraction with both corners loaded: cells on functional paths below 3 ps of setup slack, and drivers of pins over their slew limit (with `scan_en` free), take larger cells of their family where the setup and hold terms allow; the resized cells are legalized, and their nets and the signal nets that the ECO route's last marks name are routed again beside the rest; then the layout is extracted again and the threshold-voltage hold passes run once more in each mode at the fast corner, with reports of both modes; `final-top` reads its result (`TOP_FINAL_FROM=fix`, the default; `eco` reads the ECO's) |
 | `make cts-top`, `route-top`, `final-top` | the top's clock tree, routing, and its GDS and hand-off views |
 | `make`, `make signoff` | both levels to GDS; with `signoff`, also the full sign-off run of each level (recorded in `runs/signoff.csv`), every report below and the two simulations; `make -j4 signoff LANE_THREADS=3 TOP_THREADS=10` runs the partition's sign-off beside the top's stages and the rest side by side, and every part runs whatever the others do |
 | `make early-lane`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
@@ -178,16 +192,17 @@ The items below are known to be unmet or unproved, and are the next work.
 
 | Item | State |
 |---|---|
-| Top routing and clocks | 4 M4 router marks after pass 7 and after the routed ECO (top-route-8, -9), each between an upper cache macro's lowest read pin, 48 nm above its edge, and the obstruction of the abutting macro below; the floorplan now leaves 0.24 um between the rows (65c79b5), not yet placed or routed. `core_clk` port skew 45.8 ps at a walk response register (44.4 allowed, 5 of 742 port registers over): the routed ECO now delays early port registers (abe5333), seen only in its functional session and a timer session on its output (top-eco-trial-1). Skew over both levels 141.8 ps at SS |
+| Top routing and clocks | one M3 spacing mark between a scan enable tree net and VSS after the routed ECO (top-final-9, rebuild-1); the fix-top stage routes the marked net again and left no mark by hand (top-fix-trial-1), not yet inside a full run. `core_clk` port skew passes (35.3 ps of 44.4 in top-signoff-9). Clock-pin slew 114.0 ps at TT at one east drain register (60 allowed), cause not read. Skew over both levels 132.0 ps at SS and 104.6 ps at FF (rebuild-1) |
 | Top placement | placed against the partition's global-route views (top-route-7); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
-| Partition sign-off | SIGNOFF PASS (lane-signoff-7, and lane-signoff-8 in clean-1) |
+| Partition sign-off | SIGNOFF PASS (lane-signoff-7; lane-signoff-8 in clean-1; lane-signoff-10 in rebuild-1, with the ECO's 14 ps hold margin) |
 | Partition in the chain | rebuilt from an empty build folder four times (lane-route-5 to -8), each time with the same router counts and swaps as lane-eco-4; lane-route-8 ran on twelve threads and repeated the eight-thread lane-route-7 byte for byte |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | ran from a clean checkout in an empty build folder as one command at 4fa2722 (clean-1, 4 h 23 min): both levels to GDS, both sign-off runs, every report and both simulations, ending in "failed: reports". The commits after it (65c79b5, abe5333) change the top's floorplan and routed ECO and have not been through such a run |
-| Flat timing and clock reports | on top-final-5 and lane-route-7, and the same in clean-1. Functional setup -22.0 ps at SS: the lane inputs into the partitions' falling-edge capture registers (-14.7 to -22.0 ps), since the partition counts the 350 ps budget from the mean at its own pin and leaves out the top's port and BUFx2 port buffer (40 ps at SS on `lane_data[0]`); the top's sign-off times the partition by its view, where no `lane_rclk` register stands, so only flat timing sees it. Fix: the partition's budget takes the top's share, with faster port and input buffers. Also the deskew pop loop, -15.2 ps flat against -3.7 ps in sign-off. Shift hold -37.9 ps (SS) and -39.7 ps (FF), and removal -16.2 ps (FF): the top's `partition_reset_n` registers into partition counters and the lane-side reset synchronizer; the partition's view of both modes is written from its functional constraints, where `core_rst_n` is kept out of hold checks, so its pin has setup arcs and no hold arc and the top's ECO cannot see the paths. Fix: keep the core-side hold check at `core_rst_n` in the partition's constraints. `core_clk` skew 141.8 ps (SS) and 106.3 ps (FF) not yet read |
+| `make signoff` | ran from a clean checkout in an empty build folder as one command at 4fa2722 (clean-1, 4 h 23 min): both levels to GDS, both sign-off runs, every report and both simulations, ending in "failed: reports". On the machine of clean-3 (`runs/runs.rst`) each stage took about twice its earlier time (the partition's ECO 4,300 s against 2,161 s), so one clean run of both levels no longer fits in one working session there, and the top continues from its stamps |
+| Flat timing and clock reports | on top-final-9 and lane-route-10 (rebuild-1): functional setup -91.2 ps at SS on 109 endpoints, from the top's `partition_reset_n` registers into the partitions' reset synchronizers, where the partition's shift hold repair put two HB4xp67 on a path that its constraints bound at 500 ps from its own pin, without the top's 143 ps of launch; shift hold -21.7 ps (SS) and -33.4 ps (FF). Fix: the partition's constraints carry the top's launch at `core_rst_n` (recovery bound and hold check), then both levels are rebuilt |
+| fix-top's route and hold | the stage routes the whole block in detail after its edits, and in lane-fix-trial-1 (its script on the partition's layout, 10 ps setup target) that route took hold at FF from +6.2 to -1.8 ps on two scan chain links that no edit touched, seen only after a new extraction. The stage now extracts its layout again and runs the threshold-voltage hold passes once more (committed after clean-3 began, not yet run). fix-top reads and rewrites 5_route.odb, so if it alone runs again it starts from its own output, not the ECO's |
 | Top IR drop | met in top-signoff-5 (1.43% VDD, 1.56% VSS) with M8 and M9 at a 10.8 um pitch |
 | Top RTL comparison | passes in top-signoff-3 and top-signoff-4 with the packed waiter array |
-| Top timing | functional setup -3.7 ps at SS on 3 endpoints (top-signoff-5 and -6), from partition 0's `deskew_marker`, which drives 17.9 fF from the partition's pin with 149 ps of slew; the routed ECO now repairs setup before hold (abe5333), +10.1 ps in its functional session on top-route-8 with the new nets estimated (top-eco-trial-1), not yet routed and signed off |
+| Top timing | functional setup -2.2 ps at SS on 1 endpoint in top-signoff-9 (rebuild-1), partition 0's `deskew_valid` into `u_front.u_deskew.held[7]`, every cell of the path LVT; the fix-top stage now sizes the cells of such paths on the routed layout (1bd27cf), not yet run on the top. The partition drives `deskew_valid` from a BUFx2 port buffer, sized against the 5 fF load that its constraints put on every output, where the top loaded `deskew_marker` with 17.9 fF (top-signoff-5; the load on `deskew_valid` was not read): in a trial of the fix-top script on the partition's layout with a 10 ps target (lane-fix-trial-1) a BUFx4f there took the partition's own `deskew_valid` output path from +7.6 to +15.5 ps |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
