@@ -77,7 +77,7 @@ touched (see the open items); neither part of the stage has run inside
 commit 1675621 from an empty build folder on a machine about twice as
 slow: the partition came out as in rebuild-1 and passes its sign-off
 again (lane-signoff-11), and the top's global route repeats
-top-route-11's figures; CLEAN3_TOP_STATE The table gives each figure's run.
+top-route-11's figures; its detailed route repeated rebuild-1's first three passes (20,025, 2,959 and 2,287 violations) and was still running when this session's work was landed, so the top's ECO, fix-top and sign-off did not run in clean-3. The table gives each figure's run.
 
 The flat timing misses were read path by path (see the open items and
 `runs/runs.rst`): the partition's timing view carries no hold arc at
@@ -115,7 +115,7 @@ could not pair the registers that synthesis made of the unpacked one).
 | Partition utilization | 58% | 58.0% at the floorplan, 70.6% after the ECO (3,063.2 of 4,337.8 um2 of cells) | 24eded7 (floorplan); 4ac8ce2, lane-signoff-10 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | met: setup +2.4 ps (SS), hold +4.9 ps | 4ac8ce2, lane-signoff-10 (rebuild-1) |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +2.4 ps (SS), hold +4.9 ps | 4ac8ce2, lane-signoff-10 (rebuild-1); the same in 1675621, lane-signoff-11 (clean-3, empty build folder) |
 | Setup and hold in both modes, SS and FF, top | met | not met: functional setup -2.2 ps at SS on 1 endpoint (`u_lane_0/deskew_valid` to a deskew held register); hold met, +4.6 ps | 893b010, top-signoff-9 (rebuild-1) |
 | Detailed route marks, top | none | 1 M3 spacing mark between a scan enable tree net and VSS after the routed ECO (the 4 M4 marks of earlier layouts are gone with the cache rows apart) | 893b010, top-final-9 and top-signoff-9 (rebuild-1) |
 | core_clk insertion / skew | 595 / 100 ps | insertion up to 557.6 ps at SS; skew 132.0 ps at SS and 104.6 ps at FF over the top and all partitions, from an east drain register (425.7 ps) to partition 0's elastic buffer; port skew in sign-off 35.3 ps (44.4 allowed) | 893b010, `make report-clocks` on top-final-9 and lane-route-10, top-signoff-9 (rebuild-1) |
