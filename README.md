@@ -77,7 +77,7 @@ touched (see the open items); neither part of the stage has run inside
 commit 1675621 from an empty build folder on a machine about twice as
 slow: the partition came out as in rebuild-1 and passes its sign-off
 again (lane-signoff-11), and the top's global route repeats
-top-route-11's figures; its detailed route repeated rebuild-1's first three passes (20,025, 2,959 and 2,287 violations) and was still running when this session's work was landed, so the top's ECO, fix-top and sign-off did not run in clean-3. The table gives each figure's run.
+top-route-11's figures; its detailed route (8,451 s) repeated rebuild-1's passes and its one M3 mark; the run was stopped at the top's ECO, so the top's ECO, fix-top and sign-off did not run in clean-3, and the build continues from the ECO stage. The table gives each figure's run.
 
 The flat timing misses were read path by path (see the open items and
 `runs/runs.rst`): the partition's timing view carries no hold arc at
