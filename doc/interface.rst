@@ -63,12 +63,14 @@ both high. ``walk_rsp_ready`` is low during a core reset and high otherwise,
 so the host interface never waits on the block outside reset.
 
 The east port is credit based. Each cycle in which ``put_credit`` is high
-grants one beat. The block counts the grants, starting from zero after a
-core reset, and sends one beat for each grant, with ``put_valid`` high for
-exactly one cycle per beat. The fabric must not hold more than 127 grants
-unused. The block counts grants from the edge at which ``host_credit[15]``
-rises, and ignores ``put_credit`` before that edge, so the fabric starts
-granting once it sees ``host_credit[15]`` high.
+grants one beat. The block counts grants from the edge at which
+``host_credit[15]`` first rises after a core reset, and ``put_credit``
+sampled at that edge is counted. Earlier grants are ignored, so the fabric
+can start granting once it sees ``host_credit[15]`` high. A later fall and
+rise of ``host_credit[15]`` leaves the count as it is, and only a core reset
+clears it. The block sends one beat for each grant, with ``put_valid`` high
+for exactly one cycle per beat. The fabric must not hold more than 127
+grants unused.
 
 1.3 Resets
 ----------
@@ -83,13 +85,17 @@ also clears the core side of every partition and, through a synchronizer in
 each lane domain, the write side of every elastic buffer. The lanes stay
 aligned. While the core domain is in reset, ``host_credit`` reads zero,
 ``put_valid`` and ``walk_req_valid`` are low and ``walk_rsp_ready`` is low.
+These outputs take their reset values at the second ``core_clk`` edge after
+``core_rst_n`` falls, and ``walk_rsp_ready`` goes high at the fourth edge
+after it rises. ``host_credit[15]`` rises once the link is up (section 5.1).
 
 ``lane_rst_n[i]`` clears lane i's aligner, descrambler, checkers and both
 sides of its elastic buffer, and the partition's deskew FIFO. Lane i then
 searches for alignment again. The top sees the lane go down, and every lane
 searches for deskew again, so all eight lanes lose their link alignment. The
-cache, walk table, replay queue, counters and ``host_credit[15]`` are not
-affected. Lane i ignores ``lane_valid[i]`` while its reset is active.
+cache, walk table, replay queue and counters are not affected, nor is
+``host_credit[15]`` once a start flit has been taken (section 5.1). Lane i
+ignores ``lane_valid[i]`` while its reset is active.
 
 1.4 Scan
 --------
@@ -149,7 +155,8 @@ Bit k of the BIP-8 carried in a marker is the exclusive OR of every line
 bit j with j modulo 8 equal to k, over the 1,025 words from the previous
 marker (included) to this marker (excluded), as sent on the line. The
 receiver checks it on every marker found at its expected position whose
-previous marker was also found in lock.
+previous marker was also found in lock. The marker that declares lock counts
+as found in lock.
 
 2.4 Scrambling and training payload
 -----------------------------------
@@ -170,15 +177,21 @@ payload bits only and continues across consecutive training blocks.
 ----------------------
 
 The aligner tests all 64 bit offsets of each word for a marker. It declares
-lock after two markers found at one offset, 1,025 words apart. In lock it
-checks only the expected marker position. A failed check counts as a bad
-marker, four bad markers in a row lose lock, and one good marker clears the
-count. In lock, the word at the expected marker position is passed on as a
-marker whether it was good or bad. A marker is good when its pattern and
-zero field match. Its sequence and lane fields are not checked by the
-partition. The first marker of a search is not passed on, and writing
-starts with the marker that declares lock. A bad marker keeps the block
-type of the block before it, and is not BIP-checked, nor is the marker
+lock after two markers found at one offset, 1,025 words apart. The first
+marker found is the candidate, and any marker pattern found before its
+check 1,025 words later is ignored (the payload can hold one). If the check
+fails, a marker found elsewhere in the checked word becomes the new
+candidate, and otherwise the search starts again.
+
+In lock the aligner checks only the expected marker position. A failed check
+counts as a bad marker, four bad markers in a row lose lock, and one good
+marker clears the count. A lane reset counts no loss of lock. In lock, the
+word at the expected marker position is passed on as a marker whether it was
+good or bad, and the fourth bad marker is still passed on. A marker is good
+when its pattern and zero field match. Its sequence and lane fields are not
+checked by the partition. The first marker of a search is not passed on, and
+writing starts with the marker that declares lock. A bad marker keeps the
+block type of the block before it, and is not BIP-checked, nor is the marker
 after it.
 
 The PRBS-31 checker predicts each training payload bit from the previous
@@ -303,13 +316,45 @@ Bits        Field        Use
 5.1 Flit sequence and host credits
 ----------------------------------
 
-``host_credit[15]`` is low while the core domain is in reset and rises one
-cycle or more after the reset ends. When it rises, the host owns 64 store
-slots and must send a start flit with sequence 0 before any other non-idle
-flit. Until a start flit with a good CRC arrives after a core reset, the
-block discards every flit and returns no slots. That start flit sets the
-expected sequence to 0 whatever its own field holds. A start flit at any
-other time is ignored.
+``host_credit[15]`` is the ready bit. After a core reset the block is
+closed. It opens at the first ``core_clk`` edge at which the link is up, and
+``host_credit[15]`` rises one edge later. The link is up from the cycle
+after the deskew controller loads its first aligned row to the cycle after
+the next loss of alignment. After power-up the link can take a few
+microseconds to come up, because each lane locks on two markers 1,025 words
+apart (section 2.5). After a core reset the lanes stay locked, and the link
+comes up once the deskew search aligns on the next marker seen by all
+lanes.
+
+Whenever ``host_credit[15]`` rises, the host owns 64 store slots and must
+send a start flit with sequence 0 before any other non-idle flit. It may
+send it in the next flit slot. Until a start flit with a good CRC is taken,
+the block discards every flit and returns no slots, so ``host_credit[14:0]``
+reads 0 at every rise of ``host_credit[15]`` after a core reset. The
+discarded flits count their CRC errors and no protocol errors. The start
+flit that is taken sets the expected sequence to 0 whatever its own field
+holds. A start flit that arrives while the block is closed is discarded,
+and one that arrives after a start flit has been taken is ignored.
+
+While the block is open and no start flit has been taken, any of the
+following closes it, and ``host_credit[15]`` falls one edge later:
+
+- a flit with a bad CRC;
+- a flit cut by a loss of alignment;
+- a loss of the link's alignment;
+- a non-idle flit other than a start flit.
+
+The block then stays closed for at least 64 cycles, and opens again at the
+first edge after them at which the link is up. Once a start flit has been
+taken, ``host_credit[15]`` stays high until the next core reset.
+
+A fall of ``host_credit[15]`` without a core reset shows that the start
+flit was lost. That start flit and every flit the host sent after it are
+discarded, so their stores are not put and their slots do not come back.
+The host must send only idle flits while ``host_credit[15]`` is low, and
+must begin no non-idle flit after the ``core_clk`` edge at which it sees the
+bit low. The 64 closed cycles cover the flits already on the link. When the
+bit rises again, the host starts afresh with a new start flit.
 
 After the start flit the expected sequence number E is 0. Only non-idle
 flits advance the sequence, and an idle flit carries the number of the next
@@ -318,11 +363,16 @@ different from E shows (S - E) modulo 256 lost non-idle flits. For each lost
 flit the block returns three slots, and it treats the gap as a lost flush
 (section 5.4). A non-idle flit then sets E to S + 1, and an idle flit sets E
 to S. A flit with a bad CRC is dropped, is treated as a lost flush, and
-returns nothing, because the gap that follows it returns its slots.
+returns nothing, because the gap that follows it returns its slots. A lost
+flit is not sent again, so its stores are lost and its register writes are
+not made. A lost status flit sends no status put, and so gives the host no
+fence (section 5.4).
 
 Every non-idle flit costs three slots, and the host sends one only when it
-owns three. ``host_credit[14:0]`` is the running count of returned slots,
-modulo 32,768. The count is raised:
+owns three. The three slots of a start flit never come back, whether it is
+taken or ignored. Slots spent before a fall of ``host_credit[15]`` are
+forgotten at its next rise. ``host_credit[14:0]`` is the running count of
+returned slots, modulo 32,768. The count is raised:
 
 - by the slots that a flit does not use, when it is processed: three for a
   config, invalidate or reserved-type flit, two for a status flit, and three
@@ -362,12 +412,15 @@ not stale, because its request leaves after the event.
 A fresh walk sends one walk request. A walk response is written into its
 entry. It is installed in the cache unless its walk is stale, it faults, or
 the cache is disabled. An entry is freed once its response has arrived, no
-store waits on it, and its install has been written or is not needed.
+store waits on it, and its install has been written or is not needed. A
+walk is outstanding until its entry is freed, so a store that joins it
+after its response has arrived uses that response at once.
 
 An install first reads the set. If a valid way holds the same tag, the
 install overwrites that way. Otherwise it takes the lowest-numbered invalid
 way, or else the least recently used way. A hit and an install each make
-their way the most recently used.
+their way the most recently used. So does a lookup that matches a valid way
+while the cache is disabled.
 
 5.3 Replay queue and east port
 ------------------------------
@@ -387,14 +440,17 @@ store is never queued behind a later store of its own window, and stores of
 one window leave east in stream order. Stores of different windows may
 leave in any order.
 
-A status flit sends one status put. It goes east at once only when the
-queue is empty, and is otherwise queued behind every store that preceded
-it, of every window. Later stores may overtake it. Its counters are
-captured when the flit is processed. A store's slot, and a status flit's
-last slot, return when its beat leaves the output register. A status flit
-that must be queued while the queue is full is dropped, counted as a queue
-overflow drop, and returns its last slot, and no status put is sent. A store that must be queued while the queue is full is
-dropped and counted, which only a host that breaks the slot rule can cause.
+A status flit sends one status put. It goes east at once only when the queue
+is empty, and is otherwise queued behind every store that preceded it, of
+every window. Later stores may overtake it. Its counters and the
+``STATUS_TARGET`` and ``STATUS_ADDRESS`` values of its header are taken when
+the flit is processed, and the counters include a sequence gap found at the
+status flit itself. A store's slot, and a status flit's last slot, return
+when its beat leaves the output register. A status flit that must be queued
+while the queue is full is dropped, counted as a queue overflow drop, and
+returns its last slot, and no status put is sent. A store that must be
+queued while the queue is full is dropped and counted, which only a host
+that breaks the slot rule can cause.
 
 5.4 Invalidation
 ----------------
@@ -460,7 +516,12 @@ replay head and a fresh store            The fresh store of the flit takes the e
 east credit and the issue cycle          A store issued with no free credit is queued.
 host credits                             Returns of one cycle are summed into the count.
 lane reset and traffic                   Flits in flight on the link are lost. The sequence gap
-                                         returns their slots and acts as a lost flush.
+                                         returns their slots and acts as a lost flush. Before
+                                         the start flit is taken, the loss of alignment closes
+                                         the block instead (section 5.1).
+start flit lost on the link              ``host_credit[15]`` falls, and that flit and every
+                                         later one are discarded. The host restarts with 64
+                                         slots and a new start flit after the ready bit rises.
 core reset and traffic                   Everything in the core domain is lost. The host restarts
                                          with 64 slots after the ready bit rises.
 core reset between two lanes' markers    The deskew search starts afresh and aligns on the next
@@ -500,7 +561,7 @@ Line bits          Counter                      Counts
 [48i+15:48i]       lane i BIP errors            markers whose BIP-8 check failed
 [48i+31:48i+16]    lane i PRBS errors           training payload words with a PRBS error
 [48i+39:48i+32]    lane i lock losses           losses of lock
-[48i+47:48i+40]    lane i deskew flushes        deskew FIFO overflows
+[48i+47:48i+40]    lane i deskew flushes        deskew FIFO overflows, in a search as well
 [399:384]          CRC errors                   flits dropped for a bad CRC
 [415:400]          sequence gaps                gaps seen (not flits lost)
 [431:416]          walk fault drops             stores dropped on a faulting walk

@@ -127,7 +127,9 @@ A lane that reaches its marker first waits there while the others arrive,
 and its deskew FIFO fills at the lane rate. Two words of the FIFO are lost
 to pointer synchronization and two to the registered pop loop, so the skew
 tolerance is ``DESKEW_DEPTH`` less 4 words. At the planned depth of 28 this
-is 24 words, or 24 ns.
+is 24 words, or 24 ns. Within the tolerance every lane reaches its marker
+before the first lane's FIFO is full. A search that cannot complete can
+still fill it (section 5.1).
 
 3.3 Hit latency
 ---------------
@@ -191,9 +193,11 @@ and LVT, and SLVT is used only in repair.
 4.1 Stages
 ----------
 
-The partition's stages are listed below from west to east. A word taken
-into the input register at lane edge n is written into the elastic buffer
-at edge n+5.
+The partition's stages are listed below from west to east. A word split
+over two PHY words is written into the elastic buffer five lane edges after
+the later of them enters the input register. A word with no bit offset is
+written five lane edges after the next PHY word enters the input register,
+because the aligner takes it from the older of its two input words.
 
 =====================  ========  ======================================================
 Stage                  Clock     Work
@@ -222,11 +226,10 @@ register and the head register. ``lane_up`` follows a change of lock by
 three core cycles, so it changes before the marker that caused the change
 reaches the head.
 
-A word with no bit offset reaches the elastic buffer one lane cycle later
-than a word split over two PHY words, because the aligner takes it from the
-older of its two input words. At the full skew tolerance the heads can
-therefore be 27 words apart, which is the most that the deskew timeout of
-section 5.1 accepts.
+With ``lane_valid`` high, a word with no bit offset reaches the elastic
+buffer one lane cycle later than a split word. At the full skew tolerance
+the heads can be 27 words apart, which is the most that the deskew timeout
+of section 5.1 accepts.
 
 The elastic buffer never fills, because the core clock is faster than any
 lane clock. The deskew FIFO never holds back the buffer: a lane whose FIFO
@@ -277,7 +280,13 @@ sequences modulo 256 lies between 1 and 127) discards to its next marker.
 If the heads do not agree within 30 core cycles of the first marker held,
 which is ``DESKEW_DEPTH`` less 4 lane words at nine core cycles to eight
 lane cycles, every held marker is released and the search starts again.
-A ``deskew_flush`` or a falling ``lane_up`` also restarts the search.
+A held marker is popped 32 cycles after it reaches the head. A lane that
+waits that long, or that already holds words of skew when the search
+starts, can fill its FIFO first. It then counts a deskew flush and writes
+again from its next good data marker, with no further loss of alignment.
+This happens only in a search that cannot complete, such as while another
+lane is in reset. A ``deskew_flush`` or a falling ``lane_up`` also restarts
+the search.
 
 While aligned, all eight lanes pop together whenever every head is valid,
 using ``deskew_more`` for pops on consecutive cycles. Marker rows must come
@@ -311,6 +320,14 @@ opposite ends of the top region, and the count includes them from edge 4.
 The count stays east of the partition column, and an output register by
 the ``host_credit`` pins copies it, so ``host_credit`` shows the returns
 from edge 5.
+
+The sequence check keeps the open state that admits a start flit and the
+timer that holds it closed, and takes a link-up flag registered from the
+deskew controller's rows. Their rules are given in the Ceibo-ATU interface
+reference, section 5.1. The ready bit beside the ``host_credit`` pins is a
+register copy of the open state, so ``host_credit[15]`` follows it by one
+edge. The east port starts its grant count from the open state itself, at
+the edge at which ``host_credit[15]`` first rises.
 
 5.3 Lookup pipeline
 -------------------
@@ -366,8 +383,9 @@ lines and two for the 128-bit headers. Its per-entry state (kind, window,
 walk entry, waiting for an entry) is held in flops, so the window compare
 and the grant scan need no register-file read. The head is read ahead of
 its turn. A store queued at edge 4+k can leave in cycle 5+k at the
-earliest, so a streaming window whose first store missed keeps a latency
-of 7 cycles until its stream pauses for a cycle, at the full rate.
+earliest. The queue drains in the free issue cycles between flits, so at
+the full rate a streaming window whose first store missed returns to the
+latency of a hit once its backlog has left.
 
 The head's arrival, fault and translation are registered from its walk
 entry, so a miss head leaves two cycles after its walk response at the

@@ -52,6 +52,7 @@ module atu (
     logic [1:0]   flit_line_index;
     logic [511:0] flit_line;
     logic         flit_accept;
+    logic         grant_open;
     logic         flit_discard;
     logic         lost_flush;
     logic [39:0]  front_counts;
@@ -324,7 +325,8 @@ module atu (
         .lost_flush      (lost_flush),
         .front_counts    (front_counts),
         .slot_return     (slot_return),
-        .host_credit     (host_credit)
+        .host_credit     (host_credit),
+        .grant_open      (grant_open)
     );
 
     // ------------------------------------------------------------------------
@@ -351,6 +353,7 @@ module atu (
         .put_header      (put_header),
         .put_line        (put_line),
         .put_credit      (put_credit),
+        .grant_open      (grant_open),
         .walk_req_valid  (walk_req_valid),
         .walk_req        (walk_req),
         .walk_req_ready  (walk_req_ready),

@@ -83,6 +83,7 @@ module atu_east (
     output logic [95:0]  put_header,
     output logic [511:0] put_line,
     input  logic         put_credit,
+    input  logic         grant_open,
     output logic [1:0]   slot_return
 );
 
@@ -266,17 +267,22 @@ module atu_east (
     logic       credit_input;
     logic       credit_used;
     logic [6:0] credit_count;
+    logic       credit_on;
 
     assign credit_used = fresh_east || drain;
 
-    // The free flag is kept as a register beside the count
+    // Grants count from the edge at which host_credit[15] first rises after
+    // a core reset, whose register has the same input as grant_open's. The
+    // free flag is kept as a register beside the count.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            credit_on    <= 1'b0;
             credit_input <= 1'b0;
             credit_count <= 7'd0;
             credit_free  <= 1'b0;
         end else begin
-            credit_input <= put_credit;
+            credit_on    <= credit_on || grant_open;
+            credit_input <= put_credit && (credit_on || grant_open);
             credit_count <= credit_count + 7'(credit_input) - 7'(credit_used);
             if (credit_input && !credit_used) begin
                 credit_free <= 1'b1;

@@ -12,6 +12,8 @@ module atu_flit_sequence (
     input  logic        check_valid,
     input  logic        check_abort,
     input  logic        crc_good,
+    input  logic        link_up,
+    output logic        open_start,
     output logic        flit_accept,
     output logic        flit_discard,
     output logic        lost_flush,
@@ -24,6 +26,12 @@ module atu_flit_sequence (
     localparam logic [2:0] TYPE_STORE  = 3'd1;
     localparam logic [2:0] TYPE_STATUS = 3'd4;
     localparam logic [2:0] TYPE_START  = 3'd5;
+
+    // Cycles for which the block stays closed after a lost start flit: longer
+    // than a flit takes from the host's decision to its verdict, so that every
+    // flit sent before the host saw the ready bit fall is discarded while
+    // closed (Ceibo-ATU interface reference, section 5.1)
+    localparam int REOPEN_CYCLES = 64;
 
     logic [2:0] flit_type;
     logic [7:0] flit_sequence;
@@ -41,6 +49,8 @@ module atu_flit_sequence (
     logic       start_now;
     logic       checked;
     logic       gap_now;
+    logic       start_lost;
+    logic [6:0] reopen_timer;
 
     // ------------------------------------------------------------------------
     // Header of the flit under check
@@ -92,9 +102,17 @@ module atu_flit_sequence (
     // ------------------------------------------------------------------------
 
     assign crc_error = check_valid && !crc_good;
-    assign start_now = check_valid && crc_good && !started && (flit_type == TYPE_START);
+    assign start_now = check_valid && crc_good && open_start && !started && (flit_type == TYPE_START);
     assign checked   = check_valid && crc_good && started && (flit_type != TYPE_START);
     assign gap_now   = checked && flit_gap;
+
+    // While the block waits for its start flit, any sign that the flit may
+    // have been lost closes it: a flit with a bad CRC, a flit cut by a loss
+    // of alignment, the loss of the link's alignment itself, or a non-idle
+    // flit other than a start flit.
+    assign start_lost = open_start && !started && !start_now
+                     && (crc_error || check_abort || !link_up
+                         || (check_valid && flit_type != TYPE_IDLE && flit_type != TYPE_START));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -105,8 +123,8 @@ module atu_flit_sequence (
             started           <= 1'b0;
             expected_sequence <= '0;
         end else begin
-            flit_accept  <= check_valid && crc_good && (started || flit_type == TYPE_START);
-            flit_discard <= check_abort || (check_valid && !(crc_good && (started || flit_type == TYPE_START)));
+            flit_accept  <= check_valid && crc_good && (started || start_now);
+            flit_discard <= check_abort || (check_valid && !(crc_good && (started || start_now)));
             lost_flush   <= (crc_error && started) || gap_now;
             slot_credit  <= checked ? flit_return : 10'd0;
 
@@ -116,6 +134,30 @@ module atu_flit_sequence (
             end else if (checked) begin
                 expected_sequence <= flit_sequence + ((flit_type == TYPE_IDLE) ? 8'd0 : 8'd1);
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Open for a start flit
+    // ------------------------------------------------------------------------
+
+    // The block opens, and host_credit[15] rises one edge later, once the
+    // link has loaded an aligned row and the closed time has run out. It
+    // closes only while it waits for its start flit, and stays open from the
+    // start flit to the next core reset.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open_start   <= 1'b0;
+            reopen_timer <= '0;
+        end else if (open_start) begin
+            if (start_lost) begin
+                open_start   <= 1'b0;
+                reopen_timer <= 7'(REOPEN_CYCLES - 1);
+            end
+        end else if (reopen_timer != '0) begin
+            reopen_timer <= reopen_timer - 7'd1;
+        end else if (link_up) begin
+            open_start <= 1'b1;
         end
     end
 

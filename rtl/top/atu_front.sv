@@ -28,8 +28,9 @@ module atu_front (
     output logic [39:0]  front_counts,
     input  logic [1:0]   slot_return,
 
-    // Host credit return
-    output logic [15:0]  host_credit
+    // Host credit return, and the start of the east port's grant count
+    output logic [15:0]  host_credit,
+    output logic         grant_open
 );
 
     // Kept equal to the partition parameter of the same name
@@ -53,6 +54,8 @@ module atu_front (
     logic [9:0]   slot_credit;
     logic [15:0]  crc_errors;
     logic [15:0]  sequence_gaps;
+    logic         link_up;
+    logic         open_start;
 
     // ------------------------------------------------------------------------
     // Deskew and merge
@@ -96,6 +99,16 @@ module atu_front (
     assign flit_row0 = merge_row;
     assign flit_line = merge_row;
 
+    // The link is up from its first aligned row to its next loss of
+    // alignment
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_up <= 1'b0;
+        end else begin
+            link_up <= (link_up || row_load) && !alignment_lost;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Flit checks
     // ------------------------------------------------------------------------
@@ -122,6 +135,8 @@ module atu_front (
         .check_valid     (check_valid),
         .check_abort     (check_abort),
         .crc_good        (crc_good),
+        .link_up         (link_up),
+        .open_start      (open_start),
         .flit_accept     (flit_accept),
         .flit_discard    (flit_discard),
         .lost_flush      (lost_flush),
@@ -141,7 +156,12 @@ module atu_front (
         .rst_n        (rst_n),
         .front_return (slot_credit),
         .slot_return  (slot_return),
+        .open_start   (open_start),
         .host_credit  (host_credit)
     );
+
+    // host_credit[15] and the east port's grant count follow the same
+    // register, at the same edge
+    assign grant_open = open_start;
 
 endmodule

@@ -7,6 +7,7 @@ module atu_host_credit (
     input  logic        rst_n,
     input  logic [9:0]  front_return,
     input  logic [1:0]  slot_return,
+    input  logic        open_start,
     output logic [15:0] host_credit
 );
 
@@ -19,14 +20,13 @@ module atu_host_credit (
     logic [6:0]  high_sum_carry;
 
     // Ready bit
-    // Kept apart from the other flops that leave reset high, so that it
-    // stays by the host_credit pins.
-    (* keep *)
+    // A copy of the sequence check's open state, one edge later, kept by the
+    // host_credit pins.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ready <= 1'b0;
         end else begin
-            ready <= 1'b1;
+            ready <= open_start;
         end
     end
 

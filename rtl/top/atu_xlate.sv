@@ -26,6 +26,7 @@ module atu_xlate (
     output logic [95:0]  put_header,
     output logic [511:0] put_line,
     input  logic         put_credit,
+    input  logic         grant_open,
 
     // Walk ports
     output logic         walk_req_valid,
@@ -423,6 +424,7 @@ module atu_xlate (
         .put_header       (put_header),
         .put_line         (put_line),
         .put_credit       (put_credit),
+        .grant_open       (grant_open),
         .slot_return      (slot_return)
     );
 
