@@ -11,7 +11,7 @@ include flow/flow.mk
         check-floorplan signoff clean reports report-flat-timing report-clocks \
         report-gray report-slvt faults fault-flat-timing fault-clocks fault-gray fault-slvt
 
-all: views-lane final-top
+all: views-lane views-top
 
 # ============================================================================
 # Protocol models (outside CI)
@@ -238,10 +238,10 @@ report-scan-fault: $(SIM_CELLS) $(SCAN_NETLIST)
 # Sign-off
 # ============================================================================
 
-# Both levels to GDS, the full sign-off run of each, and the project's own
-# reports on the final netlists. The four parts are targets of their own,
-# so that under make -j the partition's sign-off runs beside the top's
-# stages and the rest beside each other. Each part runs to its end whatever
+# Both levels to GDS, the full sign-off run of each, the project's own
+# reports on the final netlists, and the top's hand-off views. The five
+# parts are targets of their own, so that under make -j the partition's
+# sign-off runs beside the top's stages and the rest beside each other. Each part runs to its end whatever
 # the others do, and leaves a mark in build/signoff/failed/ if it failed;
 # the target fails if any part did.
 FINAL_LANE := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
@@ -255,9 +255,9 @@ FAILED       := build/signoff/failed
 # line is only printed.
 SUBMAKE = $(MAKE)
 
-.PHONY: signoff-lane signoff-top signoff-reports signoff-sims
+.PHONY: signoff-lane signoff-top signoff-reports signoff-sims signoff-views
 
-signoff: signoff-lane signoff-top signoff-reports signoff-sims
+signoff: signoff-lane signoff-top signoff-reports signoff-sims signoff-views
 	@if ls $(FAILED)/* > /dev/null 2>&1; then \
 	    echo "make signoff: failed: $$(cd $(FAILED) && echo *)"; exit 1; \
 	fi
@@ -276,6 +276,10 @@ signoff-top: views-lane final-top
 signoff-reports: views-lane final-top
 	@mkdir -p $(FAILED); rm -f $(FAILED)/reports
 	$(SUBMAKE) -k reports faults || touch $(FAILED)/reports
+
+signoff-views: views-lane final-top
+	@mkdir -p $(FAILED); rm -f $(FAILED)/views
+	$(SUBMAKE) views-top || touch $(FAILED)/views
 
 signoff-sims: views-lane final-top
 	@mkdir -p $(FAILED); rm -f $(FAILED)/sims

@@ -4,7 +4,7 @@
 
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top fix-top final-top image-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top fix-top final-top views-top image-top
 
 # The top is synthesized and placed against the partition's views named by
 # LANE_VIEWS_STAGE (flow.mk), so that it need not wait for the partition's
@@ -149,6 +149,24 @@ final-top: $(TOP_FINAL_FROM)-top
 	        do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	    $(call check,atu,handoff,handoff_func) MODE=func LANE_VIEWS=$(TOP_LANE) && \
 	    $(call check,atu,handoff,handoff_shift) MODE=shift LANE_VIEWS=$(TOP_LANE))
+
+# Hand-off views of the routed top: a timing view for each mode at each
+# corner, each in a session of its own, and the abstract with the slow
+# functional view. Each view has its own stamp, so that make -j writes them
+# side by side.
+TOP_VIEW_INPUTS := $(LIB_INPUTS) flow/atu/config.mk flow/atu/views.tcl flow/lib/read_views.tcl \
+                   constraints/atu_func.sdc constraints/atu_shift.sdc \
+                   $(TOP_LANE)/atu_lane_modes_slow.lib $(TOP_LANE)/atu_lane_modes_typical.lib \
+                   $(TOP_LANE)/atu_lane_modes_fast.lib
+TOP_VIEWS       := $(foreach mode,func shift,$(foreach corner,slow typical fast,top-view-$(mode)-$(corner)))
+
+views-top: $(TOP_VIEWS)
+
+$(TOP_VIEWS): top-view-%: final-top
+	$(call stage,atu,view_$*,$(TOP_VIEW_INPUTS),atu/final,\
+	    LANE_VIEWS=$(TOP_LANE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu/views.tcl RUN_LOG_NAME_STEM=view_$(subst -,_,$*) \
+	        MODE=$(word 1,$(subst -, ,$*)) CORNERS=$(word 2,$(subst -, ,$*)) \
+	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(RAM_LIBS) $(TOP_LANE)/atu_lane_typical.lib')
 
 image-top: place-top
 	$(call image,atu,620,$(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef \

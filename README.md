@@ -173,8 +173,9 @@ package `rumur`.
 | `make vt-lane` | a threshold-voltage round on the partition ECO's layout, with no new wiring (`flow/lib/route_vt.tcl`): hold in each mode at the fast corner (LVT data cells on missing paths become RVT, then the capture leaf of a path that still misses becomes LVT), then functional setup at the slow corner (RVT cells become LVT, except those on near-critical hold paths); `final-lane` reads it with `LANE_FINAL_FROM=vt` |
 | `make eco-top` | the ECO on the routed top (`flow/atu/route_eco.tcl`): slew repair with `scan_en` switching and repeaters on the `scan_mode` and gated `scan_clk` nets, hold repair in each mode with both corners and the partitions' view of both modes loaded, and a detailed route of the changed nets beside the old wiring; then the threshold-voltage script: hold at the fast corner in each mode, keeping the cells of near-critical hold paths, then setup at the slow corner; `fix-top` reads its result |
 | `make fix-top` | the last ECO on the routed top (`flow/atu/route_fix.tcl`), on the ECO's extraction with both corners loaded: cells on functional paths below 3 ps of setup slack, and drivers of pins over their slew limit (with `scan_en` free), take larger cells of their family where the setup and hold terms allow; the resized cells are legalized, and their nets and the signal nets that the ECO route's last marks name are routed again beside the rest; then the layout is extracted again and the threshold-voltage hold passes run once more in each mode at the fast corner, with reports of both modes; `final-top` reads its result (`TOP_FINAL_FROM=fix`, the default; `eco` reads the ECO's) |
-| `make cts-top`, `route-top`, `final-top` | the top's clock tree, routing, and its GDS and hand-off views |
-| `make`, `make signoff` | both levels to GDS; with `signoff`, also the full sign-off run of each level (recorded in `runs/signoff.csv`), every report below and the two simulations; `make -j4 signoff LANE_THREADS=3 TOP_THREADS=10` runs the partition's sign-off beside the top's stages and the rest side by side, and every part runs whatever the others do |
+| `make cts-top`, `route-top`, `final-top` | the top's clock tree, routing, and its GDS with each mode's constraints resolved on the routed tree |
+| `make views-top` | the top's hand-off views from its final layout (`flow/atu/views.tcl`): the abstract `atu.lef` and a timing view for each mode at each corner (`atu_func_slow.lib` to `atu_shift_fast.lib`), each view in a session of its own |
+| `make`, `make signoff` | both levels to GDS with their hand-off views; with `signoff`, also the full sign-off run of each level (recorded in `runs/signoff.csv`), every report below and the two simulations; `make -j4 signoff LANE_THREADS=3 TOP_THREADS=10` runs the partition's sign-off beside the top's stages and the rest side by side, and every part runs whatever the others do |
 | `make early-lane`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make reports`, `make faults` | flat timing, clock, Gray-bus and SLVT reports over both levels' final netlists, and each one's deliberately bad input |
