@@ -265,15 +265,18 @@ module atu_east (
     // ========================================================================
 
     logic       credit_input;
+    logic       credit_on;
+    logic       credit_grant;
     logic       credit_used;
     logic [6:0] credit_count;
-    logic       credit_on;
-
-    assign credit_used = fresh_east || drain;
 
     // Grants count from the edge at which host_credit[15] first rises after
-    // a core reset, whose register has the same input as grant_open's. The
-    // free flag is kept as a register beside the count.
+    // a core reset: credit_on rises at that edge, as the ready bit does, and
+    // the grant sampled there is counted one edge later.
+    assign credit_grant = credit_input && credit_on;
+    assign credit_used  = fresh_east || drain;
+
+    // The free flag is kept as a register beside the count
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credit_on    <= 1'b0;
@@ -282,11 +285,11 @@ module atu_east (
             credit_free  <= 1'b0;
         end else begin
             credit_on    <= credit_on || grant_open;
-            credit_input <= put_credit && (credit_on || grant_open);
-            credit_count <= credit_count + 7'(credit_input) - 7'(credit_used);
-            if (credit_input && !credit_used) begin
+            credit_input <= put_credit;
+            credit_count <= credit_count + 7'(credit_grant) - 7'(credit_used);
+            if (credit_grant && !credit_used) begin
                 credit_free <= 1'b1;
-            end else if (credit_used && !credit_input) begin
+            end else if (credit_used && !credit_grant) begin
                 credit_free <= (credit_count != 7'd1);
             end
         end

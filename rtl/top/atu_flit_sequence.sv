@@ -13,7 +13,8 @@ module atu_flit_sequence (
     input  logic        check_abort,
     input  logic        crc_good,
     input  logic        link_up,
-    output logic        open_start,
+    output logic        open_ready,
+    output logic        open_grant,
     output logic        flit_accept,
     output logic        flit_discard,
     output logic        lost_flush,
@@ -49,7 +50,10 @@ module atu_flit_sequence (
     logic       start_now;
     logic       checked;
     logic       gap_now;
+    logic       open_start;
+    logic       open_next;
     logic       start_lost;
+    logic       lost_seen;
     logic [6:0] reopen_timer;
 
     // ------------------------------------------------------------------------
@@ -106,14 +110,6 @@ module atu_flit_sequence (
     assign checked   = check_valid && crc_good && started && (flit_type != TYPE_START);
     assign gap_now   = checked && flit_gap;
 
-    // While the block waits for its start flit, any sign that the flit may
-    // have been lost closes it: a flit with a bad CRC, a flit cut by a loss
-    // of alignment, the loss of the link's alignment itself, or a non-idle
-    // flit other than a start flit.
-    assign start_lost = open_start && !started && !start_now
-                     && (crc_error || check_abort || !link_up
-                         || (check_valid && flit_type != TYPE_IDLE && flit_type != TYPE_START));
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             flit_accept       <= 1'b0;
@@ -123,8 +119,9 @@ module atu_flit_sequence (
             started           <= 1'b0;
             expected_sequence <= '0;
         end else begin
-            flit_accept  <= check_valid && crc_good && (started || start_now);
-            flit_discard <= check_abort || (check_valid && !(crc_good && (started || start_now)));
+            flit_accept  <= check_valid && crc_good && (started || (open_start && flit_type == TYPE_START));
+            flit_discard <= check_abort
+                         || (check_valid && !(crc_good && (started || (open_start && flit_type == TYPE_START))));
             lost_flush   <= (crc_error && started) || gap_now;
             slot_credit  <= checked ? flit_return : 10'd0;
 
@@ -141,23 +138,55 @@ module atu_flit_sequence (
     // Open for a start flit
     // ------------------------------------------------------------------------
 
-    // The block opens, and host_credit[15] rises one edge later, once the
-    // link has loaded an aligned row and the closed time has run out. It
-    // closes only while it waits for its start flit, and stays open from the
-    // start flit to the next core reset.
+    // While the block waits for its start flit, any sign that the flit may
+    // have been lost closes it: a flit with a bad CRC, a flit cut by a loss
+    // of alignment, the loss of the link's alignment itself, or a non-idle
+    // flit other than a start flit. The sign is registered first, which is
+    // safe because verdicts come at least four cycles apart.
+    assign start_lost = open_start && !started
+                     && (crc_error || check_abort || !link_up
+                         || (check_valid && flit_type != TYPE_IDLE && flit_type != TYPE_START));
+
+    // The block opens once the link has loaded an aligned row and the closed
+    // time has run out, and stays open from its start flit to the next core
+    // reset.
+    always_comb begin
+        open_next = open_start;
+        if (open_start) begin
+            if (lost_seen && !started) open_next = 1'b0;
+        end else if (reopen_timer == '0 && link_up) begin
+            open_next = 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            open_start   <= 1'b0;
+            lost_seen    <= 1'b0;
             reopen_timer <= '0;
-        end else if (open_start) begin
-            if (start_lost) begin
-                open_start   <= 1'b0;
+        end else begin
+            lost_seen <= start_lost;
+            if (open_start && lost_seen && !started) begin
                 reopen_timer <= 7'(REOPEN_CYCLES - 1);
+            end else if (!open_start && reopen_timer != '0) begin
+                reopen_timer <= reopen_timer - 7'd1;
             end
-        end else if (reopen_timer != '0) begin
-            reopen_timer <= reopen_timer - 7'd1;
-        end else if (link_up) begin
-            open_start <= 1'b1;
+        end
+    end
+
+    // The ready bit by the host_credit pins and the east port's grant count
+    // take copies of the open state, because both lie far from the sequence
+    // check. The copies are kept apart in synthesis, which would otherwise
+    // merge them with the check's own register.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open_start <= 1'b0;
+            open_ready <= 1'b0;
+            open_grant <= 1'b0;
+        end else begin
+            open_start <= open_next;
+            open_ready <= open_next;
+            open_grant <= open_next;
         end
     end
 

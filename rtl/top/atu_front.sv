@@ -55,7 +55,7 @@ module atu_front (
     logic [15:0]  crc_errors;
     logic [15:0]  sequence_gaps;
     logic         link_up;
-    logic         open_start;
+    logic         open_ready;
 
     // ------------------------------------------------------------------------
     // Deskew and merge
@@ -136,7 +136,8 @@ module atu_front (
         .check_abort     (check_abort),
         .crc_good        (crc_good),
         .link_up         (link_up),
-        .open_start      (open_start),
+        .open_ready      (open_ready),
+        .open_grant      (grant_open),
         .flit_accept     (flit_accept),
         .flit_discard    (flit_discard),
         .lost_flush      (lost_flush),
@@ -156,12 +157,8 @@ module atu_front (
         .rst_n        (rst_n),
         .front_return (slot_credit),
         .slot_return  (slot_return),
-        .open_start   (open_start),
+        .open_ready   (open_ready),
         .host_credit  (host_credit)
     );
-
-    // host_credit[15] and the east port's grant count follow the same
-    // register, at the same edge
-    assign grant_open = open_start;
 
 endmodule

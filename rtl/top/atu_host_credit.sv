@@ -7,7 +7,7 @@ module atu_host_credit (
     input  logic        rst_n,
     input  logic [9:0]  front_return,
     input  logic [1:0]  slot_return,
-    input  logic        open_start,
+    input  logic        open_ready,
     output logic [15:0] host_credit
 );
 
@@ -21,12 +21,12 @@ module atu_host_credit (
 
     // Ready bit
     // A copy of the sequence check's open state, one edge later, kept by the
-    // host_credit pins.
+    // host_credit pins
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ready <= 1'b0;
         end else begin
-            ready <= open_start;
+            ready <= open_ready;
         end
     end
 
