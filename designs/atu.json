@@ -119,10 +119,10 @@
       "+test=lane_reset",
       "+test=core_reset",
       "+test=credits_faults",
-      "+test=workload +seed=2",
-      "+test=miss_replay +seed=3",
-      "+test=invalidate +seed=4",
-      "+test=core_reset +seed=6"
+      "+test=start_lost +then=workload +seed=2",
+      "+test=power_up +then=miss_replay +seed=3",
+      "+test=invalidate +then=start_cut +seed=4",
+      "+test=reset_realign +then=core_reset +seed=6"
     ],
     "timescale": "1ns/1ps"
   },

@@ -353,7 +353,9 @@ flit was lost. That start flit and every flit the host sent after it are
 discarded, so their stores are not put and their slots do not come back.
 The host must send only idle flits while ``host_credit[15]`` is low, and
 must begin no non-idle flit after the ``core_clk`` edge at which it sees the
-bit low. The 64 closed cycles cover the flits already on the link. When the
+bit low. The 64 closed cycles cover the flits already on the link: at the
+full skew tolerance a flit reaches its verdict 48 to 50 cycles after the
+edge at which the host begins it. When the
 bit rises again, the host starts afresh with a new start flit.
 
 After the start flit the expected sequence number E is 0. Only non-idle

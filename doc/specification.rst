@@ -324,10 +324,13 @@ from edge 5.
 The sequence check keeps the open state that admits a start flit and the
 timer that holds it closed, and takes a link-up flag registered from the
 deskew controller's rows. Their rules are given in the Ceibo-ATU interface
-reference, section 5.1. The ready bit beside the ``host_credit`` pins is a
-register copy of the open state, so ``host_credit[15]`` follows it by one
-edge. The east port starts its grant count from the open state itself, at
-the edge at which ``host_credit[15]`` first rises.
+reference, section 5.1. A sign that the start flit was lost is registered
+before it closes the block, which keeps the CRC verdict off the open state.
+The open state has two copies, registered from the same input and kept
+apart in synthesis, one for the ready bit beside the ``host_credit`` pins
+and one for the east port, so that neither far end pulls the check's own
+register. ``host_credit[15]`` follows the open state by one edge, and the
+east port's grant count starts at that same edge.
 
 5.3 Lookup pipeline
 -------------------
@@ -648,7 +651,8 @@ The top-level bench is self-checking against a SystemVerilog reference
 model written from the interface reference. Eight lane transmitters run on
 independent clocks at one transmitter rate, each with its own phase, bit
 offset and word skew up to the tolerance. A host model builds flits, keeps
-its slot count and follows the start-flit rule. A walk responder answers in
+its slot count and sends its start flit in the first flit slot after it
+sees ``host_credit[15]`` rise, with no wait of its own. A walk responder answers in
 any order with set delays, can hold a response back and honours the fence.
 An east fabric grants, withholds or thins out credits. The model predicts
 every store put exactly, per window in stream order, every status put and
@@ -680,11 +684,25 @@ core_reset                 a core reset in mid-traffic with a full queue and a h
                            old idle flits before the start flit; a stale walk response;
                            a reset released between two lanes' copies of one marker
 credits_faults             walk faults, permission drops, host and east credits exhausted
+power_up                   every reset low, all lanes on data blocks with no skew, the core
+                           reset released 40 ns after the lanes; the ready bit must wait for
+                           the aligned link, and 30 stores leave with every slot back
+reset_realign              a core reset of 16 to 35 cycles in mid-traffic; the ready bit
+                           must wait for the next marker on every lane, then traffic resumes
+start_lost                 on a link aligned for three blocks, a start flit with one line
+                           bit error, then one lost on the link; the block must close for
+                           64 cycles or more each time, and the third start flit is taken;
+                           measures the verdict latency of a flit
+start_cut                  a lane reset stepped edge by edge around the last row of a start
+                           flit, so that it is cut in one attempt and taken in another
 =========================  ==================================================================
 
-Four more runs repeat workload, miss_replay, invalidate and core_reset
-with other seeds, which change the skews, bit offsets, phases and the
-lane period (999.7 ps or 1,000 ps).
+Four more runs take other seeds, which change the skews, bit offsets,
+phases and the lane period (999.7 ps or 1,000 ps). Each runs two tests in
+turn (``+then``), because sign-off allows twelve runs: start_lost then
+workload, power_up then miss_replay, invalidate then start_cut, and
+reset_realign then core_reset. Where a start-flit test comes first, its lane
+set-up stands for the whole run.
 
 The bench cannot see the merge register, so the hit latency is measured
 from the lane pins and the minimum depth of the path from the pins to the

@@ -66,8 +66,16 @@ package atu_ref_model_pkg;
 
         logic [7:0]  expected_sequence;
         bit          link_certain;
-        bit          session_open;
         bit          started;
+
+        // Start flit sent with a bad CRC, or lost on the link
+        bit          start_bad;
+
+        // Session marks, for a session whose start flit is lost
+        int          session_first_store;
+        int          session_statuses;
+        int          session_band_low  [COUNTERS];
+        int          session_band_high [COUNTERS];
 
         int          band_low      [COUNTERS];
         int          band_high     [COUNTERS];
@@ -83,7 +91,7 @@ package atu_ref_model_pkg;
 
         function new();
             link_certain = 1'b1;
-            session_reset();
+            core_reset();
         endfunction
 
         // ====================================================================
@@ -149,9 +157,11 @@ package atu_ref_model_pkg;
         endfunction
 
         // ====================================================================
-        // Sessions
+        // Core reset and sessions
         // ====================================================================
-        function automatic void session_reset();
+        // Applied when core_rst_n is released, after which the block sends
+        // its fence request, which may come before the ready bit rises
+        function automatic void core_reset();
             for (int i = 0; i < COUNTERS; i++) begin
                 band_low[i]      = 0;
                 band_high[i]     = 0;
@@ -165,23 +175,58 @@ package atu_ref_model_pkg;
             statuses.delete();
             statuses_received = 0;
             status_fence      = 0;
-            cache_enable      = 1'b1;
-            status_target     = '0;
-            status_address    = '0;
-            expected_sequence = '0;
-            session_open      = 1'b1;
-            started           = 1'b0;
+            registers_reset();
             for (int e = 0; e < 8; e++) entry_busy[e] = 1'b0;
             fence_expected    = 1'b1;
             fence_outstanding = 1'b0;
+            session_begin();
 
             // Nothing from before the reset may be used after it
             raise_floors(8'h0, 1'b1);
         endfunction
 
+        function automatic void registers_reset();
+            cache_enable   = 1'b1;
+            status_target  = '0;
+            status_address = '0;
+        endfunction
+
+        // At every rise of the ready bit the block waits for a start flit
+        function automatic void session_begin();
+            expected_sequence   = '0;
+            started             = 1'b0;
+            start_bad           = 1'b0;
+            session_first_store = stores.size();
+            session_statuses    = statuses.size();
+            for (int i = 0; i < COUNTERS; i++) begin
+                session_band_low[i]  = band_low[i];
+                session_band_high[i] = band_high[i];
+            end
+        endfunction
+
+        // The ready bit fell without a core reset, so the session's start
+        // flit was lost and the block discarded every flit of the session.
+        // It had taken no start flit since the core reset, so its registers
+        // still hold their reset values. CRC errors are counted all the same.
+        function automatic void session_lost();
+            for (int s = session_first_store; s < stores.size(); s++) begin
+                if (stores[s].state == STORE_PENDING) begin
+                    remove_from_window(s);
+                    resolve(s, STORE_LOST);
+                end
+            end
+            while (statuses.size() > session_statuses) void'(statuses.pop_back());
+            band_low[CNT_GAPS]      = session_band_low[CNT_GAPS];
+            band_high[CNT_GAPS]     = session_band_high[CNT_GAPS];
+            band_low[CNT_PROTOCOL]  = session_band_low[CNT_PROTOCOL];
+            band_high[CNT_PROTOCOL] = session_band_high[CNT_PROTOCOL];
+            registers_reset();
+            started   = 1'b0;
+            start_bad = 1'b0;
+        endfunction
+
         // Puts can still leave in the cycles before the reset reaches them
         function automatic void core_reset_begin();
-            session_open = 1'b0;
             foreach (stores[s]) begin
                 if (stores[s].state == STORE_PENDING) stores[s].may_lose = 1'b1;
             end
@@ -205,12 +250,20 @@ package atu_ref_model_pkg;
         // ====================================================================
         function automatic void flit_sent(input logic [2:0] flit_type, input logic [7:0] sequence_number,
                                           input bit corrupt);
-            // The block discards every flit until the start flit
-            if (flit_type == FLIT_START) begin
-                started = 1'b1;
+            // The block discards every flit until its start flit, and counts
+            // the CRC errors among them. A start flit with a bad CRC is lost.
+            if (!started) begin
+                if (corrupt) begin
+                    band_high[CNT_CRC]++;
+                    if (link_certain) band_low[CNT_CRC]++;
+                end
+                if (flit_type == FLIT_START) begin
+                    started   = !corrupt;
+                    start_bad = corrupt;
+                end
                 return;
             end
-            if (!started) return;
+            if (flit_type == FLIT_START) return;
             if (!link_certain) begin
                 expected_sequence = (flit_type == FLIT_IDLE) ? sequence_number : sequence_number + 8'd1;
                 if (corrupt) raise_floors(8'h0, 1'b1);
@@ -249,10 +302,10 @@ package atu_ref_model_pkg;
             record.slot          = slot;
             record.floor_version = floor_version(key);
             record.may_lose      = !link_certain;
-            record.state         = certainly_lost ? STORE_LOST : STORE_PENDING;
+            record.state         = (certainly_lost || !started) ? STORE_LOST : STORE_PENDING;
             record.put_cycle     = -1;
             stores.push_back(record);
-            if (certainly_lost) begin
+            if (certainly_lost || !started) begin
                 lost++;
             end else begin
                 window_queue[window].push_back(serial);
@@ -263,6 +316,7 @@ package atu_ref_model_pkg;
         endfunction
 
         function automatic void config_sent(input logic [7:0] address, input logic [63:0] data);
+            if (!started) return;
             case (address)
                 REG_CONTROL:        cache_enable   = data[0];
                 REG_STATUS_TARGET:  status_target  = data[35:0];
@@ -277,11 +331,13 @@ package atu_ref_model_pkg;
         endfunction
 
         function automatic void invalidate_sent(input logic [7:0] window, input bit flush);
+            if (!started) return;
             raise_floors(window, flush);
         endfunction
 
         function automatic void status_sent(input bit quiescent);
             status_t status;
+            if (!started) return;
             status.stores_before = stores.size();
             status.target        = status_target;
             status.address       = status_address;

@@ -20,7 +20,6 @@ module atu_tb;
     localparam int FRONT_LATENCY_CORE_CYCLES = 10;
     localparam int HIT_PATH_CYCLES           = 5;
 
-    localparam int START_FLITS      = 16;
     localparam int TRAINING_BLOCKS  = 3;
     localparam int STREAM_LEAD      = 40;
     localparam int MAX_SKEW_WORDS   = 26;
@@ -29,6 +28,7 @@ module atu_tb;
     // Run options
     // ========================================================================
     string  test_name;
+    string  then_name;
     int     seed;
     real    core_period_ns;
     real    lane_period_ps;
@@ -211,8 +211,16 @@ module atu_tb;
     longint     host_spent;
     longint     host_returned;
     bit         host_ready;
-    longint     start_until_word;
+    bit         host_hold;
     bit         corrupt_next;
+    bit         start_lose;
+    int         start_flip_lane = -1;
+    int         start_flip_bit;
+    longint     start_sent_ps;
+    longint     start_ps_log [$];
+    longint     start_sent_word;
+    longint     start_sent_flit;
+    int         starts_sent;
     bit         lose_next;
     int         overdraw_flits;
     int         flip_next_lane;
@@ -231,15 +239,10 @@ module atu_tb;
 
     lane_event_t lane_events [$];
 
-    function automatic bit is_training(input longint block);
-        return block < TRAINING_BLOCKS || training_block.exists(block);
-    endfunction
+    int first_data_block = TRAINING_BLOCKS;
 
-    function automatic longint next_data_marker(input longint word);
-        longint block;
-        block = word / BLOCK_WORDS + 1;
-        while (is_training(block)) block++;
-        return block * BLOCK_WORDS;
+    function automatic bit is_training(input longint block);
+        return block < first_data_block || training_block.exists(block);
     endfunction
 
     function automatic int host_owned();
@@ -272,15 +275,38 @@ module atu_tb;
         corrupt_next = 1'b0;
     endfunction
 
-    function automatic void start_flit();
+    // A line error armed for the start flit goes into its row 1, as for
+    // any other flit. A start flit lost on the link takes no line time, so
+    // the caller builds another flit in its place.
+    function automatic bit start_flit(input longint word);
         logic [127:0] slot [3];
         logic [511:0] line [3];
+        bit           corrupt;
         for (int k = 0; k < 3; k++) begin
             slot[k] = '0;
             line[k] = '0;
         end
+        start_sent_ps   = longint'($realtime * 1000.0);
+        start_ps_log.push_back(start_sent_ps);
+        start_sent_word = word;
+        start_sent_flit = flit_count;
+        starts_sent++;
+        if (start_lose) begin
+            start_lose      = 1'b0;
+            model.start_bad = 1'b1;
+            return 1'b0;
+        end
+
+        corrupt = 1'b0;
+        if (start_flip_lane >= 0) begin
+            line_flip[lane_key(word + 1, start_flip_lane)] = 64'h1 << start_flip_bit;
+            lane_events.push_back('{CNT_BIP + start_flip_lane, (word / BLOCK_WORDS + 1) * BLOCK_WORDS});
+            corrupt         = 1'b1;
+            start_flip_lane = -1;
+        end
         emit_flit(FLIT_START, 3'b000, slot, line, 8'd0, 1'b0);
-        model.flit_sent(FLIT_START, 8'd0, 1'b0);
+        model.flit_sent(FLIT_START, 8'd0, corrupt);
+        return 1'b1;
     endfunction
 
     function automatic bit gathers(input int kind);
@@ -407,11 +433,8 @@ module atu_tb;
             return;
         end
         if (host_state == HOST_STARTING) begin
-            if (word < start_until_word) begin
-                start_flit();
-                return;
-            end
             host_state = HOST_RUNNING;
+            if (start_flit(word)) return;
         end
         if (host_state != HOST_RUNNING) begin
             idle_flit(word);
@@ -500,12 +523,12 @@ module atu_tb;
         position = int'(word % BLOCK_WORDS);
         index    = int'(word % RING_ROWS);
 
-        // A core reset can fall in a training block, where no flit is built
-        if (!host_ready) host_state = HOST_WAIT_READY;
-        if (host_state == HOST_WAIT_READY && host_ready) begin
-            host_state       = HOST_STARTING;
-            host_sequence    = 8'd0;
-            start_until_word = next_data_marker(word) + 1 + 4 * START_FLITS;
+        // The ready bit can fall in a training block, where no flit is
+        // built. A host on hold has not yet looked at the ready bit.
+        if (!host_ready || host_hold) host_state = HOST_WAIT_READY;
+        if (host_state == HOST_WAIT_READY && host_ready && !host_hold) begin
+            host_state    = HOST_STARTING;
+            host_sequence = 8'd0;
         end
         promote_lane_events(word);
 
@@ -554,19 +577,46 @@ module atu_tb;
         end
     end
 
+    // Walk responses to requests made before a reset are told apart by
+    // their session
     always @(negedge core_rst_n) begin
+        session++;
         if (model != null) model.core_reset_begin();
     end
 
     always @(posedge core_rst_n) begin
         $asserton(0, dut);
+        if (model != null) model.core_reset();
+        session_accepted = 1'b0;
+        closed_from      = -1;
     end
 
     // ========================================================================
     // Core side: host credit return
     // ========================================================================
+    // The block closes, and host_credit[15] falls without a core reset,
+    // only while it waits for its start flit. It then stays closed for at
+    // least this many cycles.
+    localparam int CLOSED_CYCLES_MIN = 64;
+
+    // A lost start flit must close the block within this many cycles, more
+    // than twice a flit's way to its verdict at the largest skew
+    localparam int START_VERDICT_LIMIT = 120;
+
     logic [14:0] credit_last;
     int          returns_still;
+    bit          session_accepted;
+    longint      closed_from = -1;
+    longint      ready_rise_edge = -1;
+    longint      ready_fall_edge = -1;
+    longint      credit_step_edge = -1;
+    int          ready_falls;
+    longint      session_puts;
+
+    // Index of the core clock edge at the present time
+    function automatic longint edge_now();
+        return first_core_edge_after(longint'($realtime * 1000.0) - 1);
+    endfunction
 
     always @(posedge core_clk) begin
         logic [14:0] delta;
@@ -582,17 +632,24 @@ module atu_tb;
             if (host_credit[14:0] != 15'd0) begin
                 bench_error($sformatf("ready rose with %0d slots already returned", host_credit[14:0]));
             end
-            host_ready    = 1'b1;
-            host_spent    = 0;
-            host_returned = 0;
-            credit_last   = '0;
-            session++;
-            model.session_reset();
-        end else if (!host_credit[15] && host_ready) begin
-            if (reset_low_cycles == 0 && reset_high_cycles > 4) begin
-                bench_error("host_credit ready bit fell without a core reset");
+            ready_rise_edge = edge_now() - 1;
+            if (closed_from >= 0 && ready_rise_edge - closed_from < CLOSED_CYCLES_MIN) begin
+                bench_error($sformatf("ready rose again %0d cycles after it fell, under %0d",
+                                      ready_rise_edge - closed_from, CLOSED_CYCLES_MIN));
             end
+            host_ready       = 1'b1;
+            host_spent       = 0;
+            host_returned    = 0;
+            credit_last      = '0;
+            session_accepted = 1'b0;
+            session_puts     = 0;
+            closed_from      = -1;
+            model.session_begin();
+        end else if (!host_credit[15] && host_ready) begin
             host_ready = 1'b0;
+            if (reset_low_cycles == 0 && reset_high_cycles > 4) begin
+                ready_fell_alone();
+            end
         end else if (host_ready) begin
             delta = host_credit[14:0] - credit_last;
             if (delta >= 15'd16384) begin
@@ -603,9 +660,24 @@ module atu_tb;
             end
             credit_last = host_credit[14:0];
             returns_still = (delta == 0) ? returns_still + 1 : 0;
+            if (delta != 0) begin
+                session_accepted = 1'b1;
+                credit_step_edge = edge_now() - 1;
+                if (model.start_bad) begin
+                    bench_error($sformatf("%0d slots returned after a lost start flit", delta));
+                end
+            end
             if (host_returned > host_spent) begin
                 bench_error($sformatf("%0d slots returned but only %0d spent", host_returned, host_spent));
                 host_returned = host_spent;
+            end
+
+            // A lost start flit must close the block
+            if (model.start_bad && host_state == HOST_RUNNING
+                && longint'($realtime * 1000.0) - start_sent_ps
+                   > longint'(real'(START_VERDICT_LIMIT) * core_period_ns * 1000.0)) begin
+                bench_error($sformatf("ready still high %0d cycles after a lost start flit", START_VERDICT_LIMIT));
+                model.start_bad = 1'b0;
             end
         end
 
@@ -613,6 +685,25 @@ module atu_tb;
             bench_error($sformatf("host_credit %h during core reset", host_credit));
         end
     end
+
+    // The ready bit fell with no core reset. That is allowed only before the
+    // block has shown that it took the start flit, and the bench sends a
+    // start flit that can be lost only with a bad CRC or over a link that
+    // is going down. The host forgets its slots and sends idle flits until
+    // the bit rises again.
+    function automatic void ready_fell_alone();
+        ready_falls++;
+        ready_fall_edge = edge_now() - 1;
+        closed_from     = ready_fall_edge;
+        if (session_accepted || session_puts > 0) begin
+            bench_error("ready bit fell without a core reset after the start flit was taken");
+        end else if (host_state != HOST_RUNNING) begin
+            bench_error("ready bit fell without a core reset before the start flit was sent");
+        end else if (!model.start_bad && model.link_certain) begin
+            bench_error("ready bit fell without a core reset after a start flit with a good CRC");
+        end
+        model.session_lost();
+    endfunction
 
     // ========================================================================
     // Core side: east fabric
@@ -629,6 +720,7 @@ module atu_tb;
     longint status_puts;
     bit     reset_seen_low;
     bit     credit_sampled;
+    bit     grants_open;
 
     // Rate and latency measurement
     longint measure_first_flit = -1;
@@ -644,18 +736,22 @@ module atu_tb;
     always @(posedge core_clk) begin
         int serial;
 
-        // Grants count from the edge at which host_credit[15] rises, and
-        // ready is seen one edge later, so each grant is counted an edge
-        // after the block samples it. Grants during the reset and the
-        // synchronizer delay that follows it must be ignored.
+        // Grants count from the edge at which host_credit[15] first rises
+        // after a core reset, and ready is seen one edge later, so each
+        // grant is counted an edge after the block samples it. The count
+        // keeps running when the ready bit falls without a core reset.
+        // Grants during the reset and the synchronizer delay that follows
+        // it must be ignored.
         if (!core_rst_n) begin
             reset_seen_low = 1'b1;
+            grants_open    = 1'b0;
         end else if (reset_seen_low) begin
             reset_seen_low = 1'b0;
             east_grants    = 0;
             east_beats     = 0;
         end
-        if (credit_sampled && core_rst_n && host_credit[15] === 1'b1) east_grants++;
+        if (core_rst_n && host_credit[15] === 1'b1) grants_open = 1'b1;
+        if (credit_sampled && core_rst_n && grants_open) east_grants++;
         credit_sampled = core_rst_n && put_credit;
 
         if ($isunknown(put_valid) && reset_high_cycles > 4) bench_error("put_valid is unknown");
@@ -665,6 +761,7 @@ module atu_tb;
                 bench_error($sformatf("put beat %0d with only %0d credits granted", east_beats, east_grants));
             end
             if (reset_low_cycles > 4) bench_error("put beat during core reset");
+            session_puts++;
             serial = model.put_seen(put_header, put_line, core_cycle - 1);
             if (serial >= 0) begin
                 store_puts++;
@@ -1064,12 +1161,35 @@ module atu_tb;
     `include "atu_case_lane_reset.svh"
     `include "atu_case_core_reset.svh"
     `include "atu_case_credits_faults.svh"
+    `include "atu_case_power_up.svh"
+    `include "atu_case_reset_realign.svh"
+    `include "atu_case_start_lost.svh"
+    `include "atu_case_start_cut.svh"
 
     // ========================================================================
     // Run
     // ========================================================================
+    task automatic run_test(input string name);
+        case (name)
+            "workload":              test_workload();
+            "miss_replay":           test_miss_replay();
+            "invalidate":            test_invalidate();
+            "replace_config_status": test_replace_config_status();
+            "link_errors":           test_link_errors();
+            "lane_reset":            test_lane_reset();
+            "core_reset":            test_core_reset();
+            "credits_faults":        test_credits_faults();
+            "power_up":              test_power_up();
+            "reset_realign":         test_reset_realign();
+            "start_lost":            test_start_lost();
+            "start_cut":             test_start_cut();
+            default:                 bench_error($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("then=%s", then_name)) then_name = "";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.8889;
         random_seed(seed);
@@ -1090,8 +1210,8 @@ module atu_tb;
         watchdog_ns        = 40000;
 
         configure_link();
-        $display("test %s seed %0d core period %0.4f ns lane period %0.1f ps", test_name, seed,
-                 core_period_ns, lane_period_ps);
+        $display("test %s%s seed %0d core period %0.4f ns lane period %0.1f ps", test_name,
+                 (then_name != "") ? {" then ", then_name} : "", seed, core_period_ns, lane_period_ps);
         clocks_running = 1'b1;
 
         fork
@@ -1114,18 +1234,11 @@ module atu_tb;
             join_none
         end
 
-        bring_up();
-        case (test_name)
-            "workload":              test_workload();
-            "miss_replay":           test_miss_replay();
-            "invalidate":            test_invalidate();
-            "replace_config_status": test_replace_config_status();
-            "link_errors":           test_link_errors();
-            "lane_reset":            test_lane_reset();
-            "core_reset":            test_core_reset();
-            "credits_faults":        test_credits_faults();
-            default:                 bench_error($sformatf("unknown test %s", test_name));
-        endcase
+        // The power-up and lost start flit runs bring the block up
+        // themselves. A run can go on with the body of a second test.
+        if (test_name != "power_up" && test_name != "start_lost") bring_up();
+        run_test(test_name);
+        if (then_name != "") run_test(then_name);
         finish_run();
     end
 

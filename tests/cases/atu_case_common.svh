@@ -28,7 +28,7 @@ task automatic configure_link();
     core_phase_ps  = real'(random_range(0, 800));
     stream_start   = BLOCK_WORDS - STREAM_LEAD;
     rows_made      = stream_start;
-    corner         = (test_name == "workload");
+    corner         = (test_name == "workload" || test_name == "start_lost");
     first_words    = corner ? 1 : 0;
 
     for (int l = 0; l < LANES; l++) begin
@@ -58,6 +58,18 @@ task automatic configure_link();
         lane_skew[l] = delay_words - ((lane_bit_offset[l] != 0) ? 1 : 0);
     end
 
+    // Power-up with every PHY sending data blocks from the first word, in
+    // step on all lanes
+    if (test_name == "power_up") begin
+        stream_start     = 0;
+        rows_made        = 0;
+        first_data_block = 0;
+        for (int l = 0; l < LANES; l++) begin
+            lane_skew[l]       = 0;
+            lane_bit_offset[l] = 0;
+        end
+    end
+
     for (int l = 0; l < LANES; l++) begin
         $display("lane %0d: skew %0d words, bit offset %0d, phase %0.0f ps", l, lane_skew[l],
                  lane_bit_offset[l], lane_phase_ps[l]);
@@ -68,24 +80,30 @@ endtask
 // Bring-up
 // ============================================================================
 task automatic bring_up();
-    longint word;
+    training_line_errors();
+    release_resets(1.3);
+    wait_running();
+    for (int l = 0; l < LANES; l++) model.expect_count(CNT_BIP + l, 0, 1);
+    $display("[%0t] host running from flit %0d", $time, flit_count);
+endtask
 
-    // Lanes lock at the marker of block 2, which arms the PRBS-31 checker
-    // for the payload behind it. One line error in that payload on every
-    // lane is counted, and the BIP-8 of the marker after it may be too.
+// Lanes lock at the marker of block 2, which arms the PRBS-31 checker for
+// the payload behind it. One line error in that payload on every lane is
+// counted, and the BIP-8 of the marker after it may be too.
+task automatic training_line_errors();
+    longint word;
     for (int l = 0; l < LANES; l++) begin
         word = 2 * BLOCK_WORDS + 200 + 16 * l;
         line_flip[lane_key(word, l)] = 64'h2 << (4 * l);
         lane_events.push_back('{CNT_PRBS + l, word});
     end
+endtask
 
+task automatic release_resets(input real core_after_ns);
     #(30.0);
     lane_rst_n = 8'hFF;
-    #(1.3);
+    #(core_after_ns);
     core_rst_n = 1'b1;
-    wait_running();
-    for (int l = 0; l < LANES; l++) model.expect_count(CNT_BIP + l, 0, 1);
-    $display("[%0t] host running from flit %0d", $time, flit_count);
 endtask
 
 // ============================================================================
@@ -183,4 +201,13 @@ task automatic wait_walk(input int window, input longint page, input int baselin
         waited++;
     end
     if (waited >= 2000) bench_error($sformatf("%s: the walk of window %0d page %0h never left", step, window, page));
+endtask
+
+// Ends the run when a case cannot go on. $finish takes effect only at the
+// end of the time step, so the task then waits to keep the caller still.
+task automatic case_abort(input string message);
+    bench_error(message);
+    $display("BENCH FAIL (%0d errors)", bench_errors);
+    $finish;
+    wait (1'b0);
 endtask
