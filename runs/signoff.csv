@@ -24,7 +24,7 @@ atu_lane,exceptions,12
 atu_lane,hold_slack_ns,0.004874
 atu_lane,max_delays_ns,0.5
 atu_lane,period_ns,0.8889
-atu_lane,power_mw,5.27496
+atu_lane,power_mw,5.27338
 atu_lane,setup_slack_ns,0.002371
 atu_lane,synth_cells,15493
 atu_lane,timed_endpoints,20404
