@@ -11,111 +11,72 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 ![Placed top level, run top-place-16: partition column on the west under a placement keep-out that ends at lane 7, cache macros north, replay macros south](runs/atu_place.png)
 
-![Routed top level, run top-final-5, drawn by make image-top IMAGE_DB=6_final: the M7 to M9 grid over the partition column on the west and the cache and replay logic on the east](runs/atu_route.png)
+![Routed top level, run top-final-10 (clean-4), drawn by make image-top IMAGE_DB=6_final: the M7 to M9 grid over the partition column on the west and the cache and replay logic on the east](runs/atu_route.png)
 
 ## Status
 
-The partition is signed off: its full `signoff` run ends in SIGNOFF PASS
-in lane-signoff-7 (commit 279c4eb), lane-signoff-8 and, at the current
-flow, lane-signoff-10 (run rebuild-1: the flow of 4ac8ce2 with the
-pending list of d5fc51f), whose ECO repairs hold with a 14 ps margin, and
-again in lane-signoff-11 (run clean-3: commit 1675621 from an empty build
-folder on another machine), with every recorded figure the same. The top
-is not signed off. Its last full run, top-signoff-9
-(rebuild-1, top ECO at 893b010), ends in SIGNOFF FAIL on four items, each
-now on the pending list: functional setup -2.2 ps at SS on one endpoint,
-one M3 router mark, 333.8 ps of slew at one scan enable repeater (320
-allowed) and 114.0 ps of clock-pin slew at TT at one register (60
-allowed); hold (+4.6 ps) and `core_clk` port skew (35.3 ps of 44.4) pass.
-Earlier layouts ended in SIGNOFF OPEN with every miss pending
-(top-signoff-5 and -6). Both levels are routed to GDS with their hand-off
-views.
+The partition is signed off. Its full `signoff` run ends in SIGNOFF PASS
+in lane-signoff-12 (run clean-4: commit 2b38ae6 from an empty build
+folder), with every recorded figure as in lane-signoff-10 and -11 except
+the power, which follows the testbench's workload (5.27 mW). The top is
+not signed off.
 
-`make signoff` has run from a clean checkout of commit 4fa2722 in an
-empty build folder as one command, `make -j4 signoff NUM_CORES=12
-LANE_THREADS=3 TOP_THREADS=10 CHECK_THREADS=2` (run clean-1, 4 h 23 min
-on this machine's 15 cores). It rebuilt both levels to GDS with their
-views, and the partition's netlist, DEF, LEF and views and the top's
-netlist and DEF came out byte for byte as lane-route-7 and top-final-5,
-so the figures below hold for both. Its outcome: the partition's
-sign-off passes; the top's is open on functional setup (-3.7 ps at SS on
-3 endpoints), `core_clk` port skew (45.8 ps at a walk response register,
-44.4 ps allowed) and 4 M4 router marks at SRAM read pins; the flat
-timing and clock reports fail, every other report and both simulations
-pass, and each report rejects its deliberately bad input. The target
-ended with "failed: reports".
+The top's RTL changed at f94daa4: the block opens for the start flit only
+once the link is aligned, and closes again for 64 cycles when the start
+flit may have been lost (Ceibo-ATU interface reference, section 5.1). The
+top is therefore laid out anew in clean-4 (top-final-10). After its ECO
+the flow's own checks read functional setup +13.4 ps at SS and hold +4.9 ps
+at FF in both modes, the ECO route left no router mark, and fix-top found
+nothing to size or route. `views-top` wrote the top's abstract and its six
+timing views (1,413 pins each). Its full sign-off run, top-signoff-10, was stopped unfinished after 31 minutes at the end of the working session: the checks that had ended passed (slack in both modes at SS and FF, corners, electrical, parasitics, routing, lvs, ir, power, gatesim, macros, equiv, crossings, bench, coverage, placement, grid, structure, size), while clocks, drc, mutants, rtl, sdc, constrained, exceptions and levels had not ended, so the top is not signed off. The reports over both levels
+and the two simulations have not run on this layout. The earlier top,
+top-signoff-9 (rebuild-1, the RTL before f94daa4), ended in SIGNOFF FAIL
+on four items: functional setup -2.2 ps at SS, one M3 router mark,
+333.8 ps of slew at one scan enable repeater (320 allowed) and 114.0 ps of
+clock-pin slew at TT at one register (60 allowed). Rows of the table below
+that name top-final-9, top-signoff-9 or earlier describe that earlier
+layout.
 
-Since clean-1: top-final-7 (the routed ECO of abe5333 on top-route-8)
-passes functional setup (+5.9 ps at SS) and port skew (24.9 ps) in
-sign-off and is open only on the 4 M4 marks (top-signoff-7, not
-recorded). A second clean run, clean-2 (`runs/runs.rst`), built 02fec02
-with the cache rows apart (65c79b5), the lane inputs' 375 ps budget in
-the partition and LVT lane port buffers at the top (c755bf5). The gap
-removed the 4 M4 marks and the lane inputs meet their budget in the
-partition (+3.7 ps), but the partition misses hold at FF by 7.2 ps on 79
-scan chain links after its ECO route (lane-signoff-9, now pending), and
-the top's ECO route stopped on DRT-1231; continued with b77ecaf, which
-reroutes the failing pin's net, it ended with 419 router violations and
-top-signoff-8 fails on one M3 mark, setup -1.0 ps, hold -2.4 ps and port
-skew 47.9 ps. Run rebuild-1 (`runs/runs.rst`) continued clean-2's build
-folder with the partition's ECO hold margin at 14 ps, the top's ECO route
-retried in a new session after DRT-1231 and further port register
-buffers (4ac8ce2, 893b010): the partition reached SIGNOFF PASS and the
-top's four misses above remain. `make` at the current commit builds what
-rebuild-1 built and then the fix-top stage, which routes the ECO route's
-last marked nets again (4f778b3; run by hand on a copy of top-final-9's
-ECO layout it left the router with no mark, and sign-off's routing check
-alone found none, top-fix-trial-1) and now first sizes cells on the
-routed layout: cells of functional paths below 3 ps of setup slack, and
-drivers of pins over their slew limit with `scan_en` free, take larger
-cells of their family where setup and hold allow, and their nets are
-routed again (1bd27cf, 94f2e97). That sizing has run only on the
-partition's layout (lane-fix-trial-1), where the stage's whole-block
-route then cost 8 ps of hold at FF on two chain links that no edit
-touched (see the open items); neither part of the stage has run inside
-`make` or been read by the full sign-off. Run clean-3 rebuilt
-commit 1675621 from an empty build folder on a machine about twice as
-slow: the partition came out as in rebuild-1 and passes its sign-off
-again (lane-signoff-11), and the top's global route repeats
-top-route-11's figures; its detailed route (8,451 s) repeated rebuild-1's passes and its one M3 mark; the run was stopped at the top's ECO, so the top's ECO, fix-top and sign-off did not run in clean-3, and the build continues from the ECO stage. The table gives each figure's run.
+The partition's GDS, abstract and timing views come from `views-lane`.
+The top's abstract and its timing views of both modes at the slow, typical
+and fast corners come from `views-top` (`make` and `make signoff`), first
+written in clean-4. Run on the partition's final layout, the same script's
+slow functional view had the 197 pins and 260 arcs of the partition's own
+view; the top's views were not read back into a timing run.
 
-The flat timing misses were read path by path (see the open items and
-`runs/runs.rst`): the partition's timing view carries no hold arc at
-`core_rst_n`, and in rebuild-1 the partition's shift hold repair put two
-delay cells on its reset synchronizer's path, which meets the 500 ps bound
-from the partition's pin alone but not with the top's reset register's
-143 ps of clock-to-output and inverter in front. The partition's
-constraints must carry the top's launch at `core_rst_n`, and both levels
-be rebuilt. CI runs the `lock`, `design`, `bench`,
-`coverage` and `mutants` checks and the early constraint checks. Each
-figure below names the commit and run behind it; `runs/signoff.csv`
-holds both levels' recorded sign-off figures, written again by clean-1
-with the same values.
+`make signoff` has run from a clean checkout in an empty build folder as
+one command once, at 4fa2722 (clean-1, 4 h 23 min). On the machine of
+clean-4 the partition took 1 h 20 min to its views and the top's detailed
+route 4,050 s. CI runs the `lock`, `design`, `bench`, `coverage` and
+`mutants` checks and the early constraint checks. Each figure below names
+the commit and run behind it; `runs/signoff.csv` holds both levels'
+recorded sign-off figures.
 
-The RTL was frozen at commit e477caf, whose host credit output register was
-the last change. A later RTL change needs a reason from a report, a review
-or a failing test. Two such changes followed, both from top-signoff-2: the
-partitions' `scan_clk` pins take the top's core clock after its test clock
-mux, gated by `scan_mode` (the shift-mode hold misses of up to -153 ps),
-and the walk table's waiter counts are a packed array (the RTL comparison
-could not pair the registers that synthesis made of the unpacked one).
+The RTL was frozen at commit e477caf. A later RTL change needs a reason
+from a report, a review or a failing test. Three followed: from
+top-signoff-2, the partitions' `scan_clk` pins take the top's core clock
+after its test clock mux, gated by `scan_mode` (shift-mode hold misses of
+up to -153 ps), and the walk table's waiter counts are a packed array (the
+RTL comparison could not pair the registers of the unpacked one); and from
+four failing testbench cases (`power_up`, `reset_realign`, `start_lost`
+and `start_cut`), the start flit's open state (e473e5e, f94daa4).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 4a7a3c8, CI bench |
-| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 4a7a3c8, CI bench |
-| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 33.3 s of simulation | 4a7a3c8, CI bench |
-| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 4a7a3c8, CI mutants |
+| Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 2b38ae6, CI bench |
+| Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 2b38ae6, CI bench |
+| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 14.4 s of simulation | 2b38ae6, CI bench |
+| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 2b38ae6, CI mutants |
 | Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 24eded7, lane-signoff-4 |
-| Line / branch coverage, top | 90% / 90% | 98.7% / 98.2% | 4a7a3c8, CI coverage |
+| Line / branch coverage, top | 90% / 90% | 98.8% / 98.2% | 2b38ae6, CI coverage |
 | Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 24eded7, lane-signoff-4 |
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
-| Top's own cells | about 20,000 | 60,883 after scan | e477caf, top-place-16 |
+| Top's own cells | about 20,000 | 60,852 at synthesis | f94daa4, clean-4 |
 | Partition utilization | 58% | 58.0% at the floorplan, 70.6% after the ECO (3,063.2 of 4,337.8 um2 of cells) | 24eded7 (floorplan); 4ac8ce2, lane-signoff-10 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | met: setup +2.4 ps (SS), hold +4.9 ps | 4ac8ce2, lane-signoff-10 (rebuild-1); the same in 1675621, lane-signoff-11 (clean-3, empty build folder) |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +2.4 ps (SS), hold +4.9 ps | 4ac8ce2, lane-signoff-10 (rebuild-1); the same in lane-signoff-11 (clean-3) and in 2b38ae6, lane-signoff-12 (clean-4) |
 | Setup and hold in both modes, SS and FF, top | met | not met: functional setup -2.2 ps at SS on 1 endpoint (`u_lane_0/deskew_valid` to a deskew held register); hold met, +4.6 ps | 893b010, top-signoff-9 (rebuild-1) |
 | Detailed route marks, top | none | 1 M3 spacing mark between a scan enable tree net and VSS after the routed ECO (the 4 M4 marks of earlier layouts are gone with the cache rows apart) | 893b010, top-final-9 and top-signoff-9 (rebuild-1) |
 | core_clk insertion / skew | 595 / 100 ps | insertion up to 557.6 ps at SS; skew 132.0 ps at SS and 104.6 ps at FF over the top and all partitions, from an east drain register (425.7 ps) to partition 0's elastic buffer; port skew in sign-off 35.3 ps (44.4 allowed) | 893b010, `make report-clocks` on top-final-9 and lane-route-10, top-signoff-9 (rebuild-1) |
@@ -190,23 +151,29 @@ starts.
 ## Open items
 
 The items below are known to be unmet or unproved, and are the next work.
+Rows that name top-final-9, top-signoff-9 or earlier top runs describe the
+layout before the RTL change of f94daa4.
 
 | Item | State |
 |---|---|
-| Top routing and clocks | one M3 spacing mark between a scan enable tree net and VSS after the routed ECO (top-final-9, rebuild-1); the fix-top stage routes the marked net again and left no mark by hand (top-fix-trial-1), not yet inside a full run. `core_clk` port skew passes (35.3 ps of 44.4 in top-signoff-9). Clock-pin slew 114.0 ps at TT at one east drain register (60 allowed), cause not read. Skew over both levels 132.0 ps at SS and 104.6 ps at FF (rebuild-1) |
+| Top at the current RTL | laid out in clean-4 to its final stage and views (top-final-10); its sign-off, top-signoff-10, was stopped before clocks, drc, mutants, rtl, sdc, constrained, exceptions and levels ended (every check that ended passed); the reports over both levels and the two simulations have not run on it |
+| Top hand-off views | written from top-final-10 by `views-top`; not read back into a timing run of their own |
+| Testbench host and start flit | the host does not charge the three slots of its start flit, which the interface reference says never come back, so it can own three slots more than the block allows; the four start-flit tests run ahead of the four seed runs (sign-off allows twelve runs), whose lane set-up is now the start-flit test's; `start_cut` places its lane reset from pin times, sized on seeds 1 and 4; the verdict latency (48 to 50 cycles) comes from 8 seeds, each at about one lane phase |
+| Discarded flits and the LRU state | a flit's lookups run before its CRC verdict and the LRU update of a match is not gated by the verdict, so a flit that is later discarded can still make a way the most recently used (read from the RTL, not simulated); neither document says so, and the behaviour was left as it is |
+| Top routing and clocks | top-final-10's ECO route ended with no router mark. Clock-pin slew 114.0 ps at TT at one east drain register (60 allowed) in top-signoff-9, cause not read; it stays on the pending list until a sign-off of the new layout reads it. Skew over both levels 132.0 ps at SS and 104.6 ps at FF (rebuild-1), not measured on the new layout |
 | Top placement | placed against the partition's global-route views (top-route-7); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
 | Partition sign-off | SIGNOFF PASS (lane-signoff-7; lane-signoff-8 in clean-1; lane-signoff-10 in rebuild-1, with the ECO's 14 ps hold margin) |
 | Partition in the chain | rebuilt from an empty build folder four times (lane-route-5 to -8), each time with the same router counts and swaps as lane-eco-4; lane-route-8 ran on twelve threads and repeated the eight-thread lane-route-7 byte for byte |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
 | `make signoff` | ran from a clean checkout in an empty build folder as one command at 4fa2722 (clean-1, 4 h 23 min): both levels to GDS, both sign-off runs, every report and both simulations, ending in "failed: reports". On the machine of clean-3 (`runs/runs.rst`) each stage took about twice its earlier time (the partition's ECO 4,300 s against 2,161 s), so one clean run of both levels no longer fits in one working session there, and the top continues from its stamps |
 | Flat timing and clock reports | on top-final-9 and lane-route-10 (rebuild-1): functional setup -91.2 ps at SS on 109 endpoints, from the top's `partition_reset_n` registers into the partitions' reset synchronizers, where the partition's shift hold repair put two HB4xp67 on a path that its constraints bound at 500 ps from its own pin, without the top's 143 ps of launch; shift hold -21.7 ps (SS) and -33.4 ps (FF). Fix: the partition's constraints carry the top's launch at `core_rst_n` (recovery bound and hold check), then both levels are rebuilt |
-| fix-top's route and hold | the stage routes the whole block in detail after its edits, and in lane-fix-trial-1 (its script on the partition's layout, 10 ps setup target) that route took hold at FF from +6.2 to -1.8 ps on two scan chain links that no edit touched, seen only after a new extraction. The stage now extracts its layout again and runs the threshold-voltage hold passes once more (committed after clean-3 began, not yet run). fix-top reads and rewrites 5_route.odb, so if it alone runs again it starts from its own output, not the ECO's |
+| fix-top's route and hold | in clean-4 the stage found no cell to size and no mark, so it left the layout as it was and only extracted it again and ran the hold passes (no swap); its sizing and whole-block route have run only on the partition's layout (lane-fix-trial-1), where that route took hold at FF from +6.2 to -1.8 ps on two chain links. fix-top reads and rewrites 5_route.odb, so if it alone runs again it starts from its own output, not the ECO's |
 | Top IR drop | met in top-signoff-5 (1.43% VDD, 1.56% VSS) with M8 and M9 at a 10.8 um pitch |
 | Top RTL comparison | passes in top-signoff-3 and top-signoff-4 with the packed waiter array |
-| Top timing | functional setup -2.2 ps at SS on 1 endpoint in top-signoff-9 (rebuild-1), partition 0's `deskew_valid` into `u_front.u_deskew.held[7]`, every cell of the path LVT; the fix-top stage now sizes the cells of such paths on the routed layout (1bd27cf), not yet run on the top. The partition drives `deskew_valid` from a BUFx2 port buffer, sized against the 5 fF load that its constraints put on every output, where the top loaded `deskew_marker` with 17.9 fF (top-signoff-5; the load on `deskew_valid` was not read): in a trial of the fix-top script on the partition's layout with a 10 ps target (lane-fix-trial-1) a BUFx4f there took the partition's own `deskew_valid` output path from +7.6 to +15.5 ps |
+| Top timing | after the ECO of top-final-10 (clean-4) the flow reads functional setup +13.4 ps at SS and hold +4.9 ps at FF; in top-signoff-9 (the earlier layout) setup missed by 2.2 ps at partition 0's `deskew_valid`. The partition drives its outputs from BUFx2 port buffers sized against the 5 fF load of its constraints, where the top loaded `deskew_marker` with 17.9 fF (top-signoff-5) |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
 | Whole-block slip | marker sequences are not compared once the lanes are aligned, so a lane that slips by exactly one block is not detected |
 | Partition `core_rst_n` | described as synchronous in the interface reference, but constrained as a reset input with a 500 ps bound, so its hold inside the partition is checked only in flat timing, which misses it in shift mode by up to 39.7 ps (see flat timing above) |
-| Cell counts | partition 15,187 against 19,000 and top 60,883 against 20,000; neither is padded or cut |
+| Cell counts | partition 15,187 against 19,000 and top 60,852 against 20,000 (clean-4); neither is padded or cut |
