@@ -241,9 +241,11 @@ report-scan-fault: $(SIM_CELLS) $(SCAN_NETLIST)
 # Both levels to GDS, the full sign-off run of each, the project's own
 # reports on the final netlists, and the top's hand-off views. The five
 # parts are targets of their own, so that under make -j the partition's
-# sign-off runs beside the top's stages and the rest beside each other. Each part runs to its end whatever
-# the others do, and leaves a mark in build/signoff/failed/ if it failed;
-# the target fails if any part did.
+# sign-off runs beside the top's stages and the rest beside each other. The
+# top's sign-off waits for the partition's: its levels check reads the
+# partition's run, which a run in progress has emptied. Each part runs to
+# its end whatever the others do, and leaves a mark in build/signoff/failed/
+# if it failed; the target fails if any part did.
 FINAL_LANE := $(BUILD_FLOW)/atu_lane/results/asap7/atu_lane/base
 FINAL_TOP  := $(BUILD_FLOW)/atu/results/asap7/atu/base
 LANE_THREADS ?= $(THREADS)
@@ -268,7 +270,7 @@ signoff-lane: views-lane
 	signoff run signoff/atu_lane.toml -D build=$(BUILD_FLOW) -j $(LANE_THREADS) --record \
 	    --out build/signoff/atu_lane || touch $(FAILED)/lane
 
-signoff-top: views-lane final-top
+signoff-top: signoff-lane final-top
 	@mkdir -p $(FAILED); rm -f $(FAILED)/top
 	signoff run signoff/atu.toml -D build=$(BUILD_FLOW) -j $(TOP_THREADS) --record \
 	    --out build/signoff/atu || touch $(FAILED)/top

@@ -1,19 +1,19 @@
 name,figure,value
 atu,bench_hit_latency_cycles,8
 atu,bench_store_rate_pct,99.9
-atu,cell_area_um2,10322.3
+atu,cell_area_um2,10319.4
 atu,core_area_um2,74742.9
 atu,die_area_um2,77271.7
 atu,excepted_endpoints,80
 atu,exceptions,12
-atu,hold_slack_ns,0.004596
+atu,hold_slack_ns,0.004863
 atu,max_delays_ns,0.5
 atu,period_ns,0.8889
-atu,power_mw,174.558
-atu,setup_slack_ns,-0.002198
-atu,synth_cells,60981
-atu,timed_endpoints,64864
-atu,wire_length_um,615835
+atu,power_mw,174.467
+atu,setup_slack_ns,0.013394
+atu,synth_cells,60831
+atu,timed_endpoints,64944
+atu,wire_length_um,618061
 atu_lane,bench_hit_latency_cycles,8
 atu_lane,bench_store_rate_pct,99.9
 atu_lane,cell_area_um2,3063.23
