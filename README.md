@@ -15,27 +15,25 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 
 ## Status
 
-The partition is signed off. Its full `signoff` run ends in SIGNOFF PASS
-in lane-signoff-12 (run clean-4: commit 2b38ae6 from an empty build
-folder), with every recorded figure as in lane-signoff-10 and -11 except
-the power, which follows the testbench's workload (5.27 mW). The top is
-not signed off.
+Both levels are signed off on the current RTL. The partition's full
+`signoff` run ends in SIGNOFF PASS in lane-signoff-13 (359648f) and the
+top's in top-signoff-12 (4842eff), both on the layouts of run clean-4
+(lane-route-12 and top-final-10), with an empty pending list: at the top, functional setup +13.4 ps at SS, hold
++4.9 ps at FF in both modes, no router mark, clock-pin slew 47.7 ps at TT
+and IR drop 1.73%; in the partition, setup +2.4 ps and hold +4.9 ps, as
+in its earlier runs.
 
 The top's RTL changed at f94daa4: the block opens for the start flit only
 once the link is aligned, and closes again for 64 cycles when the start
 flit may have been lost (Ceibo-ATU interface reference, section 5.1). The
-top is therefore laid out anew in clean-4 (top-final-10). After its ECO
-the flow's own checks read functional setup +13.4 ps at SS and hold +4.9 ps
-at FF in both modes, the ECO route left no router mark, and fix-top found
-nothing to size or route. `views-top` wrote the top's abstract and its six
-timing views (1,413 pins each). Its full sign-off run, top-signoff-10, was stopped unfinished after 31 minutes at the end of the working session: the checks that had ended passed (slack in both modes at SS and FF, corners, electrical, parasitics, routing, lvs, ir, power, gatesim, macros, equiv, crossings, bench, coverage, placement, grid, structure, size), while clocks, drc, mutants, rtl, sdc, constrained, exceptions and levels had not ended, so the top is not signed off. The reports over both levels
-and the two simulations have not run on this layout. The earlier top,
-top-signoff-9 (rebuild-1, the RTL before f94daa4), ended in SIGNOFF FAIL
-on four items: functional setup -2.2 ps at SS, one M3 router mark,
-333.8 ps of slew at one scan enable repeater (320 allowed) and 114.0 ps of
-clock-pin slew at TT at one register (60 allowed). Rows of the table below
-that name top-final-9, top-signoff-9 or earlier describe that earlier
-layout.
+top was therefore laid out anew in clean-4 (top-final-10), and the
+partition rebuilt beside it (lane-route-12). Beyond the sign-off, the
+project's own reports over both levels still miss two targets on these
+layouts: flat timing (functional setup -99.1 ps at SS, shift hold
+-26.0 ps at SS and -32.5 ps at FF) and `core_clk` skew over both levels
+(134.0 ps at SS and 106.0 ps at FF, 100 allowed); the Gray, SLVT,
+`lane_rclk`, four-state and scan reports pass. See the table and the open
+items.
 
 The partition's GDS, abstract and timing views come from `views-lane`.
 The top's abstract and its timing views of both modes at the slow, typical
@@ -45,9 +43,13 @@ slow functional view had the 197 pins and 260 arcs of the partition's own
 view; the top's views were not read back into a timing run.
 
 `make signoff` has run from a clean checkout in an empty build folder as
-one command once, at 4fa2722 (clean-1, 4 h 23 min). On the machine of
-clean-4 the partition took 1 h 20 min to its views and the top's detailed
-route 4,050 s. CI runs the `lock`, `design`, `bench`, `coverage` and
+one command once, at 4fa2722 (clean-1, 4 h 23 min). Clean-4 began from an
+empty build folder too, but in parts: `make views-lane`, then `make
+views-top`, then `make signoff` at 359648f, which found every stage up to
+date and ran only the sign-off runs, reports and simulations (about 40
+minutes, with the top's sign-off run again alone after it as
+top-signoff-12, see `runs/runs.rst`). On that machine the partition took
+1 h 20 min to its views and the top's detailed route 4,050 s. CI runs the `lock`, `design`, `bench`, `coverage` and
 `mutants` checks and the early constraint checks. Each figure below names
 the commit and run behind it; `runs/signoff.csv` holds both levels'
 recorded sign-off figures.
@@ -66,37 +68,35 @@ and `start_cut`), the start flit's open state (e473e5e, f94daa4).
 | Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 2b38ae6, CI bench |
 | Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 2b38ae6, CI bench |
 | Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 14.4 s of simulation | 2b38ae6, CI bench |
-| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 2b38ae6, CI mutants |
-| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 24eded7, lane-signoff-4 |
-| Line / branch coverage, top | 90% / 90% | 98.8% / 98.2% | 2b38ae6, CI coverage |
-| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 24eded7, lane-signoff-4 |
+| Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 2b38ae6, CI mutants; 4842eff, top-signoff-12 |
+| Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 24eded7, lane-signoff-4; 359648f, lane-signoff-13 |
+| Line / branch coverage, top | 90% / 90% | 98.8% / 98.2% | 2b38ae6, CI coverage; 4842eff, top-signoff-12 |
+| Line / branch coverage, partition | 90% / 90% | 97.0% / 95.7% | 24eded7, lane-signoff-4; 359648f, lane-signoff-13 |
 | Protocol models | no error, under 5 minutes each | no error, 229 s and 102 s | 2af0a3f, `make model` |
 | Partition cells at first synthesis | about 19,000 | 15,187 at the largest deskew depth, 30 | fbcd8d2, lane synthesis |
 | Top's own cells | about 20,000 | 60,852 at synthesis | f94daa4, clean-4 |
 | Partition utilization | 58% | 58.0% at the floorplan, 70.6% after the ECO (3,063.2 of 4,337.8 um2 of cells) | 24eded7 (floorplan); 4ac8ce2, lane-signoff-10 |
 | Channels between partitions | at most 12 um | 2.18 um | d4fadb1, top-place-5 |
 | Placed slack, core_clk, top | about -44 ps at placement | -8.2 ps, on the replay queue's waiting flags | bd28d35, top-place-16 |
-| Setup and hold in both modes, SS and FF, partition | met | met: setup +2.4 ps (SS), hold +4.9 ps | 4ac8ce2, lane-signoff-10 (rebuild-1); the same in lane-signoff-11 (clean-3) and in 2b38ae6, lane-signoff-12 (clean-4) |
-| Setup and hold in both modes, SS and FF, top | met | not met: functional setup -2.2 ps at SS on 1 endpoint (`u_lane_0/deskew_valid` to a deskew held register); hold met, +4.6 ps | 893b010, top-signoff-9 (rebuild-1) |
-| Detailed route marks, top | none | 1 M3 spacing mark between a scan enable tree net and VSS after the routed ECO (the 4 M4 marks of earlier layouts are gone with the cache rows apart) | 893b010, top-final-9 and top-signoff-9 (rebuild-1) |
-| core_clk insertion / skew | 595 / 100 ps | insertion up to 557.6 ps at SS; skew 132.0 ps at SS and 104.6 ps at FF over the top and all partitions, from an east drain register (425.7 ps) to partition 0's elastic buffer; port skew in sign-off 35.3 ps (44.4 allowed) | 893b010, `make report-clocks` on top-final-9 and lane-route-10, top-signoff-9 (rebuild-1) |
-| lane_rclk insertion / skew | 350 / 80 ps | 272.9 to 348.4 ps at SS with skew up to 73.8 ps in each partition; 161.2 to 206.1 ps at FF, skew 45.0 ps (lane 0) | 279c4eb and fd1ae65, `make report-clocks` on top-final-5 and lane-route-7 |
-| Clock-pin slew at typical | 60 ps | partition 46.3 ps; top 114.0 ps at one register behind the east drain clock gate, 1 of 11,949 pins | 4ac8ce2, lane-signoff-10; 893b010, top-signoff-9 |
-| Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses pass: 154.2 to 291.1 ps with spreads up to 106.3 ps at SS | fd1ae65, `make report-gray` on top-final-5 and lane-route-7 |
-| SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,230 LVT of 19,536 cells, top 4,303 of 70,196) | fd1ae65, `make report-slvt` on top-final-5 and lane-route-7 |
-| Flat timing of both levels, every mode and corner | met | func: setup -91.2 ps (SS, 109 endpoints, the top's partition reset registers into the partitions' reset synchronizers through the partition's shift hold buffers), FF passes; shift: hold -21.7 ps (SS, 23 endpoints) and -33.4 ps (FF, 86 endpoints) | 893b010, `make report-flat-timing` on top-final-9 and lane-route-10 (rebuild-1) |
-| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of the frozen RTL with the partition's final netlist; the netlist with one reset cut is rejected | fd1ae65, `make report-xprop` and `report-xprop-fault` in `make -j4 signoff` |
-| Scan shift through every chain | every chain | all 24 chains pass on the final netlists (the top's 8 and the partitions' 16); the netlist with one cut link is rejected | fd1ae65, `make report-scan` and `report-scan-fault` in `make -j4 signoff`, on top-final-5 and lane-route-7 |
-| Static IR drop, top / partition | 2% / 1% | top 1.63%; partition 0.86% | 893b010, top-signoff-9; 4ac8ce2, lane-signoff-10 |
-| DRC and LVS, partition | clean | drc and lvs pass | 279c4eb, lane-signoff-7 |
-| DRC and LVS, top | clean | drc finds no marker outside the kit's stock rules on the windows it reads; lvs traces every pin of the merged GDS | fd1ae65, top-signoff-5 |
+| Setup and hold in both modes, SS and FF, partition | met | met: setup +2.4 ps (SS), hold +4.9 ps | 4ac8ce2, lane-signoff-10 (rebuild-1); the same in lane-signoff-11 (clean-3) and in lane-signoff-12 and -13 (clean-4, 2b38ae6 and 359648f) |
+| Setup and hold in both modes, SS and FF, top | met | met: functional setup +13.4 ps at SS (walk table `window_q` to `waiters`), hold +4.9 ps at FF in both modes, +8.1 ps at SS | 4842eff, top-signoff-12 on top-final-10 (clean-4) |
+| Detailed route marks, top | none | none: the ECO route ended at 0 violations; sign-off routing finds no short, open or rule violation | f94daa4, top-final-10; 4842eff, top-signoff-12 (clean-4) |
+| core_clk insertion / skew | 595 / 100 ps | not met: insertion 423.0 to 556.9 ps at SS; skew 134.0 ps at SS and 106.0 ps at FF over the top and all partitions, from partition 5's deskew FIFO to partition 0's elastic buffer read registers; port skew in sign-off 19.2 ps (44.4 allowed) | 359648f, `make report-clocks` on top-final-10 and lane-route-12; 4842eff, top-signoff-12 (clean-4) |
+| lane_rclk insertion / skew | 350 / 80 ps | 269.3 to 341.6 ps at SS with skew up to 71.3 ps in each partition; 156.9 to 204.9 ps at FF, skew up to 47.6 ps | 359648f, `make report-clocks` on top-final-10 and lane-route-12 (clean-4) |
+| Clock-pin slew at typical | 60 ps | partition 46.3 ps; top 47.7 ps (0 of 11,965 pins over) | 359648f, lane-signoff-13; 4842eff, top-signoff-12 (clean-4) |
+| Gray pointer bits, delay / spread | 500 / 120 ps | all 16 buses pass: 150.3 to 336.4 ps with spreads up to 107.5 ps at SS | 359648f, `make report-gray` on top-final-10 and lane-route-12 (clean-4) |
+| SLVT share at each level | at most 25% | 0% in both final netlists (partition 2,329 LVT of 20,789 cells, top 4,871 of 69,937) | 359648f, `make report-slvt` on top-final-10 and lane-route-12 (clean-4) |
+| Flat timing of both levels, every mode and corner | met | not met. func: setup -99.1 ps at SS (TNS -1,344.2 ps, 54 endpoints: the top's partition reset registers into the partitions' reset synchronizers through the partition's two hold buffers, -74.5 to -99.1 ps; the top's `deskew_pop[6]` into partition 6's deskew head, -21.4 ps; `lane_data` ports into the aligners' capture registers, up to -4.8 ps), FF passes; shift: hold -26.0 ps (SS, 34 endpoints) and -32.5 ps (FF, 149 endpoints), mostly from the same reset registers | 359648f, `make report-flat-timing` on top-final-10 and lane-route-12 (clean-4) |
+| No unknown control output after reset | none | none in 400 cycles, top synthesis netlist of f94daa4 with the partition's final netlist; the netlist with one reset cut is rejected | 359648f, `make report-xprop` and `report-xprop-fault` in `make -j4 signoff` (clean-4) |
+| Scan shift through every chain | every chain | all 24 chains (43,979 flops) pass on the final netlists (the top's 8 and the partitions' 16); the netlist with one cut link is rejected | 359648f, `make report-scan` and `report-scan-fault` in `make -j4 signoff`, on top-final-10 and lane-route-12 (clean-4) |
+| Static IR drop, top / partition | 2% / 1% | top 1.73% (VSS; VDD 1.43%); partition 0.86% | 4842eff, top-signoff-12; 359648f, lane-signoff-13 (clean-4) |
+| DRC and LVS, partition | clean | drc and lvs pass | 359648f, lane-signoff-13 (clean-4) |
+| DRC and LVS, top | clean | drc finds no marker outside the kit's stock rules on the 160 of the die's 800 windows it reads; lvs traces every pin of the merged GDS | 4842eff, top-signoff-12 (clean-4) |
 
 Placed slack is at the slow corner with scan flops, clock gates, 5% OCV
-and the clock uncertainty, with ideal clocks. The flat timing and `core_clk`
-figures are from the final netlists and extracted parasitics of
-top-final-9 and lane-route-10; the `lane_rclk`, Gray and SLVT rows still name
-top-final-5 and lane-route-7 (both reports passed again in rebuild-1,
-whose figures were not copied here).
+and the clock uncertainty, with ideal clocks. The flat timing, clock, Gray
+and SLVT figures are from the final netlists and extracted parasitics of
+top-final-10 and lane-route-12 (clean-4).
 
 ## Layout of the repository
 
@@ -151,29 +151,29 @@ starts.
 ## Open items
 
 The items below are known to be unmet or unproved, and are the next work.
-Rows that name top-final-9, top-signoff-9 or earlier top runs describe the
-layout before the RTL change of f94daa4.
+Rows that name top-signoff-9 or earlier top runs describe layouts before
+the RTL change of f94daa4.
 
 | Item | State |
 |---|---|
-| Top at the current RTL | laid out in clean-4 to its final stage and views (top-final-10); its sign-off, top-signoff-10, was stopped before clocks, drc, mutants, rtl, sdc, constrained, exceptions and levels ended (every check that ended passed); the reports over both levels and the two simulations have not run on it |
+| Top sign-off margins | top-signoff-12 passes with hold +4.9 ps at FF and setup +13.4 ps at SS, and one pin, `_103924_/A`, at 318.6 ps of slew against 320 allowed; a later ECO has little room at either |
 | Top hand-off views | written from top-final-10 by `views-top`; not read back into a timing run of their own |
 | Testbench host and start flit | the host does not charge the three slots of its start flit, which the interface reference says never come back, so it can own three slots more than the block allows; the four start-flit tests run ahead of the four seed runs (sign-off allows twelve runs), whose lane set-up is now the start-flit test's; `start_cut` places its lane reset from pin times, sized on seeds 1 and 4; the verdict latency (48 to 50 cycles) comes from 8 seeds, each at about one lane phase |
 | Discarded flits and the LRU state | a flit's lookups run before its CRC verdict and the LRU update of a match is not gated by the verdict, so a flit that is later discarded can still make a way the most recently used (read from the RTL, not simulated); neither document says so, and the behaviour was left as it is |
-| Top routing and clocks | top-final-10's ECO route ended with no router mark. Clock-pin slew 114.0 ps at TT at one east drain register (60 allowed) in top-signoff-9, cause not read; it stays on the pending list until a sign-off of the new layout reads it. Skew over both levels 132.0 ps at SS and 104.6 ps at FF (rebuild-1), not measured on the new layout |
-| Top placement | placed against the partition's global-route views (top-route-7); its placed slack was not read; in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
-| Partition sign-off | SIGNOFF PASS (lane-signoff-7; lane-signoff-8 in clean-1; lane-signoff-10 in rebuild-1, with the ECO's 14 ps hold margin) |
+| `core_clk` skew over both levels | 134.0 ps at SS and 106.0 ps at FF (100 allowed) on top-final-10 and lane-route-12: partition 5's deskew FIFO registers are clocked first (423.0 ps at SS) and partition 0's elastic buffer read registers last (556.9 ps); each level's own port skew passes in sign-off (top 19.2 ps, partition 28.4 ps, 44.4 allowed). The top's tree is balanced to the latency of the partition's views, so the spread inside the partitions and between their copies adds on top; the cause was not read further |
+| Top placement | placed against the partition's global-route views (WNS -27.6 ps placed in top-route-13); in top-place-12 and -13 one change in the width of a held area moved the host credit count by 64 ps, so the count's placement is held by script rather than found by the placer |
+| Partition sign-off | SIGNOFF PASS (lane-signoff-7; lane-signoff-8 in clean-1; lane-signoff-10 in rebuild-1, with the ECO's 14 ps hold margin; lane-signoff-12 and -13 in clean-4) |
 | Partition in the chain | rebuilt from an empty build folder four times (lane-route-5 to -8), each time with the same router counts and swaps as lane-eco-4; lane-route-8 ran on twelve threads and repeated the eight-thread lane-route-7 byte for byte |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | ran from a clean checkout in an empty build folder as one command at 4fa2722 (clean-1, 4 h 23 min): both levels to GDS, both sign-off runs, every report and both simulations, ending in "failed: reports". On the machine of clean-3 (`runs/runs.rst`) each stage took about twice its earlier time (the partition's ECO 4,300 s against 2,161 s), so one clean run of both levels no longer fits in one working session there, and the top continues from its stamps |
-| Flat timing and clock reports | on top-final-9 and lane-route-10 (rebuild-1): functional setup -91.2 ps at SS on 109 endpoints, from the top's `partition_reset_n` registers into the partitions' reset synchronizers, where the partition's shift hold repair put two HB4xp67 on a path that its constraints bound at 500 ps from its own pin, without the top's 143 ps of launch; shift hold -21.7 ps (SS) and -33.4 ps (FF). Fix: the partition's constraints carry the top's launch at `core_rst_n` (recovery bound and hold check), then both levels are rebuilt |
+| `make signoff` | ran from a clean checkout in an empty build folder as one command at 4fa2722 (clean-1, 4 h 23 min): both levels to GDS, both sign-off runs, every report and both simulations, ending in "failed: reports". In clean-4 it ran at 359648f on a build folder whose stages were all up to date and ended in "failed: reports top": the top's run beside the partition's failed levels. Since 4842eff the top's run waits for the partition's; top-signoff-12 ran by the same command line after the partition's run, but the new order has not yet run inside `make signoff` itself. On the machine of clean-3 each stage took about twice its clean-4 time, so one clean run of both levels may not fit in one working session, and the top continues from its stamps |
+| Flat timing | on top-final-10 and lane-route-12 (clean-4): functional setup -99.1 ps at SS on 54 endpoints. Most are the top's `partition_reset_n` registers into the partitions' reset synchronizers, where the partition's shift hold repair put two HB4xp67 (335 ps at SS) on a path that its constraints bound at 500 ps from its own pin, without the top's launch; the others are the top's `deskew_pop[6]` into partition 6's deskew head (-21.4 ps) and `lane_data` ports into the aligners' falling-edge capture registers (up to -4.8 ps), which the levels' budgets do not show. Shift hold -26.0 ps (SS) and -32.5 ps (FF), from the same reset registers into partition registers and, at FF, from the top's `walk_req` registers to their ports (-17.4 ps). Proposed fix for the reset paths: the partition's constraints carry the top's launch at `core_rst_n` (recovery bound and hold check), then both levels are rebuilt |
 | fix-top's route and hold | in clean-4 the stage found no cell to size and no mark, so it left the layout as it was and only extracted it again and ran the hold passes (no swap); its sizing and whole-block route have run only on the partition's layout (lane-fix-trial-1), where that route took hold at FF from +6.2 to -1.8 ps on two chain links. fix-top reads and rewrites 5_route.odb, so if it alone runs again it starts from its own output, not the ECO's |
-| Top IR drop | met in top-signoff-5 (1.43% VDD, 1.56% VSS) with M8 and M9 at a 10.8 um pitch |
-| Top RTL comparison | passes in top-signoff-3 and top-signoff-4 with the packed waiter array |
-| Top timing | after the ECO of top-final-10 (clean-4) the flow reads functional setup +13.4 ps at SS and hold +4.9 ps at FF; in top-signoff-9 (the earlier layout) setup missed by 2.2 ps at partition 0's `deskew_valid`. The partition drives its outputs from BUFx2 port buffers sized against the 5 fF load of its constraints, where the top loaded `deskew_marker` with 17.9 fF (top-signoff-5) |
+| Top IR drop | met in top-signoff-12 (1.43% VDD, 1.73% VSS; 2% allowed) with M8 and M9 at a 10.8 um pitch |
+| Top RTL comparison | passes in top-signoff-12; 64 of its 39,287 compare points (the CRC's partial registers) rest on 20,000 random cycles rather than a proof |
+| Partition port buffers | the partition drives its outputs from BUFx2 port buffers sized against the 5 fF load of its constraints, where the top loaded `deskew_marker` with 17.9 fF (top-signoff-5) |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
 | Whole-block slip | marker sequences are not compared once the lanes are aligned, so a lane that slips by exactly one block is not detected |
-| Partition `core_rst_n` | described as synchronous in the interface reference, but constrained as a reset input with a 500 ps bound, so its hold inside the partition is checked only in flat timing, which misses it in shift mode by up to 39.7 ps (see flat timing above) |
+| Partition `core_rst_n` | described as synchronous in the interface reference, but constrained as a reset input with a 500 ps bound, so its hold inside the partition is checked only in flat timing, which misses it in shift mode by up to 32.5 ps in clean-4 (see flat timing above) |
 | Cell counts | partition 15,187 against 19,000 and top 60,852 against 20,000 (clean-4); neither is padded or cut |
