@@ -45,10 +45,11 @@ view; the top's views were not read back into a timing run.
 `make signoff` has run from a clean checkout in an empty build folder as
 one command once, at 4fa2722 (clean-1, 4 h 23 min). Clean-4 began from an
 empty build folder too, but in parts: `make views-lane`, then `make
-views-top`, then `make signoff` at 359648f, which found every stage up to
-date and ran only the sign-off runs, reports and simulations (about 40
-minutes, with the top's sign-off run again alone after it as
-top-signoff-12, see `runs/runs.rst`). On that machine the partition took
+views-top`, then `make signoff`, which found every stage up to date and
+ran only the sign-off runs, reports and simulations; at 03c4830 that took
+45 minutes, with both sign-off runs passing again (lane-signoff-14,
+top-signoff-13) and the part "reports" failing on the two misses above
+(see `runs/runs.rst`). On that machine the partition took
 1 h 20 min to its views and the top's detailed route 4,050 s. CI runs the `lock`, `design`, `bench`, `coverage` and
 `mutants` checks and the early constraint checks. Each figure below names
 the commit and run behind it; `runs/signoff.csv` holds both levels'
@@ -165,7 +166,7 @@ the RTL change of f94daa4.
 | Partition sign-off | SIGNOFF PASS (lane-signoff-7; lane-signoff-8 in clean-1; lane-signoff-10 in rebuild-1, with the ECO's 14 ps hold margin; lane-signoff-12 and -13 in clean-4) |
 | Partition in the chain | rebuilt from an empty build folder four times (lane-route-5 to -8), each time with the same router counts and swaps as lane-eco-4; lane-route-8 ran on twelve threads and repeated the eight-thread lane-route-7 byte for byte |
 | Partition routing time | 104 minutes of detailed routing on eight threads in lane-route-3 and 120 with fill in lane-route-4; each of the router's first three passes routes the whole partition again, and the 30 deskew entry trees put their branch buffers on the same two spots (lane-cts-3) |
-| `make signoff` | ran from a clean checkout in an empty build folder as one command at 4fa2722 (clean-1, 4 h 23 min): both levels to GDS, both sign-off runs, every report and both simulations, ending in "failed: reports". In clean-4 it ran at 359648f on a build folder whose stages were all up to date and ended in "failed: reports top": the top's run beside the partition's failed levels. Since 4842eff the top's run waits for the partition's; top-signoff-12 ran by the same command line after the partition's run, but the new order has not yet run inside `make signoff` itself. On the machine of clean-3 each stage took about twice its clean-4 time, so one clean run of both levels may not fit in one working session, and the top continues from its stamps |
+| `make signoff` | ran from a clean checkout in an empty build folder as one command at 4fa2722 (clean-1, 4 h 23 min): both levels to GDS, both sign-off runs, every report and both simulations, ending in "failed: reports". In clean-4 it ran at 359648f on a build folder whose stages were all up to date and ended in "failed: reports top": the top's run beside the partition's failed levels. Since 4842eff the top's run waits for the partition's; at 03c4830 `make -j4 signoff` ran so in 45 minutes on the same build folder (lane-signoff-14 and top-signoff-13 both SIGNOFF PASS) and ended in "failed: reports", from the flat timing and `core_clk` skew misses alone. On the machine of clean-3 each stage took about twice its clean-4 time, so one clean run of both levels may not fit in one working session, and the top continues from its stamps |
 | Flat timing | on top-final-10 and lane-route-12 (clean-4): functional setup -99.1 ps at SS on 54 endpoints. Most are the top's `partition_reset_n` registers into the partitions' reset synchronizers, where the partition's shift hold repair put two HB4xp67 (335 ps at SS) on a path that its constraints bound at 500 ps from its own pin, without the top's launch; the others are the top's `deskew_pop[6]` into partition 6's deskew head (-21.4 ps) and `lane_data` ports into the aligners' falling-edge capture registers (up to -4.8 ps), which the levels' budgets do not show. Shift hold -26.0 ps (SS) and -32.5 ps (FF), from the same reset registers into partition registers and, at FF, from the top's `walk_req` registers to their ports (-17.4 ps). Proposed fix for the reset paths: the partition's constraints carry the top's launch at `core_rst_n` (recovery bound and hold check), then both levels are rebuilt |
 | fix-top's route and hold | in clean-4 the stage found no cell to size and no mark, so it left the layout as it was and only extracted it again and ran the hold passes (no swap); its sizing and whole-block route have run only on the partition's layout (lane-fix-trial-1), where that route took hold at FF from +6.2 to -1.8 ps on two chain links. fix-top reads and rewrites 5_route.odb, so if it alone runs again it starts from its own output, not the ECO's |
 | Top IR drop | met in top-signoff-12 (1.43% VDD, 1.73% VSS; 2% allowed) with M8 and M9 at a 10.8 um pitch |
