@@ -129,7 +129,10 @@ named by their ``+test`` argument.
      - high
      - 30 ps in each partition, 50 ps at the top, 20 ps kept, and skew read
        without derates.
-     - Flat clock report at both corners.
+     - Flat clock report at both corners. It misses the 100 ps on the
+       clean-4 layouts, because each partition's own tree spreads over
+       nearly the whole budget; the figures stand in the README and the
+       pending list.
    * - D15
      - The top's own cells come to about 28,000 against the 20,000
        estimate.
@@ -178,10 +181,10 @@ column.
        partition's clock tree, at both corners, in the partition's
        sign-off. In one timer session on lane-route-6 the port-referenced
        window left 151.6 ps of hold and 332.8 ps of setup at SS. Open: flat
-       timing of top-final-5 with lane-route-7 misses setup on these inputs
-       by 14.7 to 22.0 ps at SS, since the partition counts its 350 ps from
-       the mean at its own pin and leaves out the top's port and port
-       buffer, about 40 ps.
+       timing of top-final-10 with lane-route-12 misses setup on these
+       inputs by up to 4.8 ps at SS, since the partition counts its 350 ps
+       from the mean at its own pin and leaves out the top's port and port
+       buffer.
    * - R2
      - After a core reset alone, the host still sends idle flits with its
        old sequence number. A marker in that interval aligns the lanes, and
