@@ -130,7 +130,7 @@ The first two are the misses on the pending list.
 | Item | State |
 |---|---|
 | Flat timing | Most failing endpoints in both modes are the top's `partition_reset_n` registers into the partitions' reset synchronizers (`core_to_lane_reset_sync`). The partition's constraints bound `core_rst_n` at 500 ps from its own pin as a reset input, without the top's launch, and its shift hold repair put two HB4xp67 (335 ps at SS) on that path, so the path's setup and hold are checked only in flat timing. The other functional setup misses are the top's `deskew_pop[6]` into partition 6's deskew head (-21.4 ps) and the `lane_data` ports into the aligners' falling-edge capture registers (up to -4.8 ps), and the other shift hold misses, at FF, the top's `walk_req` registers to their ports (-17.4 ps). Neither level's budgets show these paths. Proposed fix for the reset paths: the partition's constraints carry the top's launch at `core_rst_n` (recovery bound and hold check), then both levels are rebuilt. No fix has been run |
-| `core_clk` skew over both levels | At SS the sinks inside each partition already spread over 98.4 to 99.8 ps (deskew FIFO entry 16 first, the elastic buffer read registers last), and partitions 0 to 3 are clocked 30 to 34 ps later than partitions 4 to 7; the top's own sinks spread over 76.1 ps (442.7 to 518.8 ps). The top's tree is balanced to the latency of the partition's views, which holds the partition's mean, not its spread. Meeting 100 ps needs a tighter partition tree and balanced partition pins, so both levels are rebuilt. Read with a one-off timing session on the clean-4 netlists at SS; FF was not broken down |
+| `core_clk` skew over both levels | At SS the sinks inside each partition already spread over 98.4 to 99.8 ps (deskew FIFO entry 16 first, the elastic buffer read registers last), and partitions 0 to 3 are clocked 30 to 34 ps later than partitions 4 to 7; the top's own sinks spread over 76.1 ps (442.7 to 518.8 ps). The top's tree is balanced to the latency of the partition's views, which holds the partition's mean, not its spread. Meeting 100 ps needs a tighter partition tree and balanced partition pins, and so a rebuild of both levels. No fix has been run. The split was read in one timing session on the clean-4 netlists at SS (runs record "core_clk skew by partition, clean-4"); FF was not split |
 | Top sign-off margins | hold +4.9 ps at FF and one pin, `_103924_/A`, at 318.6 ps of slew against 320 allowed, so a later ECO has little room at either |
 | Top hand-off views | written from top-final-10 by `views-top`, and not read back into a timing run of their own |
 | Testbench host and start flit | the host does not charge the three slots of its start flit, which the interface reference says never come back, so it can own three slots more than the block allows; the four start-flit tests run ahead of the four seed runs (sign-off allows twelve runs), whose lane set-up is the start-flit test's; `start_cut` places its lane reset from pin times, sized on seeds 1 and 4; the verdict latency (48 to 50 cycles) comes from 8 seeds, each at about one lane phase |
