@@ -16,8 +16,8 @@ with 18 SRAMs and eight copies of the hardened lane partition `atu_lane`.
 ## Status
 
 The design is not signed off. Each level's own `signoff` run ends in
-SIGNOFF PASS on the layouts of run clean-4 (lane-signoff-14 on
-lane-route-12 and top-signoff-13 on top-final-10, both at 03c4830), but
+SIGNOFF PASS on the layouts of run clean-4 (lane-signoff-15 on
+lane-route-12 and top-signoff-14 on top-final-10, both at 1606f66), but
 two of the project's own reports over both levels miss their targets:
 flat timing in both modes, and `core_clk` skew over the top and all
 partitions. Both misses stand in `signoff/pending` with their figures
