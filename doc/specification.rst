@@ -680,9 +680,11 @@ replace_config_status      six pages through one set; configuration writes; stat
 link_errors                CRC errors, lost flits, a corrupted invalidate, BIP-8 and PRBS
                            errors, ``lane_valid`` pauses
 lane_reset                 a lane reset in mid-traffic, traffic in the first cycle after it
-core_reset                 a core reset in mid-traffic with a full queue and a held walk;
-                           old idle flits before the start flit; a stale walk response;
-                           a reset released between two lanes' copies of one marker
+core_reset                 a core reset in mid-traffic with a full queue, a held walk and
+                           unused east grants, then east credits exhausted, every grant
+                           since the reset used and none before it; old idle flits before
+                           the start flit; a stale walk response; a reset released between
+                           two lanes' copies of one marker
 credits_faults             walk faults, permission drops, host and east credits exhausted
 power_up                   every reset low, all lanes on data blocks with no skew, the core
                            reset released 40 ns after the lanes; the ready bit must wait for

@@ -29,6 +29,7 @@ task automatic test_core_reset();
     int     baseline;
     int     waited;
     longint word;
+    longint beats;
 
     walk_delays(10, 40);
     for (int k = 0; k < 8; k++) begin
@@ -58,14 +59,35 @@ task automatic test_core_reset();
 
     // The host remaps while the block is in reset. The held response keeps
     // the old translation and is offered in the first cycle after the reset.
+    // The fabric has granted up to its limit while the window waits, so the
+    // block holds unused east grants when the reset falls.
     ops.delete();
     model.remap(81, 27'(held), fresh_translation(1'b0, 1'b1));
+    if (east_unused() < 8) begin
+        bench_error($sformatf("only %0d east grants unused at the core reset, 8 or more wanted", east_unused()));
+    end
     core_reset_pulse(20);
     release_walk(81, held);
     wait_running();
     expect_restart_counts();
 
     for (int n = 0; n < 3; n++) store(81, held);
+    drain();
+
+    // ========================================================================
+    // East grants unused at the reset are dropped by it
+    // ========================================================================
+    // The block counts grants afresh from the reset. With the fabric
+    // withholding credits, it must use every grant made since the reset and
+    // send no beat beyond them. A count that kept the grants left over from
+    // before the reset would stop short of the grants or send beats beyond
+    // them.
+    exhaust_east(80, pages);
+    beats = east_beats;
+    for (int n = 0; n < 12; n++) store(80, warm[n % 8]);
+    wait_cycles(300);
+    if (east_beats != beats) bench_error("put beats sent after a core reset with no credit granted since it");
+    east_mode = EAST_FULL;
     drain();
 
     // ========================================================================
