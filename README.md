@@ -42,7 +42,7 @@ flit's open state (f94daa4, Ceibo-ATU interface reference, section 5.1).
 |---|---|---|---|
 | Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 46ecc33, CI bench |
 | Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 46ecc33, CI bench |
-| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 33.1 s of simulation (152 us of simulated time) | 46ecc33, CI bench |
+| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 152 us of simulated time in 33.1 s (46ecc33) and 39.4 s (926eb14); see open items | 46ecc33 and 926eb14, CI bench |
 | Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 03c4830, top-signoff-13 |
 | Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 03c4830, lane-signoff-14 |
 | Line / branch coverage, top | 90% / 90% | 98.8% / 98.2% | 03c4830, top-signoff-13 |
@@ -144,7 +144,7 @@ The first two are the misses on the pending list.
 | Partition port buffers | the partition drives its outputs from BUFx2 port buffers sized against the 5 fF load of its constraints, where the top loaded `deskew_marker` with 17.9 fF (top-signoff-5) |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
-| Bench time | the 12 runs took 33.1 s together in the CI run of 46ecc33 and 38.4 s in a run of the same bench on the same machine, against the 40 s allowed; the same runs took 14.4 s at 2b38ae6 on another machine, so the margin depends on the machine |
+| Bench time | the 12 runs took 33.1 s together in the CI run of 46ecc33 and 39.4 s in the CI run of 926eb14 (the same bench and RTL), against the 40 s allowed; the bench of 33d8b18 took 35.9 s on the same machine, and 14.4 s at 2b38ae6 on an earlier machine. The margin depends on the machine and its load, and is under 1 s at the slowest run seen. `signoff` passed the bench check at 39.4 s |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
 | Whole-block slip | marker sequences are not compared once the lanes are aligned, so a lane that slips by exactly one block is not detected |
 | Cell counts | partition 15,187 against 19,000 and top 60,852 against 20,000 (clean-4); neither is padded or cut |
