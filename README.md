@@ -23,7 +23,8 @@ flat timing in both modes, and `core_clk` skew over the top and all
 partitions. Both misses stand in `signoff/pending` with their figures
 (keys `report_flat_timing` and `report_clocks`), and `make signoff` ends
 in "failed: reports" until they are met. Their causes and the proposed
-fixes are under open items.
+fixes are under open items. The bench's run time also missed its 40 s
+in one of three CI runs (43.3 s); `signoff` does not judge it.
 
 The partition's GDS, abstract and timing views come from `views-lane`.
 The top's abstract and its timing views of both modes at the slow,
@@ -42,7 +43,7 @@ flit's open state (f94daa4, Ceibo-ATU interface reference, section 5.1).
 |---|---|---|---|
 | Sustained store rate (`bench_store_rate_pct`) | at least 99.5% | 99.9% | 46ecc33, CI bench |
 | Hit latency (`bench_hit_latency_cycles`) | at most 8 cycles | 8, an upper bound measured from the lane pins | 46ecc33, CI bench |
-| Bench runs passing | 12 of 12, at most 40 s | 12 of 12, 152 us of simulated time in 33.1 s (46ecc33) and 39.4 s (926eb14); see open items | 46ecc33 and 926eb14, CI bench |
+| Bench runs passing | 12 of 12, at most 40 s | 12 of 12 pass; time **not met** in one of three CI runs: 152 us of simulated time in 33.1 s (46ecc33), 39.4 s (926eb14) and 43.3 s (a895978) | 46ecc33, 926eb14 and a895978, CI bench |
 | Mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 03c4830, top-signoff-13 |
 | Mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 03c4830, lane-signoff-14 |
 | Line / branch coverage, top | 90% / 90% | 98.8% / 98.2% | 03c4830, top-signoff-13 |
@@ -144,7 +145,7 @@ The first two are the misses on the pending list.
 | Partition port buffers | the partition drives its outputs from BUFx2 port buffers sized against the 5 fF load of its constraints, where the top loaded `deskew_marker` with 17.9 fF (top-signoff-5) |
 | Partition measured by one run | the partition's own sign-off runs only the first workload run, which carries the lane-0 fault section; three partition mutants survive (BIP and flush saturation, a marker ending the FIFO's wait) and one inverted clock-gate input is believed equivalent while `scan_en` is low, see `tests/mutants/README.rst` |
 | Surviving mutant at the top | the flush counter's saturation needs 256 deskew overflows (about 262 us of simulation); the other two survivors are proved equivalent in `tests/mutants/`, but `signoff` still lists them, because its own proof does not decide them |
-| Bench time | the 12 runs took 33.1 s together in the CI run of 46ecc33 and 39.4 s in the CI run of 926eb14 (the same bench and RTL), against the 40 s allowed; the bench of 33d8b18 took 35.9 s on the same machine, and 14.4 s at 2b38ae6 on an earlier machine. The margin depends on the machine and its load, and is under 1 s at the slowest run seen. `signoff` passed the bench check at 39.4 s |
+| Bench time | the 12 runs took 33.1, 39.4 and 43.3 s together in three CI runs of the same bench and RTL (46ecc33, 926eb14, a895978), against the 40 s allowed, so the limit is missed in one. In CI the bench runs beside the partition's flow and its own check; run alone with 4 runs at a time on the same machine it took 38.4 s, and the bench of 33d8b18 35.9 s (2b38ae6 took 14.4 s on an earlier machine). `signoff` does not judge this time: its bench check passed in all three runs |
 | Deskew timeout | heads can arrive 27 words apart at the full tolerance of 26, which is the most the timeout accepts: no margin |
 | Whole-block slip | marker sequences are not compared once the lanes are aligned, so a lane that slips by exactly one block is not detected |
 | Cell counts | partition 15,187 against 19,000 and top 60,852 against 20,000 (clean-4); neither is padded or cut |
